@@ -80,3 +80,9 @@ max = 1.0
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 11
+
+# Outline at the starting utilization of 52 % and 1.6:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 37300
+max = 37500
