@@ -88,7 +88,7 @@ repaired with the rest. The rebuilt layout has no hold miss on it.
 Rebuild and checks
 ------------------
 
-A fresh clone of the repository ran ``make gds routed-check``, then ``make
+A fresh clone of the repository (run ``clone-1`` in the runs table) ran ``make gds routed-check``, then ``make
 checks`` and ``make scan-shift``, and the sign-off groups drc, electrical,
 slack, structure and crossings on its results. A second clone, made after
 the last flow change was committed, gave a final DEF identical byte for

@@ -16,7 +16,7 @@ route-5,2026-12-20,synthesized netlist of 19:01 at 16 lanes (53478 cells),route,
 route-6,2026-12-20,synthesized netlist of 19:01 at 16 lanes (53478 cells),route,142.8,0.0,3.4,0,0,20379,57.0,62134,09_routed_block.rst
 signoff-1,2026-12-20,synthesized netlist of 19:01 at 16 lanes (53478 cells),signoff,147.9,0.0,-26.0,0,481 deck markers in 80 of 400 windows,20379,57.0,62134,10_signoff_full.rst
 clean-1,2026-12-20,clean checkout of 70c2f37 at 16 lanes (53478 cells),cts stopped,n/a,n/a,n/a,not routed,not routed,n/a,n/a,60099,10_signoff_full.rst
-clean-2,2026-12-20,clean clone of 14e2db7 at 16 lanes (53478 cells),signoff groups,131.0,0.0,0.5,0,0 V6 markers in 80 of 400 windows,20404,57.0,62513,14_clean_rebuild.rst
+clone-1,2026-12-20,clean clone of 14e2db7 at 16 lanes (53478 cells),signoff groups,131.0,0.0,0.5,0,0 V6 markers in 80 of 400 windows,20404,57.0,62513,14_clean_rebuild.rst
 clean-2,2026-12-20,clean checkout of 71d2b3b at 16 lanes (53478 cells),signoff,131.0,0.0,0.5,0,0,20404,57.1,62513,10_signoff_full.rst
 skew-3,2026-12-20,clean clone of 1acba75 at 16 lanes (53478 cells) with SRAMs aimed 30 ps ahead,route,126.0,0.0,3.5,0,0,20456,57.2,62697,15_skew_attempt.rst
 clean-3,2026-12-20,clean checkout of 5153856 at 16 lanes (53478 cells),signoff pass,131.0,0.0,0.5,0,0,20404,57.1,62513,10_signoff_full.rst

@@ -31,7 +31,7 @@ assumption.
 |---|---|---|---|
 | Row time | 2,048/`LANES` cycles (128) | 128.00 cycles a row over 135 rows | testbench run `workload`, `make signoff` at 5153856 |
 | Pixel word to first record | at most 11 cycles | 4 cycles in every run | testbench, same run |
-| Placed instances | about 50,000 | 60,100 placed, 62,513 routed at 16 lanes (75,091 placed at 32) | runs `l16-1`, `clean-2`, `rtl-6` in `runs/runs.csv` |
+| Placed instances | about 50,000 | 60,100 placed, 62,513 routed at 16 lanes (75,091 placed at 32) | runs `l16-1`, `clean-3`, `rtl-6` in `runs/runs.csv` |
 | Setup at SS, 1.0 GHz, 5 % OCV | met | WNS +131.0 ps, TNS 0, routed and extracted | `make signoff` at 5153856 (`runs/10_signoff_full.rst`) |
 | Hold at SS and FF | met | +10.7 ps at SS, +0.5 ps at FF | same run |
 | Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.24 %, 1.609:1, 239.76 x 149.04 um core | same run, own check |
