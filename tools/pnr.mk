@@ -19,7 +19,7 @@ PLACE_ODB := $(PNR_RESULTS)/3_place.odb
 PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) \
   NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
 
-.PHONY: floorplan place layout-picture check-floorplan-selftest FORCE
+.PHONY: floorplan place check-floorplan-selftest FORCE
 
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
@@ -58,14 +58,6 @@ $(PLACE_ODB): $(PNR_STAMPS)/place.sha256
 	@rm -f $@
 	$(call pnr_run,place,flow/place.tcl)
 	@grep -E "^place:|GRT-0096|GRT-9011|^Total " $(PNR_LOGS)/place.log
-
-# Draw the placed design
-PICTURE_PNG ?= doc/layout_picture.png
-layout-picture: $(PLACE_ODB)
-	PLATFORM_DIR=$(PNR_PLATFORM) PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_PNG=$(PICTURE_PNG) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
-	  || { tail -n 20 $(PNR_LOGS)/picture.log; exit 1; }
-	@echo "layout-picture: $(PICTURE_PNG)"
 
 # The floorplan check must pass the placed DEF and fail a copy with two south pins swapped
 CHECK_ARGS = --settings $(PNR_RESULTS)/2_floorplan.settings
