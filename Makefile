@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/mrc.toml
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all early signoff-fast signoff-mutants test model-test floorplan-check
+.PHONY: all early signoff-fast signoff-mutants test model-test floorplan-check layout-picture
 
 all: synth
 
@@ -38,6 +38,15 @@ signoff-mutants:
 early:
 	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is missing, run make place first" >&2; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Draw the routed block for the README
+PICTURE_PNG ?= doc/layout_picture.png
+layout-picture: $(FINAL_ODB)
+	@mkdir -p $(BUILD_DIR)/picture
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE_PNG) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/picture/picture.log; exit 1; }
+	@echo "layout-picture: $(PICTURE_PNG) from $(FINAL_DEF)"
 
 # Reference model and its generated cases
 CASE_GENERATOR := tests/cases/gen_cases.py
