@@ -2,11 +2,19 @@
 
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
+SIGNOFF_RUN ?= signoff run
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/mrc
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff/logs
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
-SIGNOFF_BUILD_STEPS := synth place stitch cts route final gds
-SIGNOFF_CHECK_STEPS := checks routed-check scan-shift
+SIGNOFF_BUILD_STEPS ?= synth place stitch cts route final gds
+SIGNOFF_VIEW_STEPS ?= views lef-check
+SIGNOFF_CHECK_STEPS ?= checks routed-check scan-shift
+
+# Layout folder that each consumer reads
+# Sign-off takes its [vars] flow, which -D flow=FOLDER in SIGNOFF_ARGS replaces.
+SIGNOFF_DATABASE = $(or $(patsubst flow=%,%,$(filter flow=%,$(SIGNOFF_ARGS))),$(FLOW_DIR))
+ROUTED_DATABASE = $(ROUTE_RESULTS)
+VIEWS_DATABASE_DIR = $(VIEWS_RESULTS)
 
 .PHONY: signoff
 
@@ -27,6 +35,18 @@ else \
 fi
 endef
 
+# Name the layout that a consumer reads, with a hash of its final files
+# $(1): consumer, $(2): layout folder, $(3): shell variable that keeps the hash
+define signoff_database
+files="$(2)/6_final.def $(2)/6_final.odb $(2)/6_final.v $(2)/6_final.gds"; \
+if ls $$files > /dev/null 2>&1; then \
+  $(3)=$$(sha256sum $$files | awk '{print $$1}' | sha256sum | cut -c1-16); \
+else \
+  $(3)=missing; \
+fi; \
+printf 'LAYOUT   %-14s %s, 6_final.{def,odb,v,gds} content %s\n' "$(1)" $(2) $$$(3) | tee -a $(SIGNOFF_SUMMARY)
+endef
+
 signoff: SHELL := /bin/bash
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -43,9 +63,15 @@ signoff:
 	  if [ $$failed -ne $$before ]; then built=no; fi; \
 	done; \
 	if [ $$built = yes ]; then \
+	  for step in $(SIGNOFF_VIEW_STEPS); do \
+	    $(call signoff_step,$$step); \
+	  done; \
+	  $(call signoff_database,views,$(VIEWS_DATABASE_DIR),views_hash); \
+	  $(call signoff_database,sign-off,$(SIGNOFF_DATABASE),signoff_hash); \
 	  start=$$(date +%s); \
 	  echo "==== sign-off started at $$(date +%T), report in $(SIGNOFF_OUT)"; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(SIGNOFF_LOGS)/signoff.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 	  case "$$verdict" in \
@@ -55,11 +81,20 @@ signoff:
 	  printf '%-8s %-14s %5d s, exit %d, %s\n' $$result sign-off $$(( $$(date +%s) - start )) $$status \
 	    "$${verdict:-no verdict line}" >> $(SIGNOFF_SUMMARY); \
 	  grep -E '^(FAIL|ERROR) ' $(SIGNOFF_LOGS)/signoff.log | sed 's/^/           /' >> $(SIGNOFF_SUMMARY); \
+	  $(call signoff_database,routed report,$(ROUTED_DATABASE),routed_hash); \
 	  for step in $(SIGNOFF_CHECK_STEPS); do \
 	    $(call signoff_step,$$step); \
 	  done; \
+	  if [ "$$views_hash" = "$$signoff_hash" ] && [ "$$routed_hash" = "$$signoff_hash" ] \
+	      && [ "$$signoff_hash" != missing ]; then \
+	    printf 'PASS     %-14s sign-off, routed report and views read one layout\n' layout >> $(SIGNOFF_SUMMARY); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL     %-14s sign-off, routed report and views read different or missing layouts\n' layout \
+	      >> $(SIGNOFF_SUMMARY); \
+	  fi; \
 	else \
-	  for step in sign-off $(SIGNOFF_CHECK_STEPS); do \
+	  for step in $(SIGNOFF_VIEW_STEPS) sign-off $(SIGNOFF_CHECK_STEPS) layout; do \
 	    failed=$$((failed + 1)); printf 'NOT RUN  %-14s the layout was not built\n' $$step >> $(SIGNOFF_SUMMARY); \
 	  done; \
 	fi; \
