@@ -43,6 +43,19 @@ sources.VSS = [
   ["M9", 183.36, 150.0], ["M9", 193.60, 150.0], ["M9", 224.32, 150.0], ["M9", 234.56, 150.0],
 ]
 
+# Hand-off views, committed and rebuilt by make views from the layout under judgement
+[[rebuilt]]
+committed = "views/mrc.lef"
+built = "build/views/mrc.lef"
+
+[[rebuilt]]
+committed = "views/mrc_ss.lib"
+built = "build/views/mrc_ss.lib"
+
+[[rebuilt]]
+committed = "views/mrc_ff.lib"
+built = "build/views/mrc_ff.lib"
+
 # Modes
 [[mode]]
 name = "func"
