@@ -49,10 +49,13 @@ set m5_offset [dbu [expr {$best_x - [$core xMin]}]]
 # The offsets of add_pdn_stripe count to the straps' centre lines.
 
 # Place M8 straps midway between reserved M6 tracks
-# Pitches are multiples of four M6 tracks and of the M8 pitch (1.28 um).
-set m8_width 1.6
-set m8_pitch 10.24
-set m8_pair 5.12
+# Pitches are multiples of 1.28 um, which is four M6 tracks and a whole number of M8
+# tracks. The one-cut stacks from M5 to M8 carry most of the drop under the macros, so
+# the straps stand every 5.12 um to double the stacks. They are 1.5 um wide, because
+# the deck wants 1 um between M8 wires that wide, and the pair leaves 1.06 um.
+set m8_width 1.5
+set m8_pitch 5.12
+set m8_pair 2.56
 set middle [expr {$reserved_y0 + $reserved_step / 2}]
 set first [expr {[$core yMin] + [um 2.0]}]
 set first_y [expr {$middle + $reserved_step * int(ceil(double($first - $middle) / $reserved_step))}]
