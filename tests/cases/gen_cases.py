@@ -714,6 +714,25 @@ def case_config_midframe():
     case.apply(CONTROL_ENABLE | CONTROL_APPLY)
     case.rectangle(3, 6, 500, 502)
     case.eof()
+
+    # Frame 7 is opened by a rejected word on an empty core, and the next
+    # configuration is captured and waits. Its only figure and the end of frame
+    # then follow back to back, so that for a few cycles the figure input is
+    # between frames and idle while both edges are still on their way through
+    # the edge table. The frame must keep the first rules.
+    frame_rows = 8
+    first_rules = {"width": (4, 4, 3, 3), "space": (2, 2, 2, 2)}
+    second_rules = {"width": (0, 0, 0, 0), "space": (0, 0, 0, 0)}
+    shape = (2, 5, 700 * PIXEL, 703 * PIXEL, 0, 0)
+    assert (frame_statistics(frame_rows, figures=[shape], **first_rules).model.records
+            != frame_statistics(frame_rows, figures=[shape], **second_rules).model.records)
+    case.configure(frame_rows, **first_rules)
+    case.expect_counters()
+    case.trapezoid(*shape, opcode=2)
+    case.configure(frame_rows, **second_rules)
+    case.wait(64)
+    case.trapezoid(*shape)
+    case.eof()
     case.finish()
     return case
 
