@@ -280,6 +280,10 @@ def case_short():
     case = Case("short")
     case.configure(8, width=(5, 5, 4, 4), space=(0, 0, 0, 0))
     case.rectangle(2, 5, 100, 104)
+
+    # Runs of three and four pixels that end in lane 27 of a 32-pixel word
+    case.rectangle(2, 5, 313, 316)
+    case.rectangle(2, 5, 344, 348)
     case.eof()
     case.finish()
     return case
