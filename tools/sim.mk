@@ -13,6 +13,11 @@ BENCH_DESIGN ?= $(call BENCH_JSON_FILES,d["files"])
 BENCH_TB = $(call BENCH_JSON_FILES,d["bench"]["files"])
 BENCH_MODELS = $(sort $(wildcard tb/models/*.sv))
 
+# Assertions bound to the RTL's internal signals
+# Sign-off's bench rules forbid binds in the bench it runs, so the binds come in here only,
+# and a netlist in BENCH_DESIGN leaves them without a target.
+BENCH_ASSERTIONS ?= tb/mrc_assertions.sv
+
 # Judge a run log: the last line before the simulator's own closing lines must be BENCH PASS
 define bench_verdict
 awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { closing = 1 } \
@@ -51,7 +56,7 @@ $(BENCH_DIR)/logs:
 	mkdir -p $@
 
 bench-build: | $(BENCH_DIR)/logs
-	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_TB) > $(BENCH_FILE_LIST)
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) > $(BENCH_FILE_LIST)
 	verilator --binary --timing -j $(BENCH_JOBS) --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps -Mdir $(BENCH_DIR)/verilator -f $(BENCH_FILE_LIST) \
 	  > $(BENCH_DIR)/logs/verilator-build.log 2>&1 \
@@ -62,6 +67,6 @@ bench: bench-build
 
 # Poppy compiles and runs in one call; its cache keeps the build between runs
 sim: | $(BENCH_DIR)/logs
-	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_TB) > $(BENCH_FILE_LIST)
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) > $(BENCH_FILE_LIST)
 	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --threads 1 --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy-cache --seed $${seed:-1})
