@@ -67,7 +67,7 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/2_floorplan.settings --def $(PLACED_DEF)
 
 # Continuous integration: every step runs, and the summary counts them
-TEST_STEPS := model-test xcheck signoff-fast signoff-mutants place equiv early floorplan-check check-floorplan-selftest
+TEST_STEPS := model-test xcheck bench signoff-fast signoff-mutants place equiv early floorplan-check check-floorplan-selftest
 
 test:
 	@passed=0; failed=0; missed=; \
