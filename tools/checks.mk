@@ -15,7 +15,7 @@ UTILIZATION_DEF ?= $(PLACED_DEF)
 UTILIZATION_SETTINGS ?= $(FLOW_DIR)/2_floorplan.settings
 UTILIZATION_LOG ?= $(CHECKS_DIR)/utilization/floorplan.log
 SLVT_DEF ?= $(FLOW_DIR)/6_final.def
-SKEW_DATABASE ?= $(FLOW_DIR)/5_cts.odb
+SKEW_DATABASE ?= $(FLOW_DIR)/6_final.odb
 SKEW_SDC := constraints/mrc_func.sdc
 SKEW_LOG ?= $(CHECKS_DIR)/skew/skew.log
 
@@ -69,16 +69,16 @@ check-slvt:
 	@echo "check-slvt: $(SLVT_DEF)"
 	@python3 scripts/check_slvt.py --def $(SLVT_DEF) --platform $(CHECKS_PLATFORM)
 
-# Core clock skew at the slow corner
+# Core clock skew at the slow corner, on the routed database
 check-skew:
 	@mkdir -p $(dir $(SKEW_LOG))
 	@echo "check-skew: $(SKEW_DATABASE), log in $(SKEW_LOG)"
 	@PLATFORM_DIR=$(CHECKS_PLATFORM) SKEW_DATABASE=$(SKEW_DATABASE) SKEW_SDC=$(SKEW_SDC) \
 	  laypnr -exit scripts/check_skew.tcl > $(SKEW_LOG) 2>&1; \
 	result=$$?; \
-	grep -E '^(PASS|FAIL)  |^skew: (earliest|latest)' $(SKEW_LOG) || tail -n 5 $(SKEW_LOG); \
+	grep -E '^(PASS|FAIL)  |^skew: (earliest|latest|flops|clock gat)' $(SKEW_LOG) || tail -n 5 $(SKEW_LOG); \
 	if [ $$result -ne 0 ]; then echo "check-skew: exit $$result"; exit 1; fi; \
-	for item in "setup skew" "hold skew" "arrival spread"; do \
+	for item in "sink pair skew setup" "sink pair skew hold" "sink arrival spread"; do \
 	  grep -qE "^PASS  $$item " $(SKEW_LOG) || { echo "FAIL  $$item: not reported"; exit 1; }; \
 	done
 
@@ -133,7 +133,12 @@ checks-selftest:
 	@test -f $(UTILIZATION_DEF)
 	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_L( |$$)/_ASAP7_75t_SL\1/' \
 	  $(UTILIZATION_DEF) > $(SELFTEST_DIR)/all_slvt.def
-	@echo "selftest: placed database, whose clock has no tree yet"
+	@echo "selftest: routed database with one SRAM clock pin moved onto the clock port's net"
+	@test -f $(SKEW_DATABASE)
+	@PLATFORM_DIR=$(CHECKS_PLATFORM) SKEW_DATABASE=$(SKEW_DATABASE) SKEW_SDC=$(SKEW_SDC) \
+	  SKEW_BAD_COPY=$(SELFTEST_DIR)/sram_on_root.odb laypnr -exit scripts/check_skew.tcl \
+	  > $(SELFTEST_DIR)/sram_on_root.log 2>&1 || { tail -n 5 $(SELFTEST_DIR)/sram_on_root.log; exit 1; }
+	@grep -E '^skew: .* moved onto' $(SELFTEST_DIR)/sram_on_root.log
 	@passed=0; failed=0; \
 	$(call selftest_case,xcheck,XCHECK_DIR=$(SELFTEST_DIR)/xcheck XCHECK_RTL="$(SELFTEST_XCHECK_RTL)",\
 	  'vio_valid is unknown' '^FAIL  xcheck seed') \
@@ -142,7 +147,8 @@ checks-selftest:
 	  '^FAIL  starting utilization' '^FAIL  aspect 1.6:1' '^FAIL  long edge south') \
 	$(call selftest_case,check-slvt,SLVT_DEF=$(SELFTEST_DIR)/all_slvt.def,\
 	  '^FAIL  SLVT share +[0-9.]+ % of [0-9]+ instances \([0-9]+ SLVT\). at most 25 %$$') \
-	$(call selftest_case,check-skew,SKEW_DATABASE=$(FLOW_DIR)/3_place.odb SKEW_LOG=$(SELFTEST_DIR)/skew.log,\
-	  '^FAIL  setup skew +[0-9.-]+ ps' '^FAIL  arrival spread +[0-9.]+ ps') \
+	$(call selftest_case,check-skew,SKEW_DATABASE=$(SELFTEST_DIR)/sram_on_root.odb SKEW_LOG=$(SELFTEST_DIR)/skew.log,\
+	  '^FAIL  sink pair skew setup +[0-9.-]+ ps from flop .* to sram ' \
+	  '^skew: earliest sink [0-9.]+ ps at sram ' '^FAIL  sink arrival spread +[0-9.]+ ps') \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
