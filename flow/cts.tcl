@@ -89,28 +89,6 @@ proc tree_source {net} {
   return ""
 }
 
-# List the tree's nets with their drivers' arrival and their pins' places
-estimate_parasitics -placement
-set ::tree_nets {}
-foreach net [$block getNets] {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
-    continue
-  }
-  set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-  set points {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y]
-  }
-  lappend ::tree_nets [list $net [tree_source $net] $arrival $points]
-}
-
 # Keep the flops of a list of register clock arrivals
 proc flop_arrivals {pins} {
   set flops {}
@@ -122,111 +100,190 @@ proc flop_arrivals {pins} {
   return $flops
 }
 
-# Find the mean clock arrival at the flops of each SRAM clock at the slow corner
+# Read a pin's early and late clock arrival at the slow corner
+proc slow_window {pin} {
+  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# Find the latest flop of each SRAM's clock as the skew check measures it
+# The check takes the spread from the earliest early to the latest late arrival at SS,
+# without derates or uncertainty, so both are left out until the constraints are read
+# again behind the tree.
+estimate_parasitics -placement
 set ::clock_tree_built 1
-set latency [dict create]
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
+set latest [dict create]
 foreach entry $sram_clocks {
   lassign $entry inst source
-  if {[dict exists $latency $source]} {
+  if {[dict exists $latest $source]} {
     continue
   }
   foreach clock [all_clocks] {
     if {[get_full_name [get_property $clock sources]] eq $source} {
-      set pins [flop_arrivals [dict get [::clock_arrival::sinks [get_name $clock]] ss]]
-      dict set latency $source [::clock_arrival::mean $pins]
+      set late 0.0
+      foreach pin [dict keys [flop_arrivals [dict get [::clock_arrival::sinks [get_name $clock]] ss]]] {
+        set late [expr {max($late, [lindex [slow_window $pin] 1])}]
+      }
+      dict set latest $source $late
     }
   }
 }
 
-# Pick the tree net to clock an SRAM from
-# The tap is the net's pin nearest the macro's clock pin, among the nets whose driver
-# switches within 30 ps before the target. The window widens only when no net of the
-# tree arrives in it. When even the root net arrives after the target, the root is
-# taken, since no tap can clock the macro earlier.
-proc sram_tap {source pin_x pin_y target} {
-  foreach window {30 60 1000 inf} {
-    set best ""
-    set best_distance 1e12
-    set best_arrival 1e12
-    foreach tree_net $::tree_nets {
-      lassign $tree_net net net_source arrival points
-      if {$net_source ne $source} {
-        continue
-      }
-      if {$window eq "inf"} {
-        if {$arrival > $best_arrival} {
-          continue
-        }
-        if {$arrival < $best_arrival} {
-          set best_distance 1e12
-        }
-      } elseif {$arrival > $target || $arrival < $target - $window} {
-        continue
-      }
-      foreach point $points {
-        lassign $point x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-          set best [list $net $arrival $distance]
-          set best_distance $distance
-          set best_arrival $arrival
-        }
+# List the tree's nets with their drivers' early arrival, their pins' places and the
+# clock port that they come from through buffers alone
+# A net behind a clock gate comes from the gate and stops with it, so the tap search,
+# which keeps to the SRAM's own clock port, never takes one.
+proc list_tree_nets {} {
+  set ::tree_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
-    if {$best ne ""} {
-      if {$window eq "inf"} {
-        puts [format "cts: no net of the %s tree arrives before %.0f ps, so the root net %s (%.0f ps) is taken" \
-          $source $target [[lindex $best 0] getName] [lindex $best 1]]
-      }
-      return $best
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
     }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+    set arrival [lindex [slow_window [get_pins [[$driver getInst] getName]/Y]] 0]
+    lappend ::tree_nets [list $net [tree_source $net] $arrival $points]
   }
-  error "the $source tree has no net"
 }
 
-# Hang each SRAM clock pin on the register tree through a buffer at the pin
-# The macros are aimed 100 ps ahead of their flops unless SRAM_CLOCK_LEAD says
-# otherwise. Their inputs then need far fewer hold buffers against the 50 ps hold
-# time, and their outputs gain setup.
-set sram_lead 100.0
-if {[info exists ::env(SRAM_CLOCK_LEAD)] && $::env(SRAM_CLOCK_LEAD) ne ""} {
-  set sram_lead [expr {double($::env(SRAM_CLOCK_LEAD))}]
+# Pick the tree net and the point on it to clock an SRAM from
+# Each net is judged by its driver's arrival plus what the two buffers and the wire
+# from its nearest pin to the macro are expected to add, and the net that lands
+# nearest the target wins, less 0.2 ps for each micron of wire. The wire adds about
+# 0.1 ps a micron through its driver and 0.0017 ps a square micron of its own at the
+# M5 clock estimate. The buffers' delay is a first guess, which the stage replaces
+# with each macro's measured one.
+proc sram_tap {source pin_x pin_y target chain} {
+  set best ""
+  foreach tree_net $::tree_nets {
+    lassign $tree_net net net_source arrival points
+    if {$net_source ne $source} {
+      continue
+    }
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set length [dbu $distance]
+      set expected [expr {$arrival + $chain + 0.1 * $length + 0.0017 * $length * $length}]
+      set miss [expr {abs($expected - $target) + 0.2 * $length}]
+      if {$best eq "" || $miss < [lindex $best 4]} {
+        set best [list $net $arrival $x $y $miss $expected $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "the $source tree has no net"
+  }
+  return $best
 }
-puts [format "cts: SRAMs aimed %.1f ps ahead of their flops' mean" $sram_lead]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Hang each SRAM clock pin on the register tree through two buffers
+# The first buffer sits at the tap, so the tap net carries one more pin and no long
+# wire, which would slow every flop below it. The second drives the macro's clock pin
+# from 10 um off the macro's pin edge, since that edge's gcells are the fullest of the
+# die. Each macro's early arrival is aimed 66 ps before the latest flop's late
+# arrival: as early as the 80 ps skew target allows with 14 ps to spare, because
+# every picosecond ahead of the flops saves hold delay on the macro's inputs against
+# its 50 ps hold time.
+set spread_aim 66.0
+set chain_guess 45.0
+list_tree_nets
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set pin_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry inst source
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set target [expr {[dict get $latency $source] - $sram_lead}]
-  lassign [sram_tap $source $pin_x $pin_y $target] net arrival distance
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  set buffer_net [odb::dbNet_create $block sram_clock_$index]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  $pin connect $buffer_net
-  $buffer setLocation [expr {[[$inst getBBox] xMin] - [um 4.0]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend sram_buffers [list $inst $buffer $source $target $pin_x $pin_y]
+  set target [expr {[dict get $latest $source] - $spread_aim}]
+  lassign [sram_tap $source $pin_x $pin_y $target $chain_guess] net arrival tap_x tap_y miss expected distance
+  set tap_buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+  set tap_net [odb::dbNet_create $block sram_clock_trunk_$index]
+  set pin_buffer [odb::dbInst_create $block $pin_master sram_clock_buffer_$index]
+  set pin_net [odb::dbNet_create $block sram_clock_$index]
+  $tap_net setSigType CLOCK
+  $pin_net setSigType CLOCK
+  [$tap_buffer findITerm A] connect $net
+  [$tap_buffer findITerm Y] connect $tap_net
+  [$pin_buffer findITerm A] connect $tap_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  $tap_buffer setLocation $tap_x $tap_y
+  $tap_buffer setPlacementStatus PLACED
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    $pin_buffer setLocation [expr {[$box xMin] - [um 10.0]}] $pin_y
+  } else {
+    $pin_buffer setLocation [expr {[$box xMax] + [um 10.0]}] $pin_y
+  }
+  $pin_buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $inst $tap_buffer $source $target $pin_x $pin_y $chain_guess $expected]
   incr index
 }
 
-# Move each tap earlier by what the wire and the buffer took
-# The tap's own arrival leaves out the wire to the macro and the buffer, so the macro's
-# arrival is measured once and the tap chosen again against the target less the excess.
+# Aim each tap again with the delay that its buffers and wire really took
+# A macro within 3 ps of its target keeps its tap. The others take the chain's delay
+# as measured, less the wire of the old tap and plus that of the new one.
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  list_tree_nets
+  set aimed {}
+  foreach entry $sram_buffers {
+    lassign $entry inst tap_buffer source target pin_x pin_y chain expected
+    set arrival [lindex [slow_window [get_pins [$inst getName]/clk]] 0]
+    if {abs($arrival - $target) > 3.0} {
+      set chain [expr {$chain + $arrival - $expected}]
+      lassign [sram_tap $source $pin_x $pin_y $target $chain] net tap_arrival tap_x tap_y miss expected distance
+      set input [$tap_buffer findITerm A]
+      $input disconnect
+      $input connect $net
+      $tap_buffer setLocation $tap_x $tap_y
+      puts [format "cts: round %d, SRAM %s at %.1f ps for %.1f, now on %s (%.0f ps), %.1f um away, expected %.1f ps" \
+        $round [$inst getName] $arrival $target [$net getName] $tap_arrival [dbu $distance] $expected]
+    }
+    lappend aimed [list $inst $tap_buffer $source $target $pin_x $pin_y $chain $expected]
+  }
+  set sram_buffers $aimed
+}
+
+# Size the two buffers to bring each macro nearest its target
+# The taps come in steps of a few picoseconds, so the sizes close the rest.
 estimate_parasitics -placement
 foreach entry $sram_buffers {
-  lassign $entry inst buffer source target pin_x pin_y
-  set excess [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $target}]
-  set input [$buffer findITerm A]
-  lassign [sram_tap $source $pin_x $pin_y [expr {$target - max(0.0, $excess)}]] net arrival distance
-  $input disconnect
-  $input connect $net
-  puts [format "cts: SRAM %s on %s (%.0f ps, target %.0f ps less %.0f ps), %.1f um from the net's nearest pin" \
-    [$inst getName] [$net getName] $arrival $target $excess [dbu $distance]]
+  lassign $entry inst tap_buffer source target
+  set name [$tap_buffer getName]
+  set pin_buffer [string map {sram_clock_tap_ sram_clock_buffer_} $name]
+  set clock_pin [get_pins [$inst getName]/clk]
+  set best ""
+  foreach tap_size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    foreach pin_size {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+      replace_cell $name $tap_size
+      replace_cell $pin_buffer $pin_size
+      set miss [expr {abs([lindex [slow_window $clock_pin] 0] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $tap_size $pin_size]
+      }
+    }
+  }
+  lassign $best miss tap_size pin_size
+  replace_cell $name $tap_size
+  replace_cell $pin_buffer $pin_size
+  puts [format "cts: SRAM %s through %s and %s, %.1f ps from its target" [$inst getName] $tap_size $pin_size $miss]
 }
 detailed_placement
 
@@ -241,7 +298,47 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -skip_pin_swap
 # The kit's delay cells are barred for logic and freed for hold alone.
 unset_dont_use {HB*_ASAP7_75t_L}
+
+# Keep hold repair off the SRAM inputs
+# Repair counts far more of these ends short than the routed wires later show: on the
+# layout that first tried it, it put 809 delay cells on SRAM inputs where the routed
+# wires found 238 pins under 8 ps without any. It also puts them at the macro pins. The
+# routing stage aims the SRAMs again and mends their inputs, so here the nets into the
+# macros, and into the inverters and buffers that drive them from a flop, are left alone.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    dict set sram_nets [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver ne "" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+      set input_net [[[$driver getInst] findITerm A] getNet]
+      set source [net_driver $input_net]
+      if {$source ne "" && [regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
+        dict set sram_nets [$input_net getName] 1
+      }
+    }
+  }
+}
+set sram_nets [get_nets [dict keys $sram_nets]]
+set_dont_touch $sram_nets
 repair_timing -hold -hold_margin 5
+unset_dont_touch $sram_nets
+puts "cts: [llength $sram_nets] nets into the SRAMs left to the routing stage's hold mend"
 
 # Legalize
 detailed_placement
@@ -270,8 +367,8 @@ foreach corner {ss ff} {
 report_clock_skew
 
 # Report the clock arrival spread at the flops
-# Clock gates and macros are left out: the gates' early arrival is by design, and the
-# SRAMs are clocked ahead of their registers on purpose.
+# Clock gates and macros are left out: the gates sit above their flops in the tree, and
+# the SRAMs are reported against the flops below.
 foreach clock {core_clk ahb_hclk} {
   dict for {corner pins} [::clock_arrival::sinks $clock] {
     set pins [flop_arrivals $pins]
@@ -284,15 +381,19 @@ foreach clock {core_clk ahb_hclk} {
   }
 }
 
-# Report how far each SRAM is clocked ahead of its registers' mean
-# A macro clocked after its flops still works, but its write inputs then need hold
-# buffers, so that case is flagged.
+# Report how far each SRAM is clocked ahead of its flops, midway between early and late
 foreach entry $sram_clocks {
   lassign $entry inst source
-  set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-  set ahead [expr {[dict get $latency $source] - $arrival}]
-  puts [format "cts: SRAM %s clock at %.1f ps, flops' mean %.1f ps, ahead by %.1f ps%s" [$inst getName] \
-    $arrival [dict get $latency $source] $ahead [expr {$ahead > 0.0 ? "" : ", behind its flops"}]]
+  foreach clock [all_clocks] {
+    if {[get_full_name [get_property $clock sources]] eq $source} {
+      set flops [dict values [flop_arrivals [dict get [::clock_arrival::sinks [get_name $clock]] ss]]]
+    }
+  }
+  set arrival [tcl::mathop::+ {*}[slow_window [get_pins [$inst getName]/clk]]]
+  set arrival [expr {$arrival / 2.0}]
+  puts [format "cts: SRAM %s clock at %.1f ps, %.1f ps ahead of the earliest flop and %.1f ps of the latest" \
+    [$inst getName] $arrival [expr {[tcl::mathfunc::min {*}$flops] - $arrival}] \
+    [expr {[tcl::mathfunc::max {*}$flops] - $arrival}]]
 }
 
 # Count instances, tree cells and the threshold mix

@@ -114,8 +114,8 @@ check_overflow $reports/6_congestion.rpt
 puts "route: global route has no overflow"
 
 # Report the clock arrival spread at the flops
-# Clock gates and macros are left out: the gates' early arrival is by design, and the
-# SRAMs are clocked ahead of their registers on purpose.
+# Clock gates and macros are left out: the gates sit above their flops in the tree, and
+# the SRAMs are aimed by their own buffers.
 proc report_arrival_spread {stage clock} {
   dict for {corner pins} [::clock_arrival::sinks $clock] {
     set flops {}
@@ -133,6 +133,129 @@ proc report_arrival_spread {stage clock} {
   }
 }
 
+# Size the SRAM clock buffers again against the flops' arrival
+# The skew check takes the spread at SS from the earliest early to the latest late
+# arrival, without derates or uncertainty, over flops and SRAM clock pins together. The
+# tree stage aims the SRAMs on estimated wires, and routing moved them by 10 to 20 ps
+# apart, so the two buffers of each SRAM clock are sized again on routed wires to put
+# the macro's early arrival the aimed spread below the latest flop's late arrival.
+proc slow_window {pin} {
+  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    error "no rising core_clk arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+proc trim_sram_clocks {stage} {
+  set aim 66.0
+  unset_timing_derate
+  set_clock_uncertainty 0 [get_clocks core_clk]
+  set latest 0.0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_memory]} {
+      set latest [expr {max($latest, [lindex [slow_window $pin] 1])}]
+    }
+  }
+  set target [expr {$latest - $aim}]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match sram_clock_buffer_* $name]} {
+      continue
+    }
+    set tap [string map {sram_clock_buffer_ sram_clock_tap_} $name]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set clock_pin [get_pins [[$iterm getInst] getName]/clk]
+      }
+    }
+    set sizes [list [[[[ord::get_db_block] findInst $tap] getMaster] getName] [[$inst getMaster] getName]]
+    set best ""
+    foreach tap_size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      foreach pin_size {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+        replace_cell $tap $tap_size
+        replace_cell $name $pin_size
+        set early [lindex [slow_window $clock_pin] 0]
+        set miss [expr {abs($early - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0] - 0.5} {
+          set best [list $miss $tap_size $pin_size $early]
+        }
+      }
+    }
+    lassign $best miss tap_size pin_size early
+    replace_cell $tap $tap_size
+    replace_cell $name $pin_size
+    if {[list $tap_size $pin_size] ne $sizes} {
+      incr changed
+    }
+    puts [format "route: %s SRAM clock %s through %s and %s, early at %.1f ps for %.1f" $stage \
+      [get_full_name $clock_pin] $tap_size $pin_size $early $target]
+  }
+  read_tree_constraints $::reports/6_read_sdc.rpt
+  return $changed
+}
+
+# Delay SRAM inputs at the flops that write them
+# Repair puts a delay cell at each macro pin that misses hold, in the pin column that
+# the macro's own wires crowd, and one for each macro that a write data bit reaches.
+# A delay cell ahead of the inverter that drives those pins serves every macro on it
+# and is placed by the flop, so each such inverter short of the margin gets one, sized
+# for the worst of its pins.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc timer_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+}
+proc mend_sram_hold {margin} {
+  set block [ord::get_db_block]
+  set short [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {[get_property [timer_pin $iterm] slack_min] >= $margin || $driver eq ""
+          || ![regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set gate [$driver getInst]
+      set source [net_driver [[$gate findITerm A] getNet]]
+      if {$source ne "" && [regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
+        dict lappend short [$gate getName] [timer_pin $iterm]
+      }
+    }
+  }
+  set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set index 0
+  set sizes [dict create]
+  dict for {gate pins} $short {
+    set flop [[net_driver [[[$block findInst $gate] findITerm A] getNet]] getInst]
+    lassign [$flop getLocation] x y
+    set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins [string map {\\ {}} $gate]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_hold -net_name sram_hold_net]
+    foreach size $delay_cells {
+      replace_cell $cell $size
+      if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]] >= $margin} {
+        break
+      }
+    }
+    dict incr sizes $size
+    incr index
+  }
+  puts "route: [dict size $short] drivers of SRAM inputs delayed at their flops[join [lmap {size count} $sizes {format ", %d %s" $count $size}] {}]"
+}
+
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 read_tree_constraints $reports/6_read_sdc.rpt
@@ -141,6 +264,7 @@ foreach corner {ss ff} {
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
 }
+trim_sram_clocks global
 # Only ends that miss are repaired here: a hold margin on every end near zero took
 # 2,800 buffers at this stage and overflowed the channels. The design is then routed
 # globally again in full, which takes seconds and judges overflow afresh.
@@ -148,6 +272,9 @@ if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -skip_pin_swap
 }
 unset_dont_use {HB*_ASAP7_75t_L}
+# The SRAM inputs get 14 ps here, so that the routed mend below, which puts its cells at
+# the macro pins, finds few of them short.
+mend_sram_hold 14.0
 repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 check_placement -verbose -report_file_name $reports/6_check_placement.rpt
@@ -183,14 +310,18 @@ detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -to
 # Port delays follow the mean clock arrival, which the detailed routes move by a few
 # picoseconds, so ends that met on the global routes can miss by as much. Ends under
 # 3 ps are brought to 3 ps, a margin for sign-off's own extraction, which touched 5
-# ends at the fast corner. New buffers are placed, routed globally and then in detail
-# around the existing wires.
+# ends at the fast corner. New buffers, and SRAM clock buffers sized again on the
+# routed wires, are placed, routed globally and then in detail around the existing
+# wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_tree_constraints $reports/6_read_sdc.rpt
 set routed_hold_margin 3.0
-if {[sta::worst_slack -min] < $routed_hold_margin} {
-  puts [format "route: routed worst hold %.1f ps, mending" [sta::worst_slack -min]]
-  global_route -start_incremental
+global_route -start_incremental
+set trimmed [trim_sram_clocks routed]
+if {$trimmed == 0 && [sta::worst_slack -min] >= $routed_hold_margin} {
+  global_route -end_incremental
+} else {
+  puts [format "route: routed worst hold %.1f ps, %d SRAM clocks sized again, mending" [sta::worst_slack -min] $trimmed]
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
   detailed_placement
   check_placement -verbose -report_file_name $reports/6_check_placement.rpt
@@ -240,6 +371,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "route: %d instances, SLVT %.1f %%" $total [expr {100.0 * $slvt / $total}]]
+
+# Count the hold cells, and those in front of SRAM inputs
+proc feeds_sram {inst {depth 0}} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ([[$load getMaster] isBlock] || ($depth < 4
+        && [regexp {^(HB|BUF|INV)} [[$load getMaster] getName]] && [feeds_sram $load [incr depth]]))} {
+      return 1
+    }
+  }
+  return 0
+}
+set hold_cells 0
+set sram_hold_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(hold|sram_hold)} [$inst getName]]} {
+    incr hold_cells
+    if {[feeds_sram $inst]} {
+      incr sram_hold_cells
+    }
+  }
+}
+puts "route: $hold_cells hold cells, $sram_hold_cells of them in front of SRAM inputs"
 
 if {$markers > 0 || $antennas > 0} {
   error "detailed route left $markers violations and $antennas antenna violations, see $reports/6_route_drc.rpt"
