@@ -18,11 +18,8 @@ FINAL_GDS := $(ROUTE_RESULTS)/6_final.gds
 # laypnr's own per-net layer range holds the clock trunk in detailed routing as well
 NET_LAYER_COMMAND := set_net_routing -layers
 
-# SRAM_CLOCK_LEAD, when given, overrides the clock tree's SRAM lead in ps
-SRAM_CLOCK_LEAD ?=
 ROUTE_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS) \
-  SDC_FILE=$(ROUTE_SDC) PLACED_DB=$(ROUTE_INPUT) NET_LAYER_COMMAND="$(NET_LAYER_COMMAND)" \
-  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
+  SDC_FILE=$(ROUTE_SDC) PLACED_DB=$(ROUTE_INPUT) NET_LAYER_COMMAND="$(NET_LAYER_COMMAND)"
 
 # GDS merge: the kit's cell layouts, and macros without a layout of their own
 GDS_TECH = $(PNR_PLATFORM)/KLayout/asap7.lyt
@@ -63,10 +60,8 @@ $(STITCH_ODB): $(ROUTE_STAMPS)/stitch.sha256
 	$(call route_run,stitch,flow/scan_stitch.tcl)
 	@grep -E "^scan stitch:" $(ROUTE_LOGS)/stitch.log
 
-# The SRAM lead is kept beside the stamp, so that a new value rebuilds the tree
 $(ROUTE_STAMPS)/cts.sha256: $(STITCH_ODB) FORCE
-	@mkdir -p $(ROUTE_STAMPS) && echo '$(SRAM_CLOCK_LEAD)' > $(ROUTE_STAMPS)/cts.lead
-	$(call pnr_stamp,$@,$(STITCH_ODB) $(ROUTE_SDC) flow/rules.tcl flow/corners.tcl flow/cts.tcl $(ROUTE_STAMPS)/cts.lead)
+	$(call pnr_stamp,$@,$(STITCH_ODB) $(ROUTE_SDC) flow/rules.tcl flow/corners.tcl flow/cts.tcl)
 
 $(CTS_ODB): $(ROUTE_STAMPS)/cts.sha256
 	@rm -f $@
