@@ -309,13 +309,14 @@ detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -to
 # Mend hold on extracted wires
 # Port delays follow the mean clock arrival, which the detailed routes move by a few
 # picoseconds, so ends that met on the global routes can miss by as much. Ends under
-# 3 ps are brought to 3 ps, a margin for sign-off's own extraction, which touched 5
-# ends at the fast corner. New buffers, and SRAM clock buffers sized again on the
-# routed wires, are placed, routed globally and then in detail around the existing
-# wires.
+# 11 ps are brought to 11 ps. Sign-off's timer read the figure inputs' delay cells up
+# to 5 ps faster at the fast corner, and the 5 ps left after that are for flat timing
+# in the processor, where hold inside a block reads 4 to 6 ps worse than alone. New
+# buffers, and SRAM clock buffers sized again on the routed wires, are placed, routed
+# globally and then in detail around the existing wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_tree_constraints $reports/6_read_sdc.rpt
-set routed_hold_margin 3.0
+set routed_hold_margin 11.0
 global_route -start_incremental
 set trimmed [trim_sram_clocks routed]
 if {$trimmed == 0 && [sta::worst_slack -min] >= $routed_hold_margin} {
