@@ -424,29 +424,6 @@ Clocks, resets and crossings
 The two functional clocks are asynchronous. Every clock gate is an
 ``mrc_clock_gate`` (``ICGx1_ASAP7_75t_L``), whose test enable is ``scan_en``.
 
-Core clock skew
-~~~~~~~~~~~~~~~
-
-The 80 ps core skew target covers the sinks of ``core_clk``, which are the
-clock pins of every flop and of every SRAM. It is met when both of these
-figures are at most 80 ps, at SS on the routed database with extracted
-parasitics, without derates or clock uncertainty:
-
-* the skew between every related launching and capturing pair of sinks,
-  with common path (reconvergence pessimism) credit, on the setup side and
-  on the hold side
-* the spread of arrival over all sinks together, flops and SRAMs, from the
-  earliest early arrival to the latest late arrival
-
-A clock gate is not a sink. Its clock pin is a node inside the tree above
-the flops it gates, so it arrives earlier than they do by the latency of its
-subtree. Its enable is held by the clock-gating setup and hold checks, which
-sign-off times in both modes at every corner. The timer's skew report counts
-each gate's enable check as a register pair, so the pair figure leaves those
-pairs out. ``make check-skew`` measures both figures on the routed database,
-and it also prints the skew from flops to gate enables and the worst
-clock-gating slack, which are not held to the target.
-
 The core asserts reset asynchronously and releases it through the two-flop
 ``mrc_reset_sync``. In ``scan_mode`` the port drives the reset directly. The
 bypass select is built from an inverter and an AO22 kit cell (commit
@@ -486,6 +463,37 @@ reset the core holds its ready flag low for 32 cycles, so the AHB side sees
 every core reset and settles an acknowledge left over from before it. The
 core then treats a request that is still high as rising. The AHB side waits
 for an acknowledge left over from before its own reset to fall.
+
+Core clock skew
+~~~~~~~~~~~~~~~
+
+The 80 ps core skew target covers the sinks of ``core_clk``, which are the
+clock pins of every flop and of every SRAM. It is met when both of these
+figures are at most 80 ps, at SS on the routed database with extracted
+parasitics, without derates or clock uncertainty:
+
+* the skew between every related launching and capturing pair of sinks,
+  with common path (reconvergence pessimism) credit, on the setup side and
+  on the hold side
+* the spread of arrival over all sinks together, flops and SRAMs, from the
+  earliest early arrival to the latest late arrival
+
+A clock gate is not a sink. Its clock pin is a node inside the tree above
+the flops it gates, so it arrives earlier than they do by the latency of its
+subtree. Its enable is held by the clock-gating setup and hold checks, which
+sign-off times in both modes at every corner. The timer's skew report counts
+each gate's enable check as a register pair, so the pair figure leaves those
+pairs out. ``make check-skew`` measures both figures on the routed database,
+and it also prints the skew from flops to gate enables and the worst
+clock-gating slack, which are not held to the target.
+
+The SRAM clock pins join the register tree after it is built, each through a
+buffer at its tap and a second one beside the macro. Each macro's early
+arrival is aimed 66 ps before the latest flop's late arrival, first on the
+placement and again on the routed wires. The macros are then as far ahead of
+their flops as the target allows with 14 ps in hand, because every
+picosecond ahead saves delay cells on their inputs, which must hold for
+50 ps after the clock.
 
 Floorplan
 ---------
