@@ -10,7 +10,7 @@ MODEL_CORNERS := ss ff
 COMMITTED_VIEWS := views/mrc.lef $(foreach corner,$(MODEL_CORNERS),views/mrc_$(corner).lib)
 
 VIEWS_DATABASE = $(addprefix $(VIEWS_RESULTS)/6_final.,def odb v gds)
-VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc.lef \
+VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chains $(VIEWS_DIR)/mrc.lef \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mrc_$(corner).spef) \
   $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/mrc_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mrc_$(mode)_$(corner).sdc))
@@ -60,6 +60,13 @@ $(VIEWS_STAMPS)/netlist.sha256: views-database FORCE
 
 $(VIEWS_DIR)/mrc.v: $(VIEWS_STAMPS)/netlist.sha256
 	cp $(VIEWS_RESULTS)/6_final.v $@
+
+# Scan chain order, as stitched and as the final stage traced it through the netlist
+$(VIEWS_STAMPS)/chains.sha256: views-database FORCE
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/4_stitch.chains)
+
+$(VIEWS_DIR)/mrc_scan.chains: $(VIEWS_STAMPS)/chains.sha256
+	cp $(VIEWS_RESULTS)/4_stitch.chains $@
 
 # LEF abstract from the final DEF
 $(VIEWS_STAMPS)/lef.sha256: views-database FORCE
