@@ -808,9 +808,12 @@ compares every record with the reference model. Its runs are:
        frame
    * - ``resets``
      - Each reset alone in mid-traffic, during an apply and a snapshot, and
-       an access in the first cycle after each
+       an access in the first cycle after each, with short runs of three and
+       four pixels that end inside a word
    * - ``config_midframe``
-     - Applies during frames and right after rule writes
+     - Applies during frames and right after rule writes, and a frame opened
+       by a rejected word while the next configuration waits, whose only
+       figure and end of frame then follow back to back
    * - ``one_row_figures``
      - 16 figures one row tall in every row
 
