@@ -105,7 +105,8 @@ now carries two hold cells (see the hold margin record).
 ``make checks``, the routed report (clock trunk 99.46 % on M6/M7, no padding
 or reserved-track violation) and the scan shift simulation through all 16
 chains pass on the new layout, and so do the sign-off checks placement,
-macros, grid and routing and the timing group (see the hold margin record).
-Not run: LVS, power and the functional sign-off groups. The busiest area
-figure is the router's estimate before detailed routing, which left no
-violation.
+macros, grid, routing, drc (80 of 400 windows) and ir (2.95 %, as before) and
+the timing group (see the hold margin record), and on the final netlist
+structure, equiv and crossings. Not run: LVS, power, the RTL match and the
+gate-level simulation. The busiest area figure is the router's estimate
+before detailed routing, which left no violation.
