@@ -38,5 +38,5 @@ foreach {control value} {
 
 # Save the picture
 file mkdir [file dirname $png_file]
-save_image -resolution 0.25 {*}$options $png_file
+save_image -resolution 0.4 {*}$options $png_file
 puts "picture: $png_file"
