@@ -3,10 +3,104 @@ Integration notes
 
 Dipladenia-MRC is one of the eight checker channels of the inspection image
 processor, one for each sensor image channel. It is hardened flat and handed
-to chip integration as a hard macro. These notes give what the chip must
-provide at the block's boundary and what the hand-off contains. Formats,
-registers and protocol rules are in the Interface document, and the
-floorplan and power grid are derived in the Specification.
+to chip integration as a hard macro. These notes tell you how to place,
+connect and time it. Formats, registers and protocol rules are in the
+Interface document, and the floorplan, power grid and clock tree are derived
+in the Specification.
+
+Unless a figure names another run, it comes from the whole sign-off run
+``closure-1`` (commit 9d61e1b) or from the views that ``make views`` builds
+from the same layout.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 244.08 by 153.36 um with its long edge south.
+Place it in R0 only, since its pins and reserved tracks are not symmetric.
+Its origin must lie a whole number of M6 and M7 track pitches (0.064 um) from
+the chip's track origin, or the reserved tracks of the abstract miss the
+chip's tracks.
+
+All 320 signal pins sit on two edges. Each bus has bit 0 at its west or south
+end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 44 34
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Span
+   * - south
+     - M5
+     - ``fig_data[0..127]``, ``fig_valid``, ``fig_ready``,
+       ``vio_data[0..63]``, ``vio_valid``, ``vio_ready``, from the west
+     - 196 pins, x from 4.14 to 239.92 um
+   * - west
+     - M4
+     - ``scan_in[0..15]``, ``scan_out[0..15]``, ``scan_en``, ``scan_mode``,
+       ``core_rst_n``, ``core_clk``, ``ahb_hclk``, ``ahb_hresetn``, then the
+       AHB-Lite inputs and outputs, from the south
+     - 124 pins, y from 4.14 to 103.84 um
+
+The south order is the render spine's, so the figure source and the defect
+merger connect without crossing. The LEF abstract gives every pin's shape.
+
+Reserved tracks
+---------------
+
+Every fourth M6 and M7 track is left free over the whole block for the
+engine's own top-level buses. On both layers the first track lies at
+0.016 um (y on M6, x on M7) and the tracks repeat every 0.064 um, so the
+reserved ones are 0.256 um apart: 599 run east to west on M6 and 954 run
+south to north on M7. The block's routing, clock trunks and power vias stay
+off them, which the routed-database report shows.
+
+The LEF abstract obstructs M1 to M8 over the block, except that each reserved
+M6 and M7 track has an opening 96 nm wide (the wire and its spacing on each
+side) that runs across the block. A top-level router can lay its buses on
+these tracks straight over the block. Route nothing else over the block
+below M9.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 1.6 um wide, running from y =
+2.15 to 151.21 um. VDD has 24 straps from x = 4.16 um and VSS 23 from x =
+9.28 um, each net every 10.24 um, so the rails alternate every 5.12 um. M8
+and M9 carry power only, and signals use M1 to M7. Connect the chip's bumps
+or grid to the M9 straps.
+
+The static IR drop was analysed on these assumptions, which the chip's bump
+map must meet or better:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Assumption
+   * - Bumps over the block
+     - VDD at (10 + 40i, 10 + 40j) um and VSS 20 um further along both axes,
+       each feeding the block's M9 straps of its net under a 16 um pad, at
+       the bump's row
+   * - Macro power
+     - 4 mW for each fakeram7_64x256, 2 mW for the fakeram_256x64 and the
+       fakeram7_256x32
+   * - Corner
+     - Typical
+   * - Limit
+     - 3 % per rail, static
+
+On that assumption the worst drop is 1.59 % on VDD and 1.57 % on VSS, at two
+SRAM macros (see the IR drop margin record for where it sits). A bump map
+that leaves the block's east edge more than about 15 um from a VDD bump
+column reads higher. The 3 % is the block's own share, from its M9 pins to
+its cells. Drops at different levels add, so the chip's budget must add the
+drop of its own grid and package on top of the block's figure, and keep the
+sum within the chip's limit. The macro powers are assumptions for abstract
+views, so every IR figure is an estimate.
 
 Clocks and resets
 -----------------
@@ -18,8 +112,7 @@ Clocks and resets
    * - Port
      - What the chip provides
    * - ``core_clk``
-     - The render engine's core clock, 1.0 GHz. The block's own tree keeps
-       its skew within 80 ps from the port.
+     - The render engine's core clock, 1.0 GHz.
    * - ``ahb_hclk``
      - The AHB-Lite fabric clock, 250 MHz, asynchronous to ``core_clk``.
        The block needs no phase relation between them.
@@ -33,26 +126,97 @@ Clocks and resets
        synchronizer, so it is timed as an AHB input.
 
 Both clocks enter at their own ports, and the block has no divided or
-generated clock. Each reset acts on its own domain only, and either can be
-pulsed alone while the other domain runs. After every core reset the core
-has no configuration and holds ``fig_ready`` low until software applies one.
-If the figure source goes on with the frame that the reset interrupted,
-apply with the discard bit set so that the rest of that frame is dropped.
+generated clock. The block's own tree keeps the ``core_clk`` sinks (every
+flop and SRAM clock pin) within 80 ps of each other at SS. Balance the chip's
+tree to the latency of the timing models, which is measured from the clock
+port with no driver on it:
 
-In shift mode both clock ports run at 100 MHz with ``scan_en`` and
-``scan_mode`` at 1, and ``scan_mode`` hands the core reset to the port. The
-block has 16 scan chains on ``scan_in`` and ``scan_out``. Tie ``scan_en``
-and ``scan_mode`` low in functional mode.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock tree path at the port
+     - SS
+     - FF
+   * - ``core_clk``
+     - 209.7 to 277.5 ps
+     - 131.2 to 171.3 ps
+   * - ``ahb_hclk``
+     - 139.2 to 156.2 ps
+     - 86.4 to 95.7 ps
+
+The shortest ``core_clk`` paths reach the SRAM clock pins, which the tree
+clocks about 30 ps before the earliest flop to ease the macros' input hold.
+
+Each reset acts on its own domain only, and either can be pulsed alone while
+the other domain runs. A core reset alone clears the core pipeline, its
+configuration, the counters and the frame in progress, and holds
+``fig_ready`` low until software applies a configuration again. If the
+figure source goes on with the frame that the reset interrupted, apply with
+the discard bit set so that the rest of that frame is dropped. An AHB reset
+alone returns the registers to their reset values and drops pending
+requests, while the core finishes its frame and the streams go on. The
+Interface document, section Resets, gives the exact behaviour, including
+requests in flight.
 
 Port timing
 -----------
 
-The block is constrained with the port budgets of the Specification, section
-Timing plan, measured from the mean clock arrival at the port. Every port is
-registered in the block, except ``vio_ready``. It drives the output
-register's load and the read pointers of the record queues directly, so
-drive it from a flop at the sink. Every port is timed with a
+The ports are constrained with these budgets, measured from the mean clock
+arrival at the registers of the port's clock. Every port is timed with a
 ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Functional mode
+     - Shift mode (100 MHz)
+   * - ``fig_data``, ``fig_valid``, ``vio_ready``, core ``scan_in``
+     - 400 ps in
+     - 4 ns in
+   * - ``fig_ready``, ``vio_data``, ``vio_valid``, core ``scan_out``
+     - 450 ps out
+     - 4 ns out
+   * - AHB-Lite inputs and outputs
+     - 2.0 ns in and out of ``ahb_hclk``
+     - 4 ns in and out
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 400 ps in, 450 ps out, on ``ahb_hclk``
+     - 4 ns in and out
+
+Every port is registered in the block, except ``vio_ready``. It drives the
+output register's load and the read pointers of the record queues directly,
+so drive it from a flop at the sink.
+
+The stand-alone constraints of ``make views`` (one file for each mode and
+corner) give these budgets as plain numbers against the clock ports, because
+the mean arrival that they count from moves between corners.
+
+Hold inside the block is worse in a flat timing of the processor than in the
+block alone, by 4 to 6 ps on other ASAP7 blocks, since the top's parasitics
+and clock arrivals replace the block's own. The block therefore keeps at
+least 5 ps of hold at every corner: sign-off gives 8.3 ps at FF and 26.1 ps
+at SS in both modes, so about 2 to 4 ps remain at FF in a flat timing. The
+routing stage mends every end to 11 ps on its own extracted wires, because
+sign-off's timer reads the delay cells on the figure inputs up to 5 ps faster
+than the flow's (see the hold margin record). Time the processor flat, with each copy's netlist and parasitics,
+before you rely on the timing models for hold.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chains 0 to 14 are clocked by ``core_clk`` and hold 936 or 937 flops each.
+Chain 15 is clocked by ``ahb_hclk`` and holds the 666 flops of the AHB-Lite
+slave. Every scan flop inverts its data, so a chain of an odd length inverts
+the pattern between its ports. ``make views`` writes the order of every chain
+from ``scan_in`` to ``scan_out`` to ``build/views/mrc_scan.chains``.
+
+In shift mode both clock ports run at 100 MHz with ``scan_en`` and
+``scan_mode`` at 1, and ``scan_mode`` hands the core reset to the port. Tie
+``scan_en`` and ``scan_mode`` low in functional mode.
 
 AHB-Lite subset
 ---------------
@@ -87,10 +251,6 @@ itself.
 Streams
 -------
 
-Both streams sit on the south edge in the render spine's order, ascending
-from the west: ``fig_data``, ``fig_valid``, ``fig_ready``, ``vio_data``,
-``vio_valid``, ``vio_ready``. Each bus has bit 0 at its west end.
-
 The block is built with 16 lanes, so it takes one row of 2,048 pixels every
 128 cycles while records stay within the record-rate condition of the
 Interface document.
@@ -111,70 +271,49 @@ that a layout of many small figures can produce more records than the stream
 carries in a row time of 128 cycles, and then the row takes longer (see the
 Interface document, section Throughput and latency).
 
-Power
------
-
-The block's supply pins are its M9 straps. M8 and M9 carry power only, and
-signals use M1 to M7. Static IR drop is analysed with these assumptions,
-which the chip's bump map must meet or better:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Assumption
-   * - Bumps over the block
-     - One VDD and one VSS bump every 40 um in each direction
-   * - Macro power
-     - 4 mW for each fakeram7_64x256, 2 mW for the fakeram_256x64 and the
-       fakeram7_256x32
-   * - Corner
-     - Typical
-   * - Limit
-     - 3 % per rail, static
-
-The 3 % is the block's own share, from the bumps to its cells. Drops at
-different levels add, so the chip's budget must leave room for the chip grid
-and package on top of the block's share. The macro powers are assumptions
-for abstract views, so every IR figure is an estimate.
-
-Reserved tracks
----------------
-
-Every fourth M6 and M7 track, counted from the first track of the grid, is
-left free over the whole block for the engine's own top-level buses. The
-block's routing stays off them, and the clock trunks and stacked power vias
-use the other tracks. The LEF abstract shows these tracks open and obstructs
-the rest of M6 and M7.
-
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database that sign-off
-checks, so the views and the sign-off report describe the same layout.
+``make views`` builds every view from the routed database that sign-off
+checks, and ``make signoff`` builds them before it runs the sign-off, which
+proves the committed LEF and timing models equal to those it just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 34 50
 
    * - View
+     - Path
      - Contents
    * - GDS
-     - The full layout with the SRAM macros merged
+     - ``build/views/mrc.gds``
+     - The merged layout that sign-off judged. The SRAM macros are empty
+       cells, as the kit ships no layout for them.
    * - LEF
-     - Abstract with the pins in the order above, the M9 supply straps, and
-       the reserved M6 and M7 tracks left open
+     - ``views/mrc.lef``
+     - Outline, pins in the order above, M9 supply straps, obstructions with
+       the reserved M6 and M7 tracks open
    * - Liberty
-     - Timing model of the block at the slow and fast corners
+     - ``views/mrc_ss.lib``, ``views/mrc_ff.lib``
+     - Timing models at SS (setup) and FF (hold), functional mode, each
+       written with only its own corner loaded
    * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
+     - ``build/views/mrc.v``
+     - Routed netlist with the scan chains stitched
+   * - Scan chains
+     - ``build/views/mrc_scan.chains``
+     - Flop order of every chain
    * - SPEF
-     - Parasitics extracted from the routed database
+     - ``build/views/mrc_ss.spef``, ``_tt``, ``_ff``
+     - Parasitics extracted at each corner
    * - SDC
-     - Constraints by mode (functional and shift), arranged by clock and
-       interface
+     - ``build/views/mrc_func_ss.sdc`` and the other five
+     - Stand-alone constraints for each mode and corner
+
+Estimates
+---------
 
 The SRAM macros have abstract views with a typical timing view only, and
-sign-off derates them by 10 %. Every timing, power and IR figure that rests
-on them, in the hand-off and in the Specification, is an estimate.
+sign-off derates them by 10 %. Every timing figure of a path through an
+SRAM, the timing models, the power figure and every IR figure rest on these
+views or on the assumed macro powers, so they are estimates.
