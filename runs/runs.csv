@@ -23,3 +23,4 @@ clean-3,2026-12-20,clean checkout of 5153856 at 16 lanes (53478 cells),signoff p
 grid-m8,2026-12-20,clone of c3e95ab with the grid of 127f619 (53478 cells),route and signoff ir grid drc routing slack,124.3,0.0,3.3,0,0 (80 of 400 windows),20433,57.2,63117,18_ir_margin.rst
 skew-4,2026-12-20,clone of 74fbff2 with the SRAM clock aim and hold mend of c8cb279 (53478 cells),signoff timing placement macros grid routing drc ir structure equiv crossings,113.8,0.0,8.0,0,0 (80 of 400 windows),20405,57.1,62588,16_sram_clock_aim.rst
 closure-1,2026-12-20,clean checkout of 9d61e1b at 16 lanes (53478 cells),signoff pass and every project check,134.8,0.0,8.3,0,0 (80 of 400 windows),20402,57.1,62713,21_closure_run.rst
+release-1,2026-12-21,clean checkout of ffc6cb3 at 16 lanes (53478 cells),signoff pass and release pass,134.8,0.0,8.3,0,0 (80 of 400 windows),20402,57.1,62713,22_release.rst

@@ -20,6 +20,14 @@ run.
 
 ## Status
 
+**Release 1.0 is commit ffc6cb3, and the block is signed off.** `make signoff`
+from a clean checkout of ffc6cb3 (run `release-1`) gave SIGNOFF PASS with
+every project script passing, and `signoff run signoff/mrc.toml --release` on
+that build gave SIGNOFF PASS against the release bars
+(`runs/22_release.rst`). Its layout is identical to that of the closure run
+below, and its figures agreed with the recorded ones. The commits after
+ffc6cb3 change only the README and the run records.
+
 The RTL is frozen at commit d99c558. `make signoff` from a clean checkout of
 commit 9d61e1b (run `closure-1`, `runs/21_closure_run.rst`) rebuilt the block
 through a routed, scan-stitched GDS and the hand-off views, and the whole
