@@ -8,27 +8,9 @@ file mkdir $results $reports
 # Runs repeat exactly only at a fixed thread count
 set_thread_count 6
 
-# Read technology and cell views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
-
-# Read the slow corner
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] {
-      read_liberty $file
-    }
-  }
-}
-foreach master $sram_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+# Read the kit's views at the slow corner
+source [file dirname [info script]]/kit_views.tcl
+read_kit_views $platform SS {LVT RVT SLVT} 0
 
 # Keep repair to LVT and SLVT, and away from weak, scan and gating cells
 # The plan uses LVT throughout and SLVT on critical paths, so RVT is left out too.

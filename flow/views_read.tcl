@@ -8,35 +8,12 @@ file mkdir $views
 # Runs repeat exactly only at a fixed thread count
 set_thread_count 8
 
-# Read technology and cell views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
-
-# Read Liberty at the session's corners
+# Read the kit's views at the session's corners
 # RVT is left out, as in the flow; the check after read_db stops on any cell without
-# a timing view. The SRAMs have a typical view only, which the constraints derate.
+# a timing view.
 set corners [string tolower $::env(VIEWS_CORNERS)]
-define_corners {*}$corners
-foreach corner $corners {
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set files [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_*]
-      if {[llength $files] != 1} {
-        error "[llength $files] Liberty files for $group $vt at $corner, expected one"
-      }
-      read_liberty -corner $corner [lindex $files 0]
-    }
-  }
-  foreach master $sram_masters {
-    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-  }
-}
+source [file dirname [info script]]/kit_views.tcl
+read_kit_views $platform [string toupper $corners] {LVT SLVT}
 
 read_db $results/6_final.odb
 set block [ord::get_db_block]

@@ -22,25 +22,9 @@ if {![file isfile $database]} {
   stop "core clock skew" "$database is missing"
 }
 
-# Read the views at the slow corner
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] {
-      read_liberty $file
-    }
-  }
-}
-foreach master $sram_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+# Read the views at the slow corner, as the flow does
+source [file join [file dirname [info script]] .. flow kit_views.tcl]
+read_kit_views $platform SS {LVT RVT SLVT} 0
 puts "skew: reading $database"
 read_db $database
 set block [ord::get_db_block]
