@@ -9,9 +9,9 @@ PNR_LOGS ?= $(PNR_DIR)/logs
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PNR_STAMPS = $(PNR_DIR)/stamps/$(subst /,_,$(PNR_RESULTS))
 
-FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS := flow/common.tcl flow/kit_views.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/rules.tcl
-PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/rules.tcl
+PLACE_SCRIPTS := flow/common.tcl flow/kit_views.tcl flow/place.tcl flow/rules.tcl
 
 FLOORPLAN_ODB := $(PNR_RESULTS)/2_floorplan.odb
 PLACE_ODB := $(PNR_RESULTS)/3_place.odb

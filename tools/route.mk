@@ -53,7 +53,7 @@ endef
 # clean checkout. Any other placed design is taken as it stands.
 $(ROUTE_STAMPS)/stitch.sha256: $(filter $(PLACE_ODB),$(ROUTE_INPUT)) FORCE
 	@test -f $(ROUTE_INPUT) || { echo "stitch: $(ROUTE_INPUT) is missing, run make place first" >&2; exit 1; }
-	$(call pnr_stamp,$@,$(ROUTE_INPUT) $(ROUTE_SDC) flow/common.tcl flow/rules.tcl flow/scan_stitch.tcl)
+	$(call pnr_stamp,$@,$(ROUTE_INPUT) $(ROUTE_SDC) flow/common.tcl flow/kit_views.tcl flow/rules.tcl flow/scan_stitch.tcl)
 
 $(STITCH_ODB): $(ROUTE_STAMPS)/stitch.sha256
 	@rm -f $@
@@ -61,7 +61,7 @@ $(STITCH_ODB): $(ROUTE_STAMPS)/stitch.sha256
 	@grep -E "^scan stitch:" $(ROUTE_LOGS)/stitch.log
 
 $(ROUTE_STAMPS)/cts.sha256: $(STITCH_ODB) FORCE
-	$(call pnr_stamp,$@,$(STITCH_ODB) $(ROUTE_SDC) flow/rules.tcl flow/corners.tcl flow/cts.tcl)
+	$(call pnr_stamp,$@,$(STITCH_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/cts.tcl)
 
 $(CTS_ODB): $(ROUTE_STAMPS)/cts.sha256
 	@rm -f $@
@@ -69,7 +69,7 @@ $(CTS_ODB): $(ROUTE_STAMPS)/cts.sha256
 	@grep -E "^cts:" $(ROUTE_LOGS)/cts.log
 
 $(ROUTE_STAMPS)/route.sha256: $(CTS_ODB) FORCE
-	$(call pnr_stamp,$@,$(CTS_ODB) $(ROUTE_SDC) flow/rules.tcl flow/corners.tcl flow/route.tcl tools/route.mk)
+	$(call pnr_stamp,$@,$(CTS_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/route.tcl tools/route.mk)
 
 $(ROUTE_ODB): $(ROUTE_STAMPS)/route.sha256
 	@rm -f $@
@@ -77,7 +77,7 @@ $(ROUTE_ODB): $(ROUTE_STAMPS)/route.sha256
 	@grep -E "^route:" $(ROUTE_LOGS)/route.log
 
 $(ROUTE_STAMPS)/final.sha256: $(ROUTE_ODB) FORCE
-	$(call pnr_stamp,$@,$(ROUTE_ODB) $(ROUTE_SDC) flow/common.tcl flow/finish.tcl)
+	$(call pnr_stamp,$@,$(ROUTE_ODB) $(ROUTE_SDC) flow/common.tcl flow/kit_views.tcl flow/finish.tcl)
 
 $(FINAL_ODB): $(ROUTE_STAMPS)/final.sha256
 	@rm -f $@

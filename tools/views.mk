@@ -17,8 +17,8 @@ VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chai
 VIEWS_CHECKED = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STAMPS)/$(mode)_$(corner).checked)) \
   $(foreach corner,$(MODEL_CORNERS),$(VIEWS_STAMPS)/model_$(corner).checked)
 VIEWS_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR)
-CORNER_SCRIPTS := flow/views_read.tcl flow/views.tcl constraints/mrc_func.sdc
-SDC_SCRIPTS := flow/views_read.tcl flow/views_sdc.tcl
+CORNER_SCRIPTS := flow/kit_views.tcl flow/views_read.tcl flow/views.tcl constraints/mrc_func.sdc
+SDC_SCRIPTS := flow/kit_views.tcl flow/views_read.tcl flow/views_sdc.tcl
 # A model may miss the flat port slacks by this much, in ps; its output tables are
 # interpolated between loads, which costs up to 1 ps here
 MODEL_TOLERANCE := 2.0
