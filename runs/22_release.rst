@@ -1,14 +1,21 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ffc6cb3. It holds the closure run's design, flow and
-committed views unchanged, and adds only the README, the tools README and the
-closure record. Two whole runs were made on it.
+Release 1.0 is commit 0f552cc. It holds the closure run's design, flow and
+committed views, with the README, the closure record and one clean-up: the
+kit's views, which four scripts read each in their own copy, are read by one
+script (``flow/kit_views.tcl``). Two pairs of whole runs were made, first on
+ffc6cb3, before the clean-up, and then on 0f552cc. Both gave the same layout
+byte for byte, and every verdict was SIGNOFF PASS.
+
+First pair, on ffc6cb3
+----------------------
 
 A clean checkout of ffc6cb3, with ``build/`` a link to an empty folder, ran
 ``make signoff THREADS=8`` (run ``release-1``). It rebuilt synthesis to GDS
 and the views, and its final DEF, netlist and database are identical byte for
-byte to those of the closure run (the GDS differs only in its header)::
+byte to those of the closure run (the GDS differs only in the time stamps of its
+library and cell records)::
 
     make signoff at commit ffc6cb3, LANES=16
     LAYOUT   views          build/flow, 6_final.{def,odb,v,gds} content d208c8cb2726ba93
@@ -46,8 +53,34 @@ setup at SS / hold at FF            +134.8 / +8.3 ps        +134.8 / +8.3 ps
 static IR drop VDD / VSS            1.59 / 1.57 %           1.59 / 1.57 %
 =================================== ======================= =======================
 
-CI's steps were rehearsed on the same commit in a clean clone, with an empty
-HOME: 10 passed, 0 failed, in about 9 minutes.
+Second pair, on 0f552cc
+-----------------------
+
+A clean checkout of 0f552cc ran ``make signoff THREADS=8`` (run
+``release-2``). Its final DEF, netlist and database are identical byte for
+byte to those of ``release-1`` and of the closure run, and so are the views
+that ``make views`` built::
+
+    make signoff at commit 0f552cc, LANES=16
+    PASS     sign-off        1310 s, exit 0, SIGNOFF PASS mrc: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS     checks            14 s
+    PASS     routed-check      15 s
+    PASS     scan-shift         6 s
+    PASS     layout         sign-off, routed report and views read one layout
+    signed off: every step passed
+
+Then ``signoff run signoff/mrc.toml --release -j 8 --out
+build/signoff/release`` on the same build gave SIGNOFF PASS against the
+release bars, with ``"release": true`` and nothing left out::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1341 s
+    PASS  mutants      2 of 2 items passed, 1354 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mrc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI's steps were rehearsed on each commit in a clean clone, with CI=true and
+an empty HOME: 10 passed, 0 failed, in about 9 and 10 minutes.
 
 Not run: a flat timing of the processor, the mutants' second draw (see the
 mutant survivor record), and the deck on the 320 windows that sign-off did

@@ -24,3 +24,4 @@ grid-m8,2026-12-20,clone of c3e95ab with the grid of 127f619 (53478 cells),route
 skew-4,2026-12-20,clone of 74fbff2 with the SRAM clock aim and hold mend of c8cb279 (53478 cells),signoff timing placement macros grid routing drc ir structure equiv crossings,113.8,0.0,8.0,0,0 (80 of 400 windows),20405,57.1,62588,16_sram_clock_aim.rst
 closure-1,2026-12-20,clean checkout of 9d61e1b at 16 lanes (53478 cells),signoff pass and every project check,134.8,0.0,8.3,0,0 (80 of 400 windows),20402,57.1,62713,21_closure_run.rst
 release-1,2026-12-21,clean checkout of ffc6cb3 at 16 lanes (53478 cells),signoff pass and release pass,134.8,0.0,8.3,0,0 (80 of 400 windows),20402,57.1,62713,22_release.rst
+release-2,2026-12-21,clean checkout of 0f552cc at 16 lanes (53478 cells),signoff pass and release pass,134.8,0.0,8.3,0,0 (80 of 400 windows),20402,57.1,62713,22_release.rst

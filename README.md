@@ -20,13 +20,14 @@ run.
 
 ## Status
 
-**Release 1.0 is commit ffc6cb3, and the block is signed off.** `make signoff`
-from a clean checkout of ffc6cb3 (run `release-1`) gave SIGNOFF PASS with
+**Release 1.0 is commit 0f552cc, and the block is signed off.** `make signoff`
+from a clean checkout of 0f552cc (run `release-2`) gave SIGNOFF PASS with
 every project script passing, and `signoff run signoff/mrc.toml --release` on
 that build gave SIGNOFF PASS against the release bars
-(`runs/22_release.rst`). Its layout is identical to that of the closure run
-below, and its figures agreed with the recorded ones. The commits after
-ffc6cb3 change only the README and the run records.
+(`runs/22_release.rst`). Its routed database, DEF, netlist and views are
+identical byte for byte to those of the closure run below, and its figures
+agreed with the recorded ones. The commits
+after 0f552cc change only the README and the run records.
 
 The RTL is frozen at commit d99c558. `make signoff` from a clean checkout of
 commit 9d61e1b (run `closure-1`, `runs/21_closure_run.rst`) rebuilt the block
