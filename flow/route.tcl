@@ -236,7 +236,6 @@ proc mend_sram_hold {margin} {
     }
   }
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  set index 0
   set sizes [dict create]
   dict for {gate pins} $short {
     set flop [[net_driver [[[$block findInst $gate] findITerm A] getNet]] getInst]
@@ -251,7 +250,6 @@ proc mend_sram_hold {margin} {
       }
     }
     dict incr sizes $size
-    incr index
   }
   puts "route: [dict size $short] drivers of SRAM inputs delayed at their flops[join [lmap {size count} $sizes {format ", %d %s" $count $size}] {}]"
 }
@@ -378,7 +376,7 @@ proc feeds_sram {inst {depth 0}} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && ([[$load getMaster] isBlock] || ($depth < 4
-        && [regexp {^(HB|BUF|INV)} [[$load getMaster] getName]] && [feeds_sram $load [incr depth]]))} {
+        && [regexp {^(HB|BUF|INV)} [[$load getMaster] getName]] && [feeds_sram $load [expr {$depth + 1}]]))} {
       return 1
     }
   }
