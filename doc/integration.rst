@@ -129,7 +129,7 @@ Both clocks enter at their own ports, and the block has no divided or
 generated clock. The block's own tree keeps the ``core_clk`` sinks (every
 flop and SRAM clock pin) within 80 ps of each other at SS. Balance the chip's
 tree to the latency of the timing models, which is measured from the clock
-port with no driver on it:
+port with no driver on it, at a clock transition of 0 ps and a rising edge:
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,10 @@ that build gave SIGNOFF PASS against the release bars
 (`runs/22_release.rst`). Its routed database, DEF, netlist and views are
 identical byte for byte to those of the closure run below, and its figures
 agreed with the recorded ones. The commits
-after 0f552cc change only the README and the run records.
+after 0f552cc change only the README, the run records, the integration notes
+and one count that the routing stage prints (the hold cells in front of SRAM
+inputs); a rebuild of the routing stage after that fix gave the same database
+byte for byte and the same count.
 
 The RTL is frozen at commit d99c558. `make signoff` from a clean checkout of
 commit 9d61e1b (run `closure-1`, `runs/21_closure_run.rst`) rebuilt the block
