@@ -3,13 +3,18 @@
 source [file dirname [info script]]/common.tcl
 set_thread_count 8
 
-read_db $results/6_route.odb
+read_db $results/6_eco.odb
 set block [ord::get_db_block]
 
-# Fill the empty sites
+# Fill the empty sites, decoupling cells first
 # The kit has filler cells but no metal fill rules, so only the rows are filled. Each
-# threshold voltage in use needs its own fillers beside its cells.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# threshold voltage in use needs its own fillers beside its cells. The placer takes the
+# widest cell that fits a gap, so decoupling cells, four sites and wider, fill every gap
+# they fit, and plain fillers the rest.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose -report_file_name $reports/6_final_placement.rpt
 if {[file exists $reports/6_final_placement.rpt] && [file size $reports/6_final_placement.rpt] > 0} {
@@ -19,12 +24,20 @@ if {[file exists $reports/6_final_placement.rpt] && [file size $reports/6_final_
 # Check every instance is placed and every supply pin is on the grid
 set unplaced 0
 set fillers 0
+set filler_area 0.0
+set decaps 0
+set decap_area 0.0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
     incr fillers
+    set filler_area [expr {$filler_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  } elseif {[string match DECAP* [$master getName]]} {
+    incr decaps
+    set decap_area [expr {$decap_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
   }
 }
 if {$unplaced > 0} {
@@ -33,7 +46,8 @@ if {$unplaced > 0} {
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -error_file $reports/6_final_power_grid_$net_name.rpt
 }
-puts "finish: $fillers filler cells, [expr {[llength [$block getInsts]] - $fillers}] other instances"
+puts [format "finish: %d decoupling cells (%.1f um2), %d filler cells (%.1f um2), %d other instances" \
+  $decaps $decap_area $fillers $filler_area [expr {[llength [$block getInsts]] - $fillers - $decaps}]]
 
 # Trace every scan chain through the final netlist
 # Each chain must run from its scan_in port through the flops that stitching gave it, in
@@ -116,8 +130,8 @@ if {$other_markers > 0} {
 }
 
 # Save the final database, DEF and netlist
-# Taps and fillers carry no logic, so the netlist leaves them out.
+# Taps, fillers and decoupling cells carry no logic, so the netlist leaves them out.
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v
 puts "finish: wrote 6_final.odb, 6_final.def and 6_final.v"

@@ -11,6 +11,15 @@ synth = "$flow/1_synth.v"
 def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"
 
+# The spare-cell ECO against the routed layout it started from
+# The ECO stage adds the spare groups to the routed database of the same build, and
+# finishing fills the rows afresh; every other instance, pin and the outline stay put.
+[frozen]
+start = "$flow/6_route.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare*"]
+reason = "the spare groups of the specification's spare-cell plan (tie cells included) are added by the ECO stage, and each spare flop hangs on the nearest free-running clock leaf"
+
 # Static IR drop at the chip's bump assumption
 # VDD bumps sit at (10 + 40i, 10 + 40j) um and VSS bumps 20 um further along both axes.
 # Each bump is fed at its centre row on every M9 strap of its net that lies under a
