@@ -11,6 +11,7 @@ ROUTE_INPUT ?= $(FLOW_DIR)/3_place.odb
 STITCH_ODB := $(ROUTE_RESULTS)/4_stitch.odb
 CTS_ODB := $(ROUTE_RESULTS)/5_cts.odb
 ROUTE_ODB := $(ROUTE_RESULTS)/6_route.odb
+ECO_ODB := $(ROUTE_RESULTS)/6_eco.odb
 FINAL_ODB := $(ROUTE_RESULTS)/6_final.odb
 FINAL_DEF := $(ROUTE_RESULTS)/6_final.def
 FINAL_GDS := $(ROUTE_RESULTS)/6_final.gds
@@ -19,7 +20,8 @@ FINAL_GDS := $(ROUTE_RESULTS)/6_final.gds
 NET_LAYER_COMMAND := set_net_routing -layers
 
 ROUTE_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS) \
-  SDC_FILE=$(ROUTE_SDC) PLACED_DB=$(ROUTE_INPUT) NET_LAYER_COMMAND="$(NET_LAYER_COMMAND)"
+  SDC_FILE=$(ROUTE_SDC) PLACED_DB=$(ROUTE_INPUT) NET_LAYER_COMMAND="$(NET_LAYER_COMMAND)" \
+  ECO_INPUT=$(ROUTE_ODB)
 
 # GDS merge: the kit's cell layouts, and macros without a layout of their own
 GDS_TECH = $(PNR_PLATFORM)/KLayout/asap7.lyt
@@ -29,11 +31,12 @@ GDS_LEFS = $(addprefix $(PNR_PLATFORM)/lef/, asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_64x256.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
-.PHONY: stitch cts route final gds routed-check routed-check-selftest
+.PHONY: stitch cts route eco final gds routed-check routed-check-selftest
 
 stitch: $(STITCH_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -76,8 +79,18 @@ $(ROUTE_ODB): $(ROUTE_STAMPS)/route.sha256
 	$(call route_run,route,flow/route.tcl)
 	@grep -E "^route:" $(ROUTE_LOGS)/route.log
 
-$(ROUTE_STAMPS)/final.sha256: $(ROUTE_ODB) FORCE
-	$(call pnr_stamp,$@,$(ROUTE_ODB) $(ROUTE_SDC) flow/common.tcl flow/kit_views.tcl flow/finish.tcl)
+# Spare groups go onto the routed database in a stage of their own, whose database a
+# later metal-only change starts from
+$(ROUTE_STAMPS)/eco.sha256: $(ROUTE_ODB) FORCE
+	$(call pnr_stamp,$@,$(ROUTE_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/eco.tcl)
+
+$(ECO_ODB): $(ROUTE_STAMPS)/eco.sha256
+	@rm -f $@
+	$(call route_run,eco,flow/eco.tcl)
+	@grep -E "^eco:" $(ROUTE_LOGS)/eco.log
+
+$(ROUTE_STAMPS)/final.sha256: $(ECO_ODB) FORCE
+	$(call pnr_stamp,$@,$(ECO_ODB) $(ROUTE_SDC) flow/common.tcl flow/kit_views.tcl flow/finish.tcl)
 
 $(FINAL_ODB): $(ROUTE_STAMPS)/final.sha256
 	@rm -f $@
