@@ -137,3 +137,37 @@ routed-check-selftest: $(FINAL_ODB)
 	@test $$(grep -c "^FAIL" $(ROUTE_DIR)/selftest/bad.log) -eq 3 \
 	  || { echo "routed-check-selftest: the bad DEF did not fail exactly its three checks" >&2; exit 1; }
 	@echo "routed-check-selftest: the final DEF passes, the damaged copy fails all three checks"
+
+# Spare groups of the final DEF
+.PHONY: spare-check spare-check-selftest
+SPARE_CHECK_ARGS = --platform $(PNR_PLATFORM)
+spare-check: $(FINAL_ODB)
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --def $(FINAL_DEF)
+
+# The spare check must pass the final DEF and fail a copy that damages each of its
+# seven items once, each by one fault except the reach and the share
+SPARE_SELFTEST_FAULTS := "group contents .*, 1 incomplete, first g[0-9]{3} \(xor missing\)" \
+  "tie nets .*; 1 group with a fault, first spare_g[0-9]{3}_nand0 B is open" \
+  "spare flop clocks .*; 1 off a leaf net" \
+  "spare outputs open .*; 1 output pin on a net, first spare_g[0-9]{3}_inv0 Y" \
+  "group reach .*; [0-9]+ beyond" \
+  "halos and M6/M7 .*; 1 spare cell in a halo, first spare_g[0-9]{3}_buf .*; 1 tie net on M6/M7" \
+  "spare share .* at most"
+spare-check-selftest: $(FINAL_ODB)
+	@mkdir -p $(ROUTE_DIR)/selftest
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --def $(FINAL_DEF) \
+	  > $(ROUTE_DIR)/selftest/spares_good.log 2>&1 || { cat $(ROUTE_DIR)/selftest/spares_good.log; exit 1; }
+	@grep -E "^PASS|passed," $(ROUTE_DIR)/selftest/spares_good.log
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --make-bad-def $(FINAL_DEF) $(ROUTE_DIR)/selftest/spares_bad.def
+	@if python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --def $(ROUTE_DIR)/selftest/spares_bad.def \
+	    > $(ROUTE_DIR)/selftest/spares_bad.log 2>&1; then \
+	  cat $(ROUTE_DIR)/selftest/spares_bad.log; echo "spare-check-selftest: the check passed a bad DEF" >&2; exit 1; \
+	fi
+	@grep -E "^FAIL|passed," $(ROUTE_DIR)/selftest/spares_bad.log
+	@for fault in $(SPARE_SELFTEST_FAULTS); do \
+	  grep -qE "^FAIL  $$fault" $(ROUTE_DIR)/selftest/spares_bad.log \
+	    || { echo "spare-check-selftest: the bad DEF has no line matching FAIL  $$fault" >&2; exit 1; }; \
+	done
+	@test $$(grep -c "^FAIL" $(ROUTE_DIR)/selftest/spares_bad.log) -eq 7 \
+	  || { echo "spare-check-selftest: the bad DEF did not fail exactly its seven items" >&2; exit 1; }
+	@echo "spare-check-selftest: the final DEF passes, the damaged copy fails each of the seven items"

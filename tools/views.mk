@@ -7,10 +7,11 @@ VIEWS_STAMPS = $(VIEWS_DIR)/stamps
 VIEWS_MODES := func shift
 VIEWS_CORNERS := ss tt ff
 MODEL_CORNERS := ss ff
-COMMITTED_VIEWS := views/mrc.lef $(foreach corner,$(MODEL_CORNERS),views/mrc_$(corner).lib)
+COMMITTED_VIEWS := views/mrc.lef $(foreach corner,$(MODEL_CORNERS),views/mrc_$(corner).lib) views/mrc_spares.csv
 
 VIEWS_DATABASE = $(addprefix $(VIEWS_RESULTS)/6_final.,def odb v gds)
 VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chains $(VIEWS_DIR)/mrc.lef \
+  $(VIEWS_DIR)/mrc_spares.csv \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mrc_$(corner).spef) \
   $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/mrc_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mrc_$(mode)_$(corner).sdc))
@@ -75,6 +76,14 @@ $(VIEWS_STAMPS)/lef.sha256: views-database FORCE
 $(VIEWS_DIR)/mrc.lef: $(VIEWS_STAMPS)/lef.sha256
 	python3 scripts/write_lef.py --def $(VIEWS_RESULTS)/6_final.def --platform $(PNR_PLATFORM) --output $@
 
+# Spare cell map from the final DEF
+$(VIEWS_STAMPS)/spares.sha256: views-database FORCE
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.def scripts/write_spare_map.py scripts/check_spares.py)
+
+$(VIEWS_DIR)/mrc_spares.csv: $(VIEWS_STAMPS)/spares.sha256
+	@rm -f $@
+	python3 scripts/write_spare_map.py --def $(VIEWS_RESULTS)/6_final.def --output $@
+
 # Parasitics at each corner, and the timing model at the slow and fast ones
 # Each corner has a session of its own, so that a model sees its own corner's
 # Liberty alone.
@@ -123,7 +132,8 @@ endef
 $(foreach corner,$(MODEL_CORNERS),$(eval $(call views_model_rules,$(corner))))
 
 # Copy the small text views into views/, where sign-off compares them with each build
-views-update: $(VIEWS_DIR)/mrc.lef $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/mrc_$(corner).lib)
+views-update: $(VIEWS_DIR)/mrc.lef $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/mrc_$(corner).lib) \
+  $(VIEWS_DIR)/mrc_spares.csv
 	@mkdir -p views
 	@for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$(basename $$view) $$view; echo "views-update: $$view"; done
 
