@@ -65,6 +65,10 @@ built = "build/views/mrc_ss.lib"
 committed = "views/mrc_ff.lib"
 built = "build/views/mrc_ff.lib"
 
+[[rebuilt]]
+committed = "views/mrc_spares.csv"
+built = "build/views/mrc_spares.csv"
+
 # Modes
 [[mode]]
 name = "func"
