@@ -102,6 +102,20 @@ drop of its own grid and package on top of the block's figure, and keep the
 sum within the chip's limit. The macro powers are assumptions for abstract
 views, so every IR figure is an estimate.
 
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+From release 1.1 the rows hold the kit's DECAP cells in every gap of four
+sites or more, in LVT and SLVT, and plain fillers only in the rest. The
+prototype layout of run ``eco-proto`` holds 56,659 of them, about 147 pF
+between VDD and VSS, or 3.9 fF/um2 over the block's area. The capacitance
+is an estimate from the kit's transistor models at TT (run ``decap-tt``),
+because the kit's views give none. The LEF abstract and the timing models
+carry none of it either, and the block's static IR figures do not change
+with it. No dynamic IR analysis of the block has been run, so if the chip's
+own analysis counts on the block's decoupling, take it as this estimate,
+spread over the rows.
+
 Clocks and resets
 -----------------
 
@@ -271,6 +285,54 @@ that a layout of many small figures can produce more records than the stream
 carries in a row time of 128 cycles, and then the row takes longer (see the
 Interface document, section Throughput and latency).
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the block carries groups of twelve spare cells, so that a
+functional fix can be made in metal alone. Every design standard cell lies
+within 25 um (Manhattan, centre to centre) of a complete group. The Specification, section Spare cells
+and decoupling fill, gives the mix, the grid and the delay behind the
+distance. The spare map ``views/mrc_spares.csv`` lists every spare cell
+with its instance, master, group, role, x, y and orientation. In each group
+a TIELOx1 drives the net ``spare_gNNN_tielo``, which holds every spare input
+but the flop's clock, and every spare output is open.
+
+To use a spare in a metal-only change:
+
+#. Start from the database that the ECO stage writes, the routed layout
+   with the spares placed, and take from the map the nearest unused cell of
+   the master you need. A spare is unused while all its inputs are on the
+   tie net.
+#. Cut each input that the new function uses off the group's
+   ``spare_gNNN_tielo`` net and join it to the new logic. Inputs that you
+   do not use stay on the tie net.
+#. Join the spare's output to its loads, and cut them off their old driver.
+#. Route the changed nets in M1 to M5. They then stay off the reserved M6
+   and M7 tracks, and the M8 and M9 power grid stays untouched.
+#. Run the finishing stage on the changed database, then compare its cells
+   and their placement with the release's. A metal-only change moves, adds
+   and removes none, so the fill must come out the same.
+
+Keep the wires short on a path near the worst slack. At SS, a NAND2xp5
+driving 25 um to a spare NAND2xp5, which drives 25 um back to the loads,
+adds about 101 ps (run ``spare-delay``), against a worst setup slack of
++134.8 ps.
+
+The spare flop is an SDFHx1 with D, SI and SE on the tie net. Its clock is
+already on a free-running leaf of ``core_clk`` or ``ahb_hclk``, the leaf of
+the nearest register without a clock gate. If the new register needs the
+other clock or a gated clock, move its CLK to a leaf of that clock in the
+same change and run the skew check again. No ASAP7 scan flop has a reset, so
+build any reset into the logic ahead of D with the group's gates.
+
+Spare flops are outside the scan chains. To put a used one into a chain,
+the same metal change joins its SE to the scan enable net of a neighbouring
+flop, takes the SI of one flop in the nearest chain of its clock off its
+net, joins the spare's SI to that net and the spare's QN to the freed SI.
+The chain is then one flop longer, and because every scan flop inverts its
+data, the chain's inversion between its ports flips. The chain order file
+and the test patterns must follow.
+
 Hand-off views
 --------------
 
@@ -303,6 +365,10 @@ proves the committed LEF and timing models equal to those it just built.
    * - Scan chains
      - ``build/views/mrc_scan.chains``
      - Flop order of every chain
+   * - Spare map
+     - ``views/mrc_spares.csv``
+     - Every spare cell: instance, master, group, role, x, y and
+       orientation
    * - SPEF
      - ``build/views/mrc_ss.spef``, ``_tt``, ``_ff``
      - Parasitics extracted at each corner

@@ -849,6 +849,221 @@ purpose, and those rows take longer. The layout results are recorded in the
 runs records, and the findings that each run covers are listed in the Design
 review.
 
+Spare cells and decoupling fill
+-------------------------------
+
+From release 1.1 the block carries groups of spare cells, so that a later
+functional fix can be made in metal alone. The ECO stage (``flow/eco.tcl``)
+places them into free sites of the routed layout and moves no existing
+instance. The finishing stage then fills the rows with decoupling cells
+ahead of plain fillers.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same twelve cells, all in LVT, the block's default
+threshold (masters ``*_ASAP7_75t_L``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Cell
+     - Count
+     - Use
+   * - ``TIELOx1``
+     - 1
+     - Holds the group's spare inputs low
+   * - ``INVx2``
+     - 2
+     - Inversion
+   * - ``NAND2xp5``
+     - 2
+     - Two-input AND terms
+   * - ``NOR2xp67``
+     - 2
+     - Two-input OR terms
+   * - ``AOI22xp5``
+     - 1
+     - With an inverter, a 2:1 mux, since the kit has no mux cell
+   * - ``OAI22xp5``
+     - 1
+     - An OR-AND term
+   * - ``XOR2xp5``
+     - 1
+     - A compare or a counter bit
+   * - ``BUFx4``
+     - 1
+     - Drives a longer wire
+   * - ``SDFHx1``
+     - 1
+     - A register bit. It is a scan flop with QN only, as in the block's
+       chains, so a used spare can be stitched into a chain by a metal
+       change.
+
+The groups are planned on tiles of 20 x 20 um over the core:
+
+#. A group is placed at the centroid of the design's standard cells in
+   every tile that holds at least 60 of them.
+#. A tile that also holds at least 160 instances of the units where a late
+   change is likeliest gets a second group at the centroid of those
+   instances. These units are the reporter ``u_back_end.u_report``, the
+   expander ``u_back_end.u_expand``, the scan-array control in
+   ``u_back_end.u_scan_array`` (its instances named ``flag_*``, ``s1_*``,
+   ``s2_*`` and ``carry_*``, and its clock gates), the AHB-Lite
+   registers ``u_regs`` and the edge merge ``u_front_end.u_edge_merge``.
+#. Any cell that is then more than 20 um (Manhattan) from every planned
+   group brings one more group, at the centroid of such cells in its tile.
+   These are the sparse tiles, such as those over the macros and along the
+   pin edges.
+
+The placer then moves each group's cells to the nearest free sites, a few
+micrometres at most. The rule checked on the final layout is that every
+design standard cell's centre lies within 25 um (Manhattan) of the centre of
+a complete group, taken as the mean of its twelve cells' centres.
+``scripts/check_spares.py`` checks it. The plan works to 20 um so that the
+placer's moves stay inside the 25 um. The rows stop 2.16 um from every
+macro, so no spare lies in a macro's halo.
+
+The 25 um comes from the delay of a spare in a path at SS. A metal change
+that puts a spare into a path makes the old driver run a wire to the spare
+and the spare a wire back to the loads. The kit's signal wire has
+0.81 kohm and 4.3 fF over 25 um. Run ``spare-delay`` (OpenSTA on the kit's
+LVT cells at SS, two NAND2xp5 inputs as the load, no OCV) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - 25 um
+     - 50 um
+   * - Spare NAND2xp5 and wire, to the output of a load
+     - 61 ps
+     - 100 ps
+   * - Spare INVx2 and wire, to the output of a load
+     - 29 ps
+     - 43 ps
+   * - Spare BUFx4 and wire, to the output of a load
+     - 48 ps
+     - 59 ps
+   * - Slew at the loads of the spare NAND2xp5
+     - 102 ps
+     - 185 ps
+   * - Added to a path: NAND2xp5 driver, wire, spare NAND2xp5, wire
+     - 101 ps
+     - 191 ps
+   * - Added to a path: NAND2xp5 driver, wire, spare BUFx4, wire
+     - 84 ps
+     - 142 ps
+
+The wire's own RC delay is small (2.6 ps at 25 um). The cost is the small
+gates charging the wire. At 25 um even the weakest pair fits within the
+block's worst setup slack at SS, +134.8 ps (run ``release-2``), and at 50 um
+it does not. The spare BUFx4 is there for a longer wire, which it drives
+with a slew of 47 ps at 50 um where a NAND2xp5 gives 185 ps. Every change is
+still timed on its own layout.
+
+Ties, outputs and the spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group's TIELOx1 drives net ``spare_gNNN_tielo``, which holds every
+spare input of the group except the flop's clock, 24 pins in all. A metal
+change cuts one input off that net and joins it to the new logic. Spare
+outputs drive nothing. The tie connections use M1 to M3 only, so no spare
+wire lies on the reserved M6 and M7 tracks.
+
+The spare flop's D, SI and SE are tied low. Its CLK joins the nearest
+free-running clock leaf of ``core_clk`` or ``ahb_hclk``, which is the leaf
+net of the nearest register that hangs on the tree through buffers and
+inverters only, with no clock gate. A change that uses the flop then needs
+no clock wire of its own. The flop captures 0 every cycle and adds one
+clock pin (0.46 fF at SS) and a short wire to an existing leaf. On
+``core_clk`` it is a sink under `Core clock skew`_, so the skew check
+counts it in both measures. It forms no related pair, because its data
+inputs are tied and its output is open, so it can widen the arrival spread
+but cannot set the pair figure.
+
+Spare flops are kept out of the scan chains. The chains and their order
+file are fixed at release 1.0, and a spare holds no function to test. A
+spare that a change uses can be put into the nearest chain by the same
+metal change.
+
+Spares, taps, fillers and decoupling cells are the only cells that carry no
+function of the design. Taps tie the wells to the rails, fillers keep the
+wells and implants continuous along the rows, decoupling cells hold charge
+on the supply, and spares are kept for metal-only changes. Every other cell
+serves the function.
+
+Names and count
+~~~~~~~~~~~~~~~
+
+With ``N60`` tiles of at least 60 design cells, ``N160`` of them that also
+hold at least 160 instances of the late-change units, and ``Nfar`` tiles
+that need a group for distant cells, the block has::
+
+   groups      = N60 + N160 + Nfar
+   spare cells = 12 x groups
+
+Every spare instance is named ``spare_gNNN_ROLE``, with ``NNN`` the group's
+number and ``ROLE`` the cell's place in the group, and no other instance
+begins with ``spare_``. ``make views`` writes the spare map
+``views/mrc_spares.csv`` with one line a spare cell: instance, master,
+group, role, x, y and orientation.
+
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+The finishing stage passes ``DECAPx10``, ``x6``, ``x4``, ``x2`` and ``x1``,
+in LVT and SLVT so that each sits beside cells of its own threshold, ahead
+of the plain fillers. The placer takes the widest cell that fits each gap,
+so every gap of four sites (0.216 um, the width of DECAPx1) or more holds
+decoupling cells, and plain fillers take the rest.
+
+Each DECAP cell is a cross-coupled NMOS and PMOS whose gates the other
+device holds at the rails. Run ``decap-tt`` (ngspice with the kit's
+transistor models at TT, 0.7 V) estimates 0.40 fF for DECAPx1 and 4.02 fF
+for DECAPx10 in LVT, about 0.13 fF for each fin of the pair, flat up to
+1 GHz. SLVT cells give 1 % more.
+
+The amount is not sized to a target. The fill takes what the rows leave
+after placement and the spares, at no area cost, because those sites would
+otherwise hold plain fillers. For scale, the prototype's fill (see
+`Counts`_) holds about seven and a half times the capacitance that the logic
+outside the SRAM macros switches in a cycle, about 19 pF from the power
+estimate of run ``closure-1``.
+
+The fill does not cover these:
+
+* The kit's views give no capacitance for the DECAP cells (LEF class
+  ``CORE SPACER``, no Liberty cell), so neither the flow nor the sign-off
+  sees it.
+* No dynamic IR analysis is run. The static IR check is unchanged, because
+  decoupling cells draw no static current in it.
+* The power estimate leaves out their leakage, about 1.2 uA at TT (run
+  ``decap-tt``).
+* The SRAM macros' own decoupling is not known from their abstract views.
+
+Counts
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item, run ``eco-proto``
+     - Count
+   * - Spare groups
+     - 99
+   * - Spare cells
+     - 1,188, about 1.9 % of the standard cells
+   * - Decoupling cells
+     - 56,659, 12,315 um2
+   * - Decoupling capacitance (with the ``decap-tt`` estimates)
+     - 146.9 pF
+   * - Plain fillers
+     - 52,955, 1,096 um2
+
 Status
 ------
 
