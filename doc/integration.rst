@@ -107,7 +107,7 @@ Decoupling fill
 
 From release 1.1 the rows hold the kit's DECAP cells in every gap of four
 sites or more, in LVT and SLVT, and plain fillers only in the rest. The
-prototype layout of run ``eco-proto`` holds 56,659 of them, about 147 pF
+release 1.1 layout (run ``eco-1``) holds 56,523 of them, about 146.5 pF
 between VDD and VSS, or 3.9 fF/um2 over the block's area. The capacitance
 is an estimate from the kit's transistor models at TT (run ``decap-tt``),
 because the kit's views give none. The LEF abstract and the timing models
@@ -290,8 +290,8 @@ Spare cells and metal-only changes
 
 From release 1.1 the block carries groups of twelve spare cells, so that a
 functional fix can be made in metal alone. Every design standard cell lies
-within 25 um (Manhattan, centre to centre) of a complete group. The Specification, section Spare cells
-and decoupling fill, gives the mix, the grid and the delay behind the
+within 25 um (Manhattan, centre to centre) of a complete group. The
+Specification, section Spare cells and decoupling fill, gives the mix, the grid and the delay behind the
 distance. The spare map ``views/mrc_spares.csv`` lists every spare cell
 with its instance, master, group, role, x, y and orientation. In each group
 a TIELOx1 drives the net ``spare_gNNN_tielo``, which holds every spare input
@@ -307,8 +307,11 @@ To use a spare in a metal-only change:
    ``spare_gNNN_tielo`` net and join it to the new logic. Inputs that you
    do not use stay on the tie net.
 #. Join the spare's output to its loads, and cut them off their old driver.
-#. Route the changed nets in M1 to M5. They then stay off the reserved M6
-   and M7 tracks, and the M8 and M9 power grid stays untouched.
+#. Route the changed nets in M2 to M5, as the ECO stage routes the tie
+   nets. They then stay off the reserved M6 and M7 tracks, and the M8 and
+   M9 power grid stays untouched. A change near a clock trunk may use M6
+   and M7 away from the reserved tracks, which the routed-database report
+   checks.
 #. Run the finishing stage on the changed database, then compare its cells
    and their placement with the release's. A metal-only change moves, adds
    and removes none, so the fill must come out the same.
@@ -319,10 +322,10 @@ adds about 101 ps (run ``spare-delay``), against a worst setup slack of
 +134.8 ps.
 
 The spare flop is an SDFHx1 with D, SI and SE on the tie net. Its clock is
-already on a free-running leaf of ``core_clk`` or ``ahb_hclk``, the leaf of
-the nearest register without a clock gate. If the new register needs the
-other clock or a gated clock, move its CLK to a leaf of that clock in the
-same change and run the skew check again. No ASAP7 scan flop has a reset, so
+already on the leaf of the nearest register, of ``core_clk`` or
+``ahb_hclk``, and that leaf is often behind a clock gate. If the new
+register needs another clock or a free-running one, move its CLK to a leaf
+of that clock in the same change and run the skew check again. No ASAP7 scan flop has a reset, so
 build any reset into the logic ahead of D with the group's gates.
 
 Spare flops are outside the scan chains. To put a used one into a chain,

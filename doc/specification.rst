@@ -970,16 +970,21 @@ Ties, outputs and the spare flop
 The group's TIELOx1 drives net ``spare_gNNN_tielo``, which holds every
 spare input of the group except the flop's clock, 24 pins in all. A metal
 change cuts one input off that net and joins it to the new logic. Spare
-outputs drive nothing. The tie connections use M1 to M3 only, so no spare
-wire lies on the reserved M6 and M7 tracks.
+outputs drive nothing. The tie nets are routed below M6, so no spare wire
+lies on the reserved M6 and M7 tracks.
 
-The spare flop's D, SI and SE are tied low. Its CLK joins the nearest
-free-running clock leaf of ``core_clk`` or ``ahb_hclk``, which is the leaf
-net of the nearest register that hangs on the tree through buffers and
-inverters only, with no clock gate. A change that uses the flop then needs
-no clock wire of its own. The flop captures 0 every cycle and adds one
-clock pin (0.46 fF at SS) and a short wire to an existing leaf. On
-``core_clk`` it is a sink under `Core clock skew`_, so the skew check
+The spare flop's D, SI and SE are tied low. Its CLK joins the clock leaf
+of the nearest register, of ``core_clk`` or ``ahb_hclk``, and no leaf takes
+more than one spare flop. A change that uses the flop then needs no clock
+wire of its own. Most registers sit behind clock gates, so the spare
+usually shares its neighbours' gated clock, and a change that needs
+another clock moves the pin to another leaf. The flop captures 0 whenever
+its leaf runs and adds one clock pin (0.46 fF at SS) and a short wire to
+an existing leaf. The leaf's wires are extended, not laid again, so the
+other sinks' arrivals hardly move. An earlier trial that took up and
+rerouted the whole leaf, and hung several spares on each free-running
+leaf, lost 11 ps of hold at FF on one leaf (run ``eco-proto``). On
+``core_clk`` the spare is a sink under `Core clock skew`_, so the skew check
 counts it in both measures. It forms no related pair, because its data
 inputs are tied and its output is open, so it can widen the arrival spread
 but cannot set the pair figure.
@@ -1005,6 +1010,11 @@ that need a group for distant cells, the block has::
    groups      = N60 + N160 + Nfar
    spare cells = 12 x groups
 
+The grid and the late-change groups alone come to about 2 % of the
+standard cells. The groups for distant cells add about 0.4 %, because the
+25 um reach holds for every cell, those along the pin edges and above the
+macros included.
+
 Every spare instance is named ``spare_gNNN_ROLE``, with ``NNN`` the group's
 number and ``ROLE`` the cell's place in the group, and no other instance
 begins with ``spare_``. ``make views`` writes the spare map
@@ -1028,7 +1038,7 @@ for DECAPx10 in LVT, about 0.13 fF for each fin of the pair, flat up to
 
 The amount is not sized to a target. The fill takes what the rows leave
 after placement and the spares, at no area cost, because those sites would
-otherwise hold plain fillers. For scale, the prototype's fill (see
+otherwise hold plain fillers. For scale, the fill (see
 `Counts`_) holds about seven and a half times the capacitance that the logic
 outside the SRAM macros switches in a cycle, about 19 pF from the power
 estimate of run ``closure-1``.
@@ -1047,22 +1057,34 @@ The fill does not cover these:
 Counts
 ~~~~~~
 
+The release 1.1 layout (run ``eco-1``) holds these:
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Item, run ``eco-proto``
+   * - Item
      - Count
+   * - Tiles with at least 60 design cells (``N60``)
+     - 77
+   * - Of them, with at least 160 late-change instances (``N160``)
+     - 23
+   * - Tiles with distant cells (``Nfar``)
+     - 20
    * - Spare groups
-     - 99
-   * - Spare cells
-     - 1,188, about 1.9 % of the standard cells
+     - 120
+   * - Spare cells, tie cells included
+     - 1,440, 2.41 % of the 59,752 standard cells
+   * - Spare flops on ``core_clk`` and ``ahb_hclk``
+     - 116 and 4
+   * - Worst distance of a design cell from a complete group
+     - 19.84 um
    * - Decoupling cells
-     - 56,659, 12,315 um2
+     - 56,523, 12,282.7 um2
    * - Decoupling capacitance (with the ``decap-tt`` estimates)
-     - 146.9 pF
+     - 146.5 pF
    * - Plain fillers
-     - 52,955, 1,096 um2
+     - 53,456, 1,104.8 um2
 
 Status
 ------
