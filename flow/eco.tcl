@@ -75,7 +75,7 @@ set group_cells {
 # second group at their centroid.
 set tile_um 20.0
 set tile_min_cells 60
-set priority_min_cells 250
+set priority_min_cells 160
 set priority_patterns {
   u_back_end.u_report.*
   u_back_end.u_expand.*
