@@ -53,6 +53,20 @@ proc report_slacks {when} {
 }
 set before [report_slacks before]
 
+# Record every net's wiring
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return none
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  dict set signatures [$net getName] [wire_signature $net]
+}
+
 # Spare group
 # One tie-low cell holds every spare input of its group, and spare outputs drive nothing.
 set group_cells {
@@ -389,6 +403,23 @@ foreach {corner wns hold} $after {before_corner before_wns before_hold} $before 
       $corner $wns $hold $before_hold]
   }
 }
+
+# Count the nets whose wiring changed
+set rerouted 0
+set rerouted_leaves 0
+set new_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $signatures $name]} {
+    incr new_nets
+  } elseif {[dict get $signatures $name] ne [wire_signature $net]} {
+    incr rerouted
+    if {[dict exists $used_leaves $name]} {
+      incr rerouted_leaves
+    }
+  }
+}
+puts "eco: $new_nets new nets routed, $rerouted existing nets rerouted ($rerouted_leaves of them clock leaves that gained a spare flop)"
 
 set spare_cells 0
 foreach inst [$block getInsts] {
