@@ -2,7 +2,7 @@ name,figure,value
 mrc,bench_lanes,16
 mrc,bench_record_latency_cycles,4
 mrc,bench_row_cycles,128
-mrc,cell_area_um2,9883.55
+mrc,cell_area_um2,10030.5
 mrc,core_area_um2,35733.8
 mrc,die_area_um2,37432.1
 mrc,excepted_endpoints,2132
@@ -10,9 +10,9 @@ mrc,exceptions,15
 mrc,hold_slack_ns,0.008341
 mrc,max_delays_ns,1
 mrc,period_ns,1
-mrc,power_mw,60.6502
+mrc,power_mw,60.6965
 mrc,row_time_ratio,1
-mrc,setup_slack_ns,0.134773
+mrc,setup_slack_ns,0.133374
 mrc,synth_cells,53470
 mrc,timed_endpoints,62657
-mrc,wire_length_um,521976
+mrc,wire_length_um,523108
