@@ -862,7 +862,8 @@ Spare groups
 ~~~~~~~~~~~~
 
 Every group holds the same twelve cells, all in LVT, the block's default
-threshold (masters ``*_ASAP7_75t_L``):
+threshold (masters ``*_ASAP7_75t_L``), so the SLVT share falls slightly
+(0.56 % in run ``eco-1``, against 0.57 % at release 1.0):
 
 .. list-table::
    :header-rows: 1

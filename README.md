@@ -21,26 +21,27 @@ scale; the spare map lists them.
 
 ## Status
 
-**Release 1.1 is commit RELEASE_COMMIT, and the block is signed off.** It is
-release 1.0 with spare cells and a decoupling fill, added without moving,
-removing or changing any instance of 1.0's routed layout, so that the next
-functional fix can be made in metal alone. `make signoff` from a clean
-checkout of RELEASE_COMMIT (run `release-3`) gave SIGNOFF PASS with every
-project script passing, and `signoff run signoff/mrc.toml --release` on that
-build gave SIGNOFF PASS against the release bars (`runs/25_release_1_1.rst`).
-Sign-off's frozen check proves the final layout against the routed database
-of the same build, which is identical byte for byte to release 1.0's.
+**The 1.1 layout is signed off.** It is release 1.0 with spare cells and a
+decoupling fill, added without moving, removing or changing any instance of
+1.0's routed layout, so that the next functional fix can be made in metal
+alone. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 74b2ee3
+(run `eco-1`, `runs/24_eco_stage.rst`) gave SIGNOFF PASS with the frozen
+check and every project script passing. The frozen check proves the final
+layout against the routed database of the same build, which is identical
+byte for byte to release 1.0's. Release 1.1 is made from this line by
+`make signoff` from a clean checkout and `signoff run signoff/mrc.toml
+--release` on that build.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
 | 1.0 | 0f552cc | the block closed at 1.0 GHz with its hand-off views | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-2`) |
-| 1.1 | RELEASE_COMMIT | 120 spare groups placed by an ECO stage after routing, decoupling cells ahead of plain fillers, the frozen check, the spare check and the spare map | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-3`) |
+| 1.1 | after 74b2ee3 | 120 spare groups placed by an ECO stage after routing, decoupling cells ahead of plain fillers, the frozen check, the spare check and the spare map | `make signoff` SIGNOFF PASS (run `eco-1` at 74b2ee3) |
 
 The RTL is frozen at commit d99c558, and release 1.0 still builds from its
 own commit. Every figure below is release 1.1's, from run `eco-1`
 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 74b2ee3,
-`runs/24_eco_stage.rst`), which recorded the figures that `release-3`
-compared, unless the row names another run (runs are listed in
+`runs/24_eco_stage.rst`), which recorded the figures that later runs
+compare with, unless the row names another run (runs are listed in
 `runs/runs.csv`). Figures that rest on the abstract SRAM views (the fakeram
 Liberty and LEF) are estimates, and so are the power and IR-drop figures,
 which take the macros' power from the specification's assumption.
