@@ -15,7 +15,8 @@ SIGNOFF_CONFIG := signoff/mrc.toml
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all early signoff-fast signoff-mutants test model-test floorplan-check layout-picture
+.PHONY: all early signoff-fast signoff-mutants test model-test floorplan-check layout-picture \
+  metal-trial-signoff
 
 all: synth
 
@@ -82,3 +83,8 @@ test:
 	if [ -n "$$missed" ]; then echo "failed steps:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Judge the metal-only trial against the release layout: every cell, fill included,
+# must stay where it was
+metal-trial-signoff: metal-trial
+	signoff run signoff/mrc_metal_trial.toml --only frozen --out $(BUILD_DIR)/signoff/metal_trial
