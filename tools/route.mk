@@ -171,3 +171,22 @@ spare-check-selftest: $(FINAL_ODB)
 	@test $$(grep -c "^FAIL" $(ROUTE_DIR)/selftest/spares_bad.log) -eq 7 \
 	  || { echo "spare-check-selftest: the bad DEF did not fail exactly its seven items" >&2; exit 1; }
 	@echo "spare-check-selftest: the final DEF passes, the damaged copy fails each of the seven items"
+
+# A metal-only change on the ECO stage's database, finished as the release is
+TRIAL_DIR := $(BUILD_DIR)/trial
+TRIAL_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(TRIAL_DIR) REPORTS_DIR=$(TRIAL_DIR)/reports \
+  SDC_FILE=$(ROUTE_SDC) TRIAL_INPUT=$(ECO_ODB)
+
+.PHONY: metal-trial
+metal-trial: $(TRIAL_DIR)/6_final.def
+
+$(TRIAL_DIR)/6_final.def: $(ECO_ODB) $(FINAL_ODB) flow/metal_trial.tcl flow/finish.tcl
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/reports
+	@cp $(ROUTE_RESULTS)/4_stitch.chains $(TRIAL_DIR)/
+	@echo "metal-trial: logs in $(TRIAL_DIR)"
+	@$(TRIAL_ENV) laypnr -exit flow/metal_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
+	  || { tail -n 30 $(TRIAL_DIR)/trial.log; echo "metal-trial: the change failed" >&2; exit 1; }
+	@grep -E "^trial:" $(TRIAL_DIR)/trial.log
+	@$(TRIAL_ENV) laypnr -exit flow/finish.tcl > $(TRIAL_DIR)/final.log 2>&1 \
+	  || { tail -n 30 $(TRIAL_DIR)/final.log; rm -f $@; echo "metal-trial: finishing failed" >&2; exit 1; }
+	@grep -E "^finish:" $(TRIAL_DIR)/final.log
