@@ -316,6 +316,16 @@ To use a spare in a metal-only change:
    and their placement with the release's. A metal-only change moves, adds
    and removes none, so the fill must come out the same.
 
+``make metal-trial`` walks through these steps on the release database. It
+puts the spare BUFx4 of the first group that has a suitable neighbour in
+front of one load of a nearby net, routes the change and finishes the
+layout into ``build/trial``. ``make metal-trial-signoff`` then runs the
+sign-off's frozen check against the release layout with base layers kept:
+every cell, the fill included, must stand where it stood. In run
+``metal-trial-1`` the change routed three nets again and nothing else, and
+the frozen check passed with no cell added, removed, resized or moved
+(``runs/26_metal_trial.rst``).
+
 Keep the wires short on a path near the worst slack. At SS, a NAND2xp5
 driving 25 um to a spare NAND2xp5, which drives 25 um back to the loads,
 adds about 101 ps (run ``spare-delay``), against a worst setup slack of

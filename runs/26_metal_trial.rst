@@ -1,0 +1,38 @@
+Metal-only change trial
+=======================
+
+Release 1.1 exists so that a later fix can be made in metal alone. This trial
+makes such a change on the 1.1 layout and lets the sign-off's frozen check,
+with base layers kept, judge it against the release layout.
+
+``make metal-trial`` (``flow/metal_trial.tcl``) reads the ECO stage's
+database, takes the spare BUFx4 of the first group with a suitable neighbour,
+and puts it in front of one load of a net driven by a plain gate within
+10 um, where that load keeps over 300 ps of setup and 30 ps of hold. The
+spare's input leaves its tie net for the chosen net, and the load moves to a
+new net that the spare drives. The function stays the same, so the frozen
+check's logic comparison applies unchanged. The change is routed with the
+incremental global router and the detailed router, and the finishing stage
+fills the rows as for the release. ``make metal-trial-signoff`` then runs
+``signoff/mrc_metal_trial.toml`` with ``--only frozen``.
+
+Run ``metal-trial-1`` on the layout of run ``eco-1`` (the same layout, byte
+for byte, built again at 5cd636b)::
+
+    trial: spare_g001_buf goes in front of _085722_/A1 on net _022207_, which keeps 761.8 ps of setup and 63.8 ps of hold
+    trial: 3 nets routed again: _022207_ spare_g001_tielo trial_buffered
+    trial: _085722_/A1 now keeps 715.3 ps of setup and 88.4 ps of hold
+    trial: after ss wns 120.6 ps, worst hold 27.7 ps
+    trial: after ff wns 337.3 ps, worst hold 9.6 ps
+    finish: 56523 decoupling cells (12282.7 um2), 53456 filler cells (1104.8 um2), 64153 other instances
+
+    PASS  frozen       7 of 7 items passed, 156 s
+    logic, placement, base_layers, pins, pin_order, outline, clock_tree: 0 changes
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 3
+
+The fill came out the same as the release's, so no cell of the base layers
+moved. The timing figures are the flow's own, with the flow's extraction.
+
+Not done: the trial changes no function, so it does not exercise a change of
+logic against new RTL, and no whole sign-off was run on the trial layout.
+The layers of the three routed nets were not reported.
