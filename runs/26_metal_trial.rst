@@ -16,8 +16,8 @@ incremental global router and the detailed router, and the finishing stage
 fills the rows as for the release. ``make metal-trial-signoff`` then runs
 ``signoff/mrc_metal_trial.toml`` with ``--only frozen``.
 
-Run ``metal-trial-1`` on the layout of run ``eco-1`` (the same layout, byte
-for byte, built again at 5cd636b)::
+Run ``metal-trial-1``, at 2107d38, started from a build whose ECO database
+and final DEF equal those of run ``eco-1`` byte for byte::
 
     trial: spare_g001_buf goes in front of _085722_/A1 on net _022207_, which keeps 761.8 ps of setup and 63.8 ps of hold
     trial: 3 nets routed again: _022207_ spare_g001_tielo trial_buffered
