@@ -9,9 +9,7 @@ set eco_input $::env(ECO_INPUT)
 file mkdir $results $reports
 set_thread_count 8
 
-source $flow_dir/corners.tcl
-read_db $eco_input
-set block [ord::get_db_block]
+source $flow_dir/eco_session.tcl
 set db [ord::get_db]
 
 proc um {value} {
@@ -22,25 +20,8 @@ proc dbu {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Read the constraints behind the tree, as routing does
-set ::clock_tree_built 1
-proc read_tree_constraints {report} {
-  sta::redirect_file_begin $report
-  source $::sdc_file
-  sta::redirect_file_end
-  if {[regexp {WARNING STA-} [read [open $report]]]} {
-    error "constraints in $::sdc_file match nothing or were left out, see $report"
-  }
-  set_propagated_clock [all_clocks]
-}
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
-source $flow_dir/rules.tcl
-
 proc report_slacks {when} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
-  read_tree_constraints $::reports/6_eco_read_sdc.rpt
+  extract_and_constrain $::reports/6_eco_read_sdc.rpt
   set figures {}
   foreach corner {ss ff} {
     set wns [sta::worst_slack -max -corner $corner]
@@ -54,18 +35,7 @@ proc report_slacks {when} {
 set before [report_slacks before]
 
 # Record every net's wiring
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    return none
-  }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-  dict set signatures [$net getName] [wire_signature $net]
-}
+set signatures [wire_signatures]
 
 # Spare group
 # One tie-low cell holds every spare input of its group, and spare outputs drive nothing.
@@ -211,10 +181,7 @@ if {[dict size $uncovered] > 0} {
 }
 puts "eco: [dict size $tiles] tiles hold standard cells, $grid_groups spare groups on the grid, [expr {[llength $targets] / 2 - $grid_groups}] more to cover sparse tiles"
 
-# Start an incremental global route with the routing stage's layers
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.0
+# Start an incremental global route
 file delete $reports/6_eco_congestion.rpt
 global_route -start_incremental
 

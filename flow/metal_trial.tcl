@@ -8,21 +8,9 @@ set sdc_file $::env(SDC_FILE)
 file mkdir $results $reports
 set_thread_count 8
 
-source $flow_dir/corners.tcl
-read_db $::env(TRIAL_INPUT)
-set block [ord::get_db_block]
-
-# Read the constraints and the extracted wires
-set ::clock_tree_built 1
-sta::redirect_file_begin $reports/trial_read_sdc.rpt
-source $sdc_file
-sta::redirect_file_end
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
-source $flow_dir/rules.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set eco_input $::env(TRIAL_INPUT)
+source $flow_dir/eco_session.tcl
+extract_and_constrain $reports/trial_read_sdc.rpt
 foreach corner {ss ff} {
   puts [format "trial: before %s wns %.1f ps, worst hold %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
@@ -88,25 +76,11 @@ puts [format "trial: %s goes in front of %s on net %s, which keeps %.1f ps of se
   [$buffer getName] $load_name [$net getName] $setup $hold]
 
 # Record every net's wiring
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    return none
-  }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set signatures [dict create]
-foreach other [$block getNets] {
-  dict set signatures [$other getName] [wire_signature $other]
-}
+set signatures [wire_signatures]
 
 # Make the change in metal
 # Only connections change: the spare's input leaves its tie net for the chosen net, and
 # the chosen load moves to a new net that the spare drives.
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.0
 global_route -start_incremental
 set input [$buffer findITerm A]
 $input disconnect
@@ -138,11 +112,7 @@ foreach other [$block getNets] {
 puts "trial: [llength $rerouted] nets routed again: [lsort $rerouted]"
 
 # Time the change
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-sta::redirect_file_begin $reports/trial_read_sdc.rpt
-source $sdc_file
-sta::redirect_file_end
-set_propagated_clock [all_clocks]
+extract_and_constrain $reports/trial_read_sdc.rpt
 set pin [get_pins [string map {\\ {}} $load_name]]
 puts [format "trial: %s now keeps %.1f ps of setup and %.1f ps of hold" $load_name \
   [get_property $pin slack_max] [get_property $pin slack_min]]
