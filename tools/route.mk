@@ -82,7 +82,7 @@ $(ROUTE_ODB): $(ROUTE_STAMPS)/route.sha256
 # Spare groups go onto the routed database in a stage of their own, whose database a
 # later metal-only change starts from
 $(ROUTE_STAMPS)/eco.sha256: $(ROUTE_ODB) FORCE
-	$(call pnr_stamp,$@,$(ROUTE_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/eco.tcl)
+	$(call pnr_stamp,$@,$(ROUTE_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/eco_session.tcl flow/eco.tcl)
 
 $(ECO_ODB): $(ROUTE_STAMPS)/eco.sha256
 	@rm -f $@
@@ -180,7 +180,7 @@ TRIAL_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(TRIAL_DIR) REPORTS_DIR=$(
 .PHONY: metal-trial
 metal-trial: $(TRIAL_DIR)/6_final.def
 
-$(TRIAL_DIR)/6_final.def: $(ECO_ODB) $(FINAL_ODB) flow/metal_trial.tcl flow/finish.tcl
+$(TRIAL_DIR)/6_final.def: $(ECO_ODB) $(FINAL_ODB) flow/eco_session.tcl flow/metal_trial.tcl flow/finish.tcl
 	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/reports
 	@cp $(ROUTE_RESULTS)/4_stitch.chains $(TRIAL_DIR)/
 	@echo "metal-trial: logs in $(TRIAL_DIR)"
