@@ -21,27 +21,30 @@ scale; the spare map lists them.
 
 ## Status
 
-**The 1.1 layout is signed off.** It is release 1.0 with spare cells and a
-decoupling fill, added without moving, removing or changing any instance of
-1.0's routed layout, so that the next functional fix can be made in metal
-alone. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 74b2ee3
-(run `eco-1`, `runs/24_eco_stage.rst`) gave SIGNOFF PASS with the frozen
-check and every project script passing. The frozen check proves the final
-layout against the routed database of the same build, which is identical
-byte for byte to release 1.0's. Release 1.1 is made from this line by
-`make signoff` from a clean checkout and `signoff run signoff/mrc.toml
---release` on that build.
+**Release 1.1 is commit eb80f39, and the block is signed off.** It is
+release 1.0 with spare cells and a decoupling fill, added without moving,
+removing or changing any instance of 1.0's routed layout, so that the next
+functional fix can be made in metal alone. `make signoff` from a clean
+checkout of eb80f39 (run `release-3`) gave SIGNOFF PASS with every project
+script passing, and `signoff run signoff/mrc.toml --release` on that build
+gave SIGNOFF PASS against the release bars (`runs/25_release_1_1.rst`).
+Sign-off's frozen check proves the final layout against the routed database
+of the same build, which is identical byte for byte to release 1.0's. The
+commits after eb80f39 add a metal-only change trial (`make metal-trial`,
+`runs/26_metal_trial.rst`), move the ECO stage's session set-up into a script
+that the trial shares, which gave the same ECO database byte for byte, and
+change the records and documents.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
 | 1.0 | 0f552cc | the block closed at 1.0 GHz with its hand-off views | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-2`) |
-| 1.1 | after 74b2ee3 | 120 spare groups placed by an ECO stage after routing, decoupling cells ahead of plain fillers, the frozen check, the spare check and the spare map | `make signoff` SIGNOFF PASS (run `eco-1` at 74b2ee3) |
+| 1.1 | eb80f39 | 120 spare groups placed by an ECO stage after routing, decoupling cells ahead of plain fillers, the frozen check, the spare check and the spare map | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-3`) |
 
 The RTL is frozen at commit d99c558, and release 1.0 still builds from its
 own commit. Every figure below is release 1.1's, from run `eco-1`
 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 74b2ee3,
-`runs/24_eco_stage.rst`), which recorded the figures that later runs
-compare with, unless the row names another run (runs are listed in
+`runs/24_eco_stage.rst`), which recorded the figures that `release-3`
+compared 19 of 19, unless the row names another run (runs are listed in
 `runs/runs.csv`). Figures that rest on the abstract SRAM views (the fakeram
 Liberty and LEF) are estimates, and so are the power and IR-drop figures,
 which take the macros' power from the specification's assumption.
@@ -132,9 +135,12 @@ Nothing is listed in `signoff/pending`. These weaknesses are known:
 * Most spare flops hang on gated clock leaves, because most registers do. A
   change that needs another clock moves the flop's clock pin, and the skew
   check must then run again.
-* No metal-only change has been tried on the 1.1 base. The decoupling
-  capacitance (146.5 pF) is an estimate from the kit's transistor models at
-  TT, because the kit's views give none, and no dynamic IR analysis is run.
+* The metal-only trial wires a spare buffer into a net, which leaves the
+  function as it was. No change of function has been made on the 1.1 base,
+  and no whole sign-off has run on the trial layout.
+* The decoupling capacitance (146.5 pF) is an estimate from the kit's
+  transistor models at TT, because the kit's views give none, and no dynamic
+  IR analysis is run.
 * The committed timing models moved by about half a picosecond an arc from
   1.0 (5.0 ps on `scan_out[14]` at SS, whose last flop's leaf gained a spare
   flop). The LEF did not change.
@@ -203,3 +209,8 @@ of its own (`model-test`, `xcheck`, `bench`, `signoff-fast`, `signoff-mutants`, 
 `make signoff` rebuilds everything from a clean checkout through the GDS and
 the views, runs the whole sign-off and then the project's own checks, and
 prints a summary with one line a step.
+The flow's stages after routing are `make eco` (the spare groups) and
+`make final` (fill and final checks). `make spare-check` checks the spares
+on the final DEF, and `make spare-check-selftest` sees it fail a damaged
+copy. `make metal-trial-signoff` makes the metal-only trial change and runs
+the frozen check on it.
