@@ -902,6 +902,11 @@ threshold (masters ``*_ASAP7_75t_L``), so the SLVT share falls slightly
        chains, so a used spare can be stitched into a chain by a metal
        change.
 
+The gates have the small drives of the block's common logic (xp5 to x2), so
+a spare takes a gate's place without loading its driver more than the gate
+did. The BUFx4 is there for a spare that must drive a longer wire or
+several loads.
+
 The groups are planned on tiles of 20 x 20 um over the core:
 
 #. A group is placed at the centroid of the design's standard cells in
