@@ -902,10 +902,11 @@ threshold (masters ``*_ASAP7_75t_L``), so the SLVT share falls slightly
        chains, so a used spare can be stitched into a chain by a metal
        change.
 
-The gates have the small drives of the block's common logic (xp5 to x2), so
-a spare takes a gate's place without loading its driver more than the gate
-did. The BUFx4 is there for a spare that must drive a longer wire or
-several loads.
+The gates are the kit's small drives (xp5 and xp67, with INVx2), a step
+below the block's common x1 gates (46,198 of its cells in run ``eco-1``),
+which keeps their input load and area low. A spare on a path near the worst
+slack, or one that must drive a longer wire or several loads, can be
+followed by the group's BUFx4, as the delays below show.
 
 The groups are planned on tiles of 20 x 20 um over the core:
 
