@@ -33,6 +33,29 @@ and final DEF equal those of run ``eco-1`` byte for byte::
 The fill came out the same as the release's, so no cell of the base layers
 moved. The timing figures are the flow's own, with the flow's extraction.
 
+Whole sign-off of the trial layout
+----------------------------------
+
+Run ``metal-trial-2`` merged the trial's GDS (``make -o
+build/trial/6_final.odb build/trial/6_final.gds ROUTE_RESULTS=build/trial``),
+copied the build's ``1_synth.v`` and ``6_route.def`` beside it, and ran the
+whole sign-off on it with ``signoff run signoff/mrc.toml -D flow=build/trial``
+(at 528d4b3)::
+
+    PASS  frozen       7 of 7 items passed, 263 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mrc: 31 passed; not applicable: antenna, levels, faults
+
+Against the routed start its frozen figures are those of release 1.1 plus the
+change: ``cells_added`` 1,440, ``cells_moved`` 0 and ``nets_rerouted`` 316
+(314 for the release). Setup at SS (+133.4 ps), hold at FF (+8.3 ps), IR drop
+and power are the release's.
+
+The project's spare check fails the trial layout on exactly the used buffer,
+in two items (``spare_g001_buf A is on _022207_, not on spare_g001_tielo`` and
+``spare_g001_buf Y on trial_buffered``), because it checks the release state,
+in which every spare is unused. The check has no list of used spares yet, so
+a real change must give it one or take the used cells out of the map.
+
 Not done: the trial changes no function, so it does not exercise a change of
-logic against new RTL, and no whole sign-off was run on the trial layout.
-The layers of the three routed nets were not reported.
+logic against new RTL. The layers of the three routed nets were not reported.

@@ -30,3 +30,4 @@ eco-250,2026-12-21,routed database of 1.0 with 100 groups (threshold 250),signof
 eco-1,2026-12-21,clean checkout of 74b2ee3 at 16 lanes (53470 cells) with 120 spare groups,signoff pass and every project check,133.4,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,24_eco_stage.rst
 metal-trial-1,2026-12-21,the eco-1 layout with one spare buffer wired in by metal,trial and signoff frozen with base layers,120.6,0.0,9.6,0,0 router markers,,,64153,26_metal_trial.rst
 release-3,2026-12-21,clean checkout of eb80f39 at 16 lanes (53470 cells) with 120 spare groups,signoff pass and release pass,133.4,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,25_release_1_1.rst
+metal-trial-2,2026-12-21,the metal-trial-1 layout judged by the whole sign-off (528d4b3),signoff pass,133.4,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,26_metal_trial.rst

@@ -136,8 +136,10 @@ Nothing is listed in `signoff/pending`. These weaknesses are known:
   change that needs another clock moves the flop's clock pin, and the skew
   check must then run again.
 * The metal-only trial wires a spare buffer into a net, which leaves the
-  function as it was. No change of function has been made on the 1.1 base,
-  and no whole sign-off has run on the trial layout.
+  function as it was, and its layout passed the whole sign-off (run
+  `metal-trial-2`). No change of function has been made on the 1.1 base,
+  and the spare check has no list of used spares, so it fails a layout in
+  which a spare is used.
 * The decoupling capacitance (146.5 pF) is an estimate from the kit's
   transistor models at TT, because the kit's views give none, and no dynamic
   IR analysis is run.
