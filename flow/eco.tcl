@@ -189,8 +189,10 @@ global_route -start_incremental
 # Every existing instance is locked while the placer runs and gets its own status back,
 # so only the new cells can move.
 set statuses [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
+  dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   $inst setPlacementStatus LOCKED
 }
 set row_height [um 0.27]
@@ -238,13 +240,19 @@ foreach {group members} $groups {
 # Check that no existing instance moved
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne [dict get $statuses [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    continue
+  }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $locations $name]
+      || [$inst getPlacementStatus] ne [dict get $statuses $name]} {
     incr moved
   }
 }
 if {$moved > 0} {
-  error "$moved existing instances changed their placement status"
+  error "$moved existing instances moved or changed their placement status"
 }
+puts "eco: no existing instance moved"
 
 # Find the clock leaves
 # A spare flop joins the leaf of the nearest register, one spare a leaf, so that each

@@ -67,6 +67,13 @@ picoseconds. Finishing then reports::
 
 Release 1.0 filled the same rows with 479,977 plain fillers.
 
+The stage also compares every existing instance's place, orientation and
+status after the placer with what it read, and stops on any difference. A
+copy of the stage that moved one instance by one site after placing the
+groups stopped there (``1 existing instances moved or changed their placement
+status``); the check was added after run ``release-3`` and left the ECO
+database identical byte for byte.
+
 Spare check
 -----------
 
