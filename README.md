@@ -32,8 +32,9 @@ Sign-off's frozen check proves the final layout against the routed database
 of the same build, which is identical byte for byte to release 1.0's. The
 commits after eb80f39 add a metal-only change trial (`make metal-trial`,
 `runs/26_metal_trial.rst`), move the ECO stage's session set-up into a script
-that the trial shares, which gave the same ECO database byte for byte, and
-change the records and documents.
+that the trial shares, and make the stage compare every existing instance's
+place after the placer; both gave the same ECO database byte for byte. The
+others change records and documents.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
