@@ -990,7 +990,7 @@ its leaf runs and adds one clock pin (0.46 fF at SS) and a short wire to
 an existing leaf. The leaf's wires are extended, not laid again, so the
 other sinks' arrivals hardly move. An earlier trial that took up and
 rerouted the whole leaf, and hung several spares on each free-running
-leaf, lost 11 ps of hold at FF on one leaf (run ``eco-proto``). On
+leaf, lost 11 ps of hold at FF on one leaf (run ``eco-leaf``). On
 ``core_clk`` the spare is a sink under `Core clock skew`_, so the skew check
 counts it in both measures. It forms no related pair, because its data
 inputs are tied and its output is open, so it can widen the arrival spread
@@ -1020,7 +1020,8 @@ that need a group for distant cells, the block has::
 The grid and the late-change groups alone come to about 2 % of the
 standard cells. The groups for distant cells add about 0.4 %, because the
 25 um reach holds for every cell, those along the pin edges and above the
-macros included.
+macros included. The spare check fails a layout whose spares, tie cells
+included, pass 2.5 % of the standard cells.
 
 Every spare instance is named ``spare_gNNN_ROLE``, with ``NNN`` the group's
 number and ``ROLE`` the cell's place in the group, and no other instance

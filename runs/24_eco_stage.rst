@@ -17,8 +17,11 @@ commit gave identical ``1_synth.v``, ``3_place.def``, ``6_route.def`` and
 First trials
 ------------
 
-The first trial (run ``eco-proto``) hung each spare flop on the leaf of the
-nearest register that the tree reaches without a clock gate, and took up and
+A first prototype (run ``eco-proto``) ran on a routed database left from an
+earlier build, not release 1.0's, and gave the counts that the spare plan's
+estimates used (99 groups). The trial on release 1.0's routed database (run
+``eco-leaf``, 120 groups) hung each spare flop on the leaf of the nearest
+register that the tree reaches without a clock gate, and took up and
 rerouted every leaf that gained a spare. Only 58 of the 679 leaves of
 ``core_clk`` are free-running (1,114 of its 14,052 flops), so spares crowded
 onto a few of them. Hold at FF fell from 10.5 ps to -0.6 ps in the stage's
@@ -27,7 +30,7 @@ had gained 19 spare flops::
 
     leaf clkbuf_leaf_60_core_clk     fanout  cap      wire to cycle_count[13]/CLK
     routed (release 1.0)             37      31.4 fF   4.9 ps
-    first trial                      56      63.4 fF  16.0 ps
+    eco-leaf                         56      63.4 fF  16.0 ps
 
 The stage now takes the leaf of the nearest register, gated or not, gives no
 leaf more than one spare flop, and leaves the existing wires in place: the
@@ -65,7 +68,11 @@ picoseconds. Finishing then reports::
     finish: 16 scan chains traced through 14716 flops from scan_in to scan_out
     finish: 0 rule markers on the layout, 0 between supply vias and reserved-track obstructions
 
-Release 1.0 filled the same rows with 479,977 plain fillers.
+Release 1.0 filled the same rows with 479,450 plain fillers of 13,534.5 um2
+(counted from the final DEF of run ``release-2``). With the per-cell
+estimates of run ``decap-tt`` (0.402, 0.803, 1.607, 2.410 and 4.017 fF for
+DECAPx1 to x10 in LVT, 1 % more in SLVT), the 56,523 decoupling cells hold
+about 146.5 pF.
 
 The stage also compares every existing instance's place, orientation and
 status after the placer with what it read, and stops on any difference. A
@@ -73,6 +80,20 @@ copy of the stage that moved one instance by one site after placing the
 groups stopped there (``1 existing instances moved or changed their placement
 status``); the check was added after run ``release-3`` and left the ECO
 database identical byte for byte.
+
+Views
+-----
+
+``make views`` on this layout gave the same LEF as release 1.0. The flat port
+slacks that the timing models are checked against moved for 226 of the 266
+timed ports by more than 0.1 ps at SS (192 at FF). The largest moves are
+5.0 ps on ``scan_out[14]`` at SS (2.5 ps at FF), whose last flop hangs on a
+seven-load leaf that gained ``spare_g104_flop``, then 2.5 ps on
+``vio_data[62]`` and 2.1 ps on ``vio_data[14]`` and ``fig_data[118]``. The
+port delays count from the mean clock arrival at the registers, which the
+116 spare flops of ``core_clk`` move, so most ports shift a little. The
+models were committed from this layout, and the model check held them within
+0.66 ps (SS) and 0.51 ps (FF) of the flat port slacks.
 
 Spare check
 -----------
@@ -117,8 +138,9 @@ build::
     cells_added 1440, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 314
 
 Sign-off counts 314 rerouted nets where the stage counts 120 new and 189
-changed ones, because it compares wires in its own way; both name the same
-change. The project's skew check counts the 116 spare flops of ``core_clk``::
+changed ones (309). The stage compares each net's wire length, entry count
+and bounding box; how sign-off counts was not examined, so the five apart
+were not traced. The project's skew check counts the 116 spare flops of ``core_clk``::
 
     PASS  sink pair skew setup   63.0 ps from flop u_back_end.u_scan_array.g_half[1].half_state[2][71]$_DFF_P_/CLK to sram ...g_state[2]...u_macro/clk, at most 80
     PASS  sink pair skew hold    -55.6 ps from sram ...g_state[0]...g_macro[1]...u_macro/clk to flop ...capture[3]$_DFF_P_/CLK, at most 80

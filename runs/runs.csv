@@ -26,6 +26,7 @@ closure-1,2026-12-20,clean checkout of 9d61e1b at 16 lanes (53478 cells),signoff
 release-1,2026-12-21,clean checkout of ffc6cb3 at 16 lanes (53478 cells),signoff pass and release pass,134.8,0.0,8.3,0,0 (80 of 400 windows),20402,57.1,62713,22_release.rst
 release-2,2026-12-21,clean checkout of 0f552cc at 16 lanes (53478 cells),signoff pass and release pass,134.8,0.0,8.3,0,0 (80 of 400 windows),20402,57.1,62713,22_release.rst
 eco-proto,2026-12-21,routed database of an earlier build with a first ECO stage (99 groups),eco and finish,133.0,0.0,3.5,0,0 router markers,,,,24_eco_stage.rst
+eco-leaf,2026-12-21,routed database of 1.0 with 120 groups and spare flops on free-running leaves rerouted whole,eco stage (stopped on hold),119.6,0.0,-0.6,0,0 router markers,,,,24_eco_stage.rst
 eco-250,2026-12-21,routed database of 1.0 with 100 groups (threshold 250),signoff logic group,120.6,0.0,9.6,0,0 router markers,,,,24_eco_stage.rst
 eco-1,2026-12-21,clean checkout of 74b2ee3 at 16 lanes (53470 cells) with 120 spare groups,signoff pass and every project check,133.4,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,24_eco_stage.rst
 metal-trial-1,2026-12-21,the eco-1 layout with one spare buffer wired in by metal,trial and signoff frozen with base layers,120.6,0.0,9.6,0,0 router markers,,,64153,26_metal_trial.rst

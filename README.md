@@ -144,9 +144,10 @@ Nothing is listed in `signoff/pending`. These weaknesses are known:
 * The decoupling capacitance (146.5 pF) is an estimate from the kit's
   transistor models at TT, because the kit's views give none, and no dynamic
   IR analysis is run.
-* The committed timing models moved by about half a picosecond an arc from
-  1.0 (5.0 ps on `scan_out[14]` at SS, whose last flop's leaf gained a spare
-  flop). The LEF did not change.
+* The committed timing models moved from 1.0: 226 of 266 port slacks at SS
+  by more than 0.1 ps, at most 2.5 ps on a functional port and 5.0 ps on
+  `scan_out[14]`, whose last flop's leaf gained a spare flop
+  (`runs/24_eco_stage.rst`). The LEF did not change.
 * The scan shift simulation checks each chain's length, continuity and
   inversion, not the order of its flops or capture.
 * CI's equivalence of the placed netlist lets an unknown value of the RTL
