@@ -121,12 +121,12 @@ Ports
      - out
      - 1
      - ``ahb_hclk``
-     - Always high, the slave inserts no wait states
+     - Low in the first cycle of an ERROR response, high otherwise
    * - ``ahb_hresp``
      - out
      - 1
      - ``ahb_hclk``
-     - Always low (OKAY)
+     - High in both cycles of an ERROR response, low (OKAY) otherwise
    * - ``scan_en``
      - in
      - 1
@@ -428,8 +428,9 @@ The slave decodes a transfer when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers are
 ignored, and bursts are taken as single transfers. ``ahb_haddr[1:0]`` is
 ignored. Reads of any size return the whole word. A write with ``ahb_hsize``
-other than 2 (word) is ignored. Writes to read-only or unmapped addresses are
-ignored, and unmapped reads return 0. Unused bits read as 0.
+other than 2 (word) to a writable register is ignored. Unused bits read as 0.
+Every transfer that the slave takes ends with OKAY and no wait state, except
+the ones that `Error response`_ lists.
 
 A write takes effect at the end of its data phase. A read returns the
 registers with every earlier write applied, so a read in the transfer
@@ -448,9 +449,9 @@ bits included.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0001_0010
-     - [31:16] version 0x0001, [15:8] 0, [7:0] ``LANES`` (16, or 0x20 at 32
-       lanes)
+     - 0x0001_0110
+     - [31:16] version 0x0001, [15:8] metal revision 0x01, [7:0] ``LANES``
+       (16, or 0x20 at 32 lanes)
    * - 0x004
      - ``CONTROL``
      - RW, W1
@@ -567,10 +568,80 @@ bits included.
      - 0
      - Cycles with ``vio_valid`` high and ``vio_ready`` low
 
+The metal revision in ``ID[15:8]`` counts the metal-only revisions of the
+layout. It is 0 in releases 1.0 and 1.1 and 1 from release 1.2, and the
+version in ``ID[31:16]`` does not change with it.
+
 A write to ``FRAME_ROWS`` takes bits [12:0] and clamps them to 1 to 4,096, so
 0 is stored as 1. The seven counters at 0x080 to 0x098 are 32 bits wide, wrap,
 and are read from the last snapshot (see `Snapshot and clear`_). Words
 discarded after a core reset are counted nowhere.
+
+Error response
+~~~~~~~~~~~~~~
+
+The slave answers with the AHB-Lite two-cycle ERROR response when it decodes
+a transfer of either of these kinds, of any size:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transfer
+     - Offsets
+   * - Read or write to an unmapped offset
+     - Every offset that the register table does not list (0x014 to 0x01C,
+       0x050 to 0x07C, 0x09C to 0xFFC)
+   * - Write to a read-only register
+     - ``ID``, ``THRESHOLD_H`` to ``THRESHOLD_A``, and the seven counters at
+       0x080 to 0x098
+
+In the first cycle of the data phase ``ahb_hreadyout`` is low and
+``ahb_hresp`` high. In the second cycle both are high, and the transfer ends.
+``ahb_hrdata`` is 0 in both cycles. The transfer changes no register and sets
+no request bit. The next transfer can be placed in the second cycle, as
+AHB-Lite allows, or the master can change the pending address phase to IDLE
+in the first cycle, and either is served as usual.
+
+A fabric reset (``ahb_hresetn`` low at a rising edge of ``ahb_hclk``) ends a
+response in progress: after that edge ``ahb_hreadyout`` is high and
+``ahb_hresp`` low. A transfer whose address phase falls in the reset gets no
+response, as before.
+
+All other transfers keep the release 1.1 behaviour and timing, OKAY and no
+wait state. That includes a write of another size than a word to a writable
+register, which is ignored, and a write to ``STATUS``, which clears sticky
+bits.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Release 1.1
+     - Release 1.2
+   * - Read of an unmapped offset
+     - OKAY, data 0
+     - ERROR, data 0
+   * - Write to an unmapped offset, any size
+     - OKAY, ignored
+     - ERROR, ignored
+   * - Write to ``ID``, a threshold or a counter, any size
+     - OKAY, ignored
+     - ERROR, ignored
+   * - Read of ``ID``
+     - 0x0001_0010
+     - 0x0001_0110
+   * - Every other access
+     - OKAY
+     - OKAY, unchanged
+
+A driver that probed offsets or wrote read-only registers must stop doing so,
+because the fabric turns an ERROR into a bus fault. A driver can tell the
+releases apart by ``ID[15:8]``.
 
 CONTROL
 ~~~~~~~
