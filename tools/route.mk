@@ -15,13 +15,17 @@ ECO_ODB := $(ROUTE_RESULTS)/6_eco.odb
 FINAL_ODB := $(ROUTE_RESULTS)/6_final.odb
 FINAL_DEF := $(ROUTE_RESULTS)/6_final.def
 FINAL_GDS := $(ROUTE_RESULTS)/6_final.gds
+METAL_ODB := $(ROUTE_RESULTS)/7_metal.odb
+LAYOUT_DEF := $(ROUTE_RESULTS)/7_metal.def
+LAYOUT_GDS := $(ROUTE_RESULTS)/7_metal.gds
+METAL_TOP_LAYER ?= M5
 
 # laypnr's own per-net layer range holds the clock trunk in detailed routing as well
 NET_LAYER_COMMAND := set_net_routing -layers
 
 ROUTE_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS) \
   SDC_FILE=$(ROUTE_SDC) PLACED_DB=$(ROUTE_INPUT) NET_LAYER_COMMAND="$(NET_LAYER_COMMAND)" \
-  ECO_INPUT=$(ROUTE_ODB)
+  ECO_INPUT=$(ROUTE_ODB) METAL_INPUT=$(FINAL_ODB) METAL_CHANGE=$(CHANGE_DIR) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
 
 # GDS merge: the kit's cell layouts, and macros without a layout of their own
 GDS_TECH = $(PNR_PLATFORM)/KLayout/asap7.lyt
@@ -31,14 +35,15 @@ GDS_LEFS = $(addprefix $(PNR_PLATFORM)/lef/, asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_64x256.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
-.PHONY: stitch cts route eco final gds routed-check routed-check-selftest
+.PHONY: stitch cts route eco final metal gds routed-check routed-check-selftest
 
 stitch: $(STITCH_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
 final: $(FINAL_ODB)
-gds: $(FINAL_GDS)
+metal: $(METAL_ODB)
+gds: $(LAYOUT_GDS)
 
 # Run one stage, keep its log and its run time
 # $(1): stage name, $(2): script
@@ -97,20 +102,31 @@ $(FINAL_ODB): $(ROUTE_STAMPS)/final.sha256
 	$(call route_run,final,flow/finish.tcl)
 	@grep -E "^finish:" $(ROUTE_LOGS)/final.log
 
-# Merge the cell layouts into the final DEF
+# The metal-only change of release 1.2 goes onto the release 1.1 layout
+$(ROUTE_STAMPS)/metal.sha256: $(FINAL_ODB) FORCE
+	$(call pnr_stamp,$@,$(FINAL_ODB) $(ROUTE_RESULTS)/4_stitch.chains $(ROUTE_SDC) flow/rules.tcl \
+	  flow/kit_views.tcl flow/corners.tcl flow/eco_session.tcl flow/metal_eco.tcl \
+	  $(CHANGE_DIR)/spares.csv $(CHANGE_DIR)/rewire.csv)
+
+$(METAL_ODB): $(ROUTE_STAMPS)/metal.sha256
+	@rm -f $@
+	$(call route_run,metal,flow/metal_eco.tcl)
+	@grep -E "^metal:" $(ROUTE_LOGS)/metal.log | cut -c1-400
+
+# Merge the cell layouts into a layout's DEF
 # KLayout finds the LEFs of its technology file relative to the DEF, so a run-time
 # copy of the file is written beside the DEF. The kit ships no layout for the SRAMs,
 # which stay empty cells as in the stock platform.
-$(FINAL_GDS): $(FINAL_ODB)
+$(ROUTE_RESULTS)/%.gds: $(ROUTE_RESULTS)/%.odb
 	@rm -f $@
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(GDS_TECH) \
-	  --output $(ROUTE_RESULTS)/6_final.lyt --lef-files $(GDS_LEFS) --reference-dir $(ROUTE_RESULTS)
+	  --output $(ROUTE_RESULTS)/$*.lyt --lef-files $(GDS_LEFS) --reference-dir $(ROUTE_RESULTS)
 	@echo "gds: log in $(ROUTE_LOGS)/gds.log"
 	@start=$$(date +%s); \
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
-	klayout -zz -rd design_name=mrc -rd in_def=$(FINAL_DEF) -rd in_files="$(GDS_CELLS)" \
+	klayout -zz -rd design_name=mrc -rd in_def=$(ROUTE_RESULTS)/$*.def -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(ROUTE_RESULTS)/6_final.lyt -rd layer_map="" \
+	  -rd tech_file=$(ROUTE_RESULTS)/$*.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE_LOGS)/gds.log 2>&1; status=$$?; \
 	echo "gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee $(ROUTE_LOGS)/gds.time; \
 	if [ $$status -ne 0 ] || grep -q "^\[ERROR\]" $(ROUTE_LOGS)/gds.log || [ ! -s $@ ]; then \
@@ -119,16 +135,16 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 # The routed-database report on the final DEF
 ROUTED_CHECK_ARGS = --platform $(PNR_PLATFORM)
-routed-check: $(FINAL_ODB)
-	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(FINAL_DEF)
+routed-check: $(METAL_ODB)
+	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(LAYOUT_DEF)
 
 # The report must pass the final DEF and fail a copy with a clock trunk moved to M3,
 # a padded cell pushed against its neighbour and a wire laid on a reserved track
-routed-check-selftest: $(FINAL_ODB)
+routed-check-selftest: $(METAL_ODB)
 	@mkdir -p $(ROUTE_DIR)/selftest
-	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(FINAL_DEF) \
+	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(LAYOUT_DEF) \
 	  > $(ROUTE_DIR)/selftest/good.log 2>&1 || { cat $(ROUTE_DIR)/selftest/good.log; exit 1; }
-	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --make-bad-def $(FINAL_DEF) $(ROUTE_DIR)/selftest/bad.def
+	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --make-bad-def $(LAYOUT_DEF) $(ROUTE_DIR)/selftest/bad.def
 	@if python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(ROUTE_DIR)/selftest/bad.def \
 	    > $(ROUTE_DIR)/selftest/bad.log 2>&1; then \
 	  cat $(ROUTE_DIR)/selftest/bad.log; echo "routed-check-selftest: the check passed a bad DEF" >&2; exit 1; \
@@ -171,22 +187,3 @@ spare-check-selftest: $(FINAL_ODB)
 	@test $$(grep -c "^FAIL" $(ROUTE_DIR)/selftest/spares_bad.log) -eq 7 \
 	  || { echo "spare-check-selftest: the bad DEF did not fail exactly its seven items" >&2; exit 1; }
 	@echo "spare-check-selftest: the final DEF passes, the damaged copy fails each of the seven items"
-
-# A metal-only change on the ECO stage's database, finished as the release is
-TRIAL_DIR := $(BUILD_DIR)/trial
-TRIAL_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(TRIAL_DIR) REPORTS_DIR=$(TRIAL_DIR)/reports \
-  SDC_FILE=$(ROUTE_SDC) TRIAL_INPUT=$(ECO_ODB)
-
-.PHONY: metal-trial
-metal-trial: $(TRIAL_DIR)/6_final.def
-
-$(TRIAL_DIR)/6_final.def: $(ECO_ODB) $(FINAL_ODB) flow/eco_session.tcl flow/metal_trial.tcl flow/finish.tcl
-	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/reports
-	@cp $(ROUTE_RESULTS)/4_stitch.chains $(TRIAL_DIR)/
-	@echo "metal-trial: logs in $(TRIAL_DIR)"
-	@$(TRIAL_ENV) laypnr -exit flow/metal_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
-	  || { tail -n 30 $(TRIAL_DIR)/trial.log; echo "metal-trial: the change failed" >&2; exit 1; }
-	@grep -E "^trial:" $(TRIAL_DIR)/trial.log
-	@$(TRIAL_ENV) laypnr -exit flow/finish.tcl > $(TRIAL_DIR)/final.log 2>&1 \
-	  || { tail -n 30 $(TRIAL_DIR)/final.log; rm -f $@; echo "metal-trial: finishing failed" >&2; exit 1; }
-	@grep -E "^finish:" $(TRIAL_DIR)/final.log

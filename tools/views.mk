@@ -9,7 +9,7 @@ VIEWS_CORNERS := ss tt ff
 MODEL_CORNERS := ss ff
 COMMITTED_VIEWS := views/mrc.lef $(foreach corner,$(MODEL_CORNERS),views/mrc_$(corner).lib) views/mrc_spares.csv
 
-VIEWS_DATABASE = $(addprefix $(VIEWS_RESULTS)/6_final.,def odb v gds)
+VIEWS_DATABASE = $(addprefix $(VIEWS_RESULTS)/7_metal.,def odb v gds)
 VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chains $(VIEWS_DIR)/mrc.lef \
   $(VIEWS_DIR)/mrc_spares.csv \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mrc_$(corner).spef) \
@@ -51,38 +51,38 @@ endef
 
 # GDS and netlist as the final stage wrote them
 $(VIEWS_STAMPS)/gds.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.gds)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.gds)
 
 $(VIEWS_DIR)/mrc.gds: $(VIEWS_STAMPS)/gds.sha256
-	cp $(VIEWS_RESULTS)/6_final.gds $@
+	cp $(VIEWS_RESULTS)/7_metal.gds $@
 
 $(VIEWS_STAMPS)/netlist.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.v)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.v)
 
 $(VIEWS_DIR)/mrc.v: $(VIEWS_STAMPS)/netlist.sha256
-	cp $(VIEWS_RESULTS)/6_final.v $@
+	cp $(VIEWS_RESULTS)/7_metal.v $@
 
 # Scan chain order, as stitched and as the final stage traced it through the netlist
 $(VIEWS_STAMPS)/chains.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/4_stitch.chains)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.chains)
 
 $(VIEWS_DIR)/mrc_scan.chains: $(VIEWS_STAMPS)/chains.sha256
-	cp $(VIEWS_RESULTS)/4_stitch.chains $@
+	cp $(VIEWS_RESULTS)/7_metal.chains $@
 
 # LEF abstract from the final DEF
 $(VIEWS_STAMPS)/lef.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.def scripts/write_lef.py)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.def scripts/write_lef.py)
 
 $(VIEWS_DIR)/mrc.lef: $(VIEWS_STAMPS)/lef.sha256
-	python3 scripts/write_lef.py --def $(VIEWS_RESULTS)/6_final.def --platform $(PNR_PLATFORM) --output $@
+	python3 scripts/write_lef.py --def $(VIEWS_RESULTS)/7_metal.def --platform $(PNR_PLATFORM) --output $@
 
 # Spare cell map from the final DEF
 $(VIEWS_STAMPS)/spares.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.def scripts/write_spare_map.py scripts/check_spares.py)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.def scripts/write_spare_map.py scripts/check_spares.py)
 
 $(VIEWS_DIR)/mrc_spares.csv: $(VIEWS_STAMPS)/spares.sha256
 	@rm -f $@
-	python3 scripts/write_spare_map.py --def $(VIEWS_RESULTS)/6_final.def --output $@
+	python3 scripts/write_spare_map.py --def $(VIEWS_RESULTS)/7_metal.def --output $@
 
 # Parasitics at each corner, and the timing model at the slow and fast ones
 # Each corner has a session of its own, so that a model sees its own corner's
@@ -90,7 +90,7 @@ $(VIEWS_DIR)/mrc_spares.csv: $(VIEWS_STAMPS)/spares.sha256
 # $(1): corner
 define views_corner_rules
 $(VIEWS_STAMPS)/corner_$(1).sha256: views-database FORCE
-	$$(call pnr_stamp,$$@,$(VIEWS_RESULTS)/6_final.odb $(CORNER_SCRIPTS))
+	$$(call pnr_stamp,$$@,$(VIEWS_RESULTS)/7_metal.odb $(CORNER_SCRIPTS))
 
 $(VIEWS_DIR)/mrc_$(1).spef $(if $(filter $(1),$(MODEL_CORNERS)),$(VIEWS_DIR)/mrc_$(1).lib) &: $(VIEWS_STAMPS)/corner_$(1).sha256
 	@rm -f $(VIEWS_DIR)/mrc_$(1).spef $(VIEWS_DIR)/mrc_$(1).lib
@@ -138,7 +138,7 @@ views-update: $(VIEWS_DIR)/mrc.lef $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR
 	@for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$(basename $$view) $$view; echo "views-update: $$view"; done
 
 # The LEF abstract against the final DEF and the specification's pin order
-LEF_CHECK_ARGS = --platform $(PNR_PLATFORM) --def $(VIEWS_RESULTS)/6_final.def
+LEF_CHECK_ARGS = --platform $(PNR_PLATFORM) --def $(VIEWS_RESULTS)/7_metal.def
 lef-check: $(VIEWS_DIR)/mrc.lef
 	python3 scripts/check_lef.py $(LEF_CHECK_ARGS) --lef $(VIEWS_DIR)/mrc.lef
 
