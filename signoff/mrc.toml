@@ -1,24 +1,25 @@
 include = "signoff/mrc.limits.toml"
 name = "mrc"
-design = "design.json"
+design = "eco/ahb_error/design.json"
 
 # Checkpoints of the flow; -D flow=FOLDER judges a copy of them
 [vars]
 flow = "build/flow"
+change = "build/eco"
 
 [files]
-synth = "$flow/1_synth.v"
-def = "$flow/6_final.def"
-gds = "$flow/6_final.gds"
+synth = "$change/1_synth.v"
+def = "$flow/7_metal.def"
+gds = "$flow/7_metal.gds"
 
-# The spare-cell ECO against the routed layout it started from
-# The ECO stage adds the spare groups to the routed database of the same build, and
-# finishing fills the rows afresh; every other instance, pin and the outline stay put.
+# The metal-only change of release 1.2 against the release 1.1 layout it started from
+# Only connections and wires may change: every cell, fill included, stays in its place
+# with its size. The used spare flops already hung on ahb_hclk leaves, so the clock
+# tree keeps its sinks. The function changes, so equiv and rtl judge the logic against
+# the resynthesized changed RTL.
 [frozen]
-start = "$flow/6_route.def"
-keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare*"]
-reason = "the spare groups of the specification's spare-cell plan (tie cells included) are added by the ECO stage, and each spare flop hangs on the nearest free-running clock leaf"
+start = "$flow/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # Static IR drop at the chip's bump assumption
 # VDD bumps sit at (10 + 40i, 10 + 40j) um and VSS bumps 20 um further along both axes.
@@ -92,11 +93,6 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # Ports that the specification fixes or ignores
-[[allow]]
-what = "constant_output"
-names = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the slave inserts no wait states and answers every transfer OKAY, as the Interface document's port table states"
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
