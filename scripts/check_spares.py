@@ -2,6 +2,7 @@
 """Spare cell groups of the final layout"""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -40,6 +41,11 @@ HALO_UM = 2.16
 RESERVED_LAYERS = ("M6", "M7")
 SHARE_LIMIT = 2.5
 READ_SECTIONS = ("VIAS", "COMPONENTS", "NETS")
+USED_HEADER = ["instance", "role", "function", "pins"]
+OPEN = "-"
+REACH_TILE = 10000
+SELFTEST_FUNCTION = "selftest"
+SELFTEST_NET = "selftest_buffered"
 
 
 class Checks:
@@ -65,6 +71,42 @@ def counted(number, singular, plural):
 
 class Unreadable(Exception):
     pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Rows of a spare usage list, in file order."""
+    rows = []
+    header = False
+    with open(path, newline="") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = [field.strip() for field in next(csv.reader([text]))]
+            if not header:
+                if fields != USED_HEADER:
+                    raise Unreadable("%s line %d: header is not %s" % (path, number, ",".join(USED_HEADER)))
+                header = True
+                continue
+            if len(fields) != len(USED_HEADER) or not all(fields):
+                raise Unreadable("%s line %d: unparsed row: %s" % (path, number, text[:80]))
+            instance, role, function, pin_text = fields
+            pins = {}
+            for word in pin_text.split():
+                pin, equals, net = word.partition("=")
+                if not equals or not pin or not net:
+                    raise Unreadable("%s line %d: unparsed pin %s" % (path, number, word))
+                if pin in pins:
+                    raise Unreadable("%s line %d: pin %s named twice" % (path, number, pin))
+                pins[pin] = plain(net)
+            rows.append({"instance": instance, "role": role, "function": function, "pins": pins, "line": number})
+    if not header:
+        raise Unreadable("%s has no header line" % path)
+    return rows
 
 
 def read_masters(platform, units):
@@ -303,6 +345,67 @@ class Layout:
         log("%d components (%d design cells, %d spare, %d macros, %d physical), %d nets" % (
             len(self.components), self.count("design"), self.count("spare"), self.count("macro"),
             self.count("physical"), len(self.nets)))
+        self.used = {}
+        self.unlisted = {}
+        self.skip = set()
+
+    def take_used(self, rows):
+        """Note the listed spares, and the unlisted ones whose inputs a metal change moved."""
+        for row in rows:
+            self.used.setdefault(row["instance"], row)
+        for roles in self.groups.values():
+            for names in roles.values():
+                for name in names:
+                    moved = self.moved_inputs(name)
+                    if name not in self.used and moved:
+                        self.unlisted[name] = moved
+        self.skip = {name for name in self.used if self.member(name)} | set(self.unlisted)
+
+    def in_use(self):
+        return bool(self.skip)
+
+    def busy_groups(self):
+        """Groups with a spare that is listed, in use or off its unused state."""
+        busy = set()
+        for number, roles in self.groups.items():
+            for names in roles.values():
+                if any(name in self.skip or not self.unused_state(name) for name in names):
+                    busy.add(number)
+        return busy
+
+    def member(self, name):
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in ROLES and name in self.groups.get(match.group(1), {}).get(match.group(2), []):
+            return match.group(1), match.group(2)
+        return None
+
+    def moved_inputs(self, name):
+        """Inputs that should be tied but sit on another net, as (pin, net)."""
+        number, role = self.member(name)
+        moved = []
+        for pin in signal_pins(self.master_of(name), "INPUT"):
+            if role == FLOP_ROLE and pin == CLOCK_PIN:
+                continue
+            net = self.net_of.get((name, pin))
+            if net is not None and net != TIE_NET % number:
+                moved.append((pin, net))
+        return moved
+
+    def unused_state(self, name):
+        number, role = self.member(name)
+        tie_net = TIE_NET % number
+        master = self.master_of(name)
+        if role == TIE_ROLE:
+            return self.net_of.get((name, TIE_OUTPUT)) == tie_net and all(
+                instance.startswith(SPARE_PREFIX) for instance, _ in self.nets.get(tie_net, []))
+        for pin in signal_pins(master, "INPUT"):
+            net = self.net_of.get((name, pin))
+            if role == FLOP_ROLE and pin == CLOCK_PIN:
+                if net is None or not self.is_leaf(net):
+                    return False
+            elif net != tie_net:
+                return False
+        return not any((name, pin) in self.net_of for pin in signal_pins(master, "OUTPUT"))
 
     def count(self, wanted):
         return sum(1 for value in self.kinds.values() if value == wanted)
@@ -374,6 +477,35 @@ class Layout:
         return shapes, None
 
 
+class SpareIndex:
+    """Spare cells on a grid of tiles, to find those within the reach of a point."""
+
+    def __init__(self, layout, limit, points=None):
+        if points is None:
+            points = {name: centre(layout.components[name], layout.master_of(name))
+                      for roles in layout.groups.values() for names in roles.values() for name in names}
+        self.layout = layout
+        self.limit = limit
+        self.tiles = defaultdict(list)
+        for name, (x, y) in points.items():
+            self.tiles[(int(x // REACH_TILE), int(y // REACH_TILE))].append((name, x, y))
+
+    def cells_near(self, point):
+        x, y = point
+        span = int(self.limit // REACH_TILE) + 1
+        column, row = int(x // REACH_TILE), int(y // REACH_TILE)
+        found = []
+        for tile_x in range(column - span, column + span + 1):
+            for tile_y in range(row - span, row + span + 1):
+                for name, px, py in self.tiles.get((tile_x, tile_y), ()):
+                    if abs(x - px) + abs(y - py) <= self.limit:
+                        found.append(name)
+        return sorted(found)
+
+    def groups_near(self, point):
+        return {self.layout.member(name)[0] for name in self.cells_near(point)}
+
+
 def nearest(point, centres):
     x, y = point
     best = None
@@ -415,7 +547,7 @@ def check_tie_nets(checks, layout):
     inputs = 0
     nets = 0
     for number in sorted(layout.groups):
-        expected = layout.tied_inputs(number)
+        expected = {(name, pin) for name, pin in layout.tied_inputs(number) if name not in layout.skip}
         inputs += len(expected)
         ties = layout.groups[number].get(TIE_ROLE, [])
         if len(ties) != 1:
@@ -429,7 +561,11 @@ def check_tie_nets(checks, layout):
         if net != TIE_NET % number:
             faults.append("%s drives %s, not %s" % (ties[0], net, TIE_NET % number))
             continue
-        members = set(layout.nets[net]) - {(ties[0], TIE_OUTPUT)}
+        members = {(instance, pin) for instance, pin in layout.nets[net]
+                   if instance not in layout.skip and (instance, pin) != (ties[0], TIE_OUTPUT)}
+        # A listed tie cell may hold design inputs low on its own net
+        if ties[0] in layout.used:
+            members = {(instance, pin) for instance, pin in members if instance.startswith(SPARE_PREFIX)}
         missing = sorted(expected - members)
         extra = sorted(members - expected)
         if missing:
@@ -452,6 +588,8 @@ def check_flop_clocks(checks, layout):
     flops = 0
     for number in sorted(layout.groups):
         for flop in layout.groups[number].get(FLOP_ROLE, []):
+            if flop in layout.skip:
+                continue
             flops += 1
             net = layout.net_of.get((flop, CLOCK_PIN))
             if net is None:
@@ -474,6 +612,8 @@ def check_outputs(checks, layout):
             if role == TIE_ROLE:
                 continue
             for name in names:
+                if name in layout.skip:
+                    continue
                 for pin in signal_pins(layout.master_of(name), "OUTPUT"):
                     outputs += 1
                     if (name, pin) in layout.net_of:
@@ -489,7 +629,77 @@ def check_outputs(checks, layout):
     checks.report("spare outputs open", not faults, detail)
 
 
+def unused_spares(layout):
+    """Centres of the spare cells that no change uses, by role."""
+    points = defaultdict(list)
+    for number in sorted(layout.groups):
+        for role, names in sorted(layout.groups[number].items()):
+            for name in names:
+                if name in layout.skip or layout.components[name]["master"] != ROLES[role] \
+                        or not layout.unused_state(name):
+                    continue
+                points[role].append((name, centre(layout.components[name], layout.master_of(name))))
+    return points
+
+
+def nearest_points(cells, points, limit):
+    """Nearest point to every cell, as (distance, point), or None without points."""
+    tiles = defaultdict(list)
+    for name, (x, y) in cells:
+        tiles[(int(x // REACH_TILE), int(y // REACH_TILE))].append((name, x, y))
+    result = {}
+    for (column, row), members in tiles.items():
+        # Try the points near the tile first, which settles every cell in reach
+        low_x, high_x = column * REACH_TILE - limit, (column + 1) * REACH_TILE + limit
+        low_y, high_y = row * REACH_TILE - limit, (row + 1) * REACH_TILE + limit
+        near = [(point, px, py) for point, (px, py) in points if low_x <= px <= high_x and low_y <= py <= high_y]
+        for name, x, y in members:
+            best = min(((abs(x - px) + abs(y - py), point) for point, px, py in near), default=None)
+            if best is None or best[0] > limit:
+                best = min(((abs(x - px) + abs(y - py), point) for point, (px, py) in points), default=None)
+            result[name] = best
+    return result
+
+
+def check_role_reach(checks, layout):
+    cells = layout.design_centres()
+    points = unused_spares(layout)
+    if not cells:
+        checks.report("group reach", False, "no design cell")
+        return
+    units = layout.design["units"]
+    limit = REACH_UM * units
+    worst_by_role = {}
+    worst = None
+    beyond = {}
+    for role in ROLES:
+        nearest = nearest_points(cells, points[role], limit)
+        role_worst = None
+        for name, _ in cells:
+            found = nearest[name]
+            distance = found[0] if found else float("inf")
+            if distance > limit and name not in beyond:
+                beyond[name] = (role, distance)
+            if role_worst is None or distance > role_worst[0]:
+                role_worst = (distance, name, found[1] if found else None)
+        worst_by_role[role] = role_worst
+        if worst is None or role_worst[0] > worst[0]:
+            worst = role_worst
+    distance, name, point = worst
+    detail = "%d design cells, %d unused spare cells; worst by role %s um; worst %.2f um from %s (%s) to %s" % (
+        len(cells), sum(len(value) for value in points.values()),
+        ", ".join("%s %.2f" % (role, worst_by_role[role][0] / units) for role in ROLES),
+        distance / units, name, layout.components[name]["master"], point or "no unused cell")
+    if beyond:
+        first = sorted(beyond)[0]
+        detail += "; %d beyond %g um, first %s for role %s" % (len(beyond), REACH_UM, first, beyond[first][0])
+    checks.report("group reach", not beyond, detail)
+
+
 def check_reach(checks, layout):
+    if layout.in_use():
+        check_role_reach(checks, layout)
+        return
     centres = [(number, layout.group_centre(number)) for number in sorted(layout.groups) if layout.complete(number)]
     cells = layout.design_centres()
     if not centres or not cells:
@@ -565,6 +775,93 @@ def check_share(checks, layout):
     checks.report("spare share", share <= SHARE_LIMIT, detail)
 
 
+def check_used_list(checks, layout, rows):
+    faults = []
+    seen = set()
+    for row in rows:
+        name = row["instance"]
+        if name in seen:
+            faults.append("%s listed twice" % name)
+            continue
+        seen.add(name)
+        if name not in layout.components:
+            faults.append("%s is not in the DEF" % name)
+            continue
+        member = layout.member(name)
+        if member is None:
+            faults.append("%s is in no spare group" % name)
+            continue
+        role = member[1]
+        if row["role"] != role:
+            faults.append("%s is listed as %s" % (name, row["role"]))
+            continue
+        if layout.components[name]["master"] != ROLES[role]:
+            faults.append("%s is %s, not %s" % (name, layout.components[name]["master"], ROLES[role]))
+            continue
+        master = layout.master_of(name)
+        inputs = signal_pins(master, "INPUT")
+        pins = inputs + signal_pins(master, "OUTPUT")
+        missing = [pin for pin in pins if pin not in row["pins"]]
+        unknown = sorted(pin for pin in row["pins"] if pin not in pins)
+        open_inputs = [pin for pin in inputs if row["pins"].get(pin) == OPEN]
+        if missing:
+            faults.append("%s has no net listed for %s" % (name, " ".join(missing)))
+        elif unknown:
+            faults.append("%s has no pin %s" % (name, " ".join(unknown)))
+        elif open_inputs:
+            faults.append("%s input %s is listed open" % (name, " ".join(open_inputs)))
+    detail = counted(len(rows), "row", "rows")
+    if faults:
+        detail += "; %s, first %s" % (counted(len(faults), "bad row", "bad rows"), faults[0])
+    else:
+        detail += ", each a spare with its planned master and role and all its pins"
+    checks.report("used spare list", not faults, detail)
+
+
+def check_used_pins(checks, layout):
+    faults = []
+    pins = 0
+    for name, row in sorted(layout.used.items()):
+        if name not in layout.skip:
+            continue
+        master = layout.master_of(name)
+        inputs = signal_pins(master, "INPUT")
+        for pin in inputs + signal_pins(master, "OUTPUT"):
+            net = layout.net_of.get((name, pin))
+            actual = plain(net) if net is not None else OPEN
+            if pin in inputs and net is None:
+                faults.append("%s %s is floating" % (name, pin))
+                continue
+            wanted = row["pins"].get(pin)
+            if wanted is None:
+                continue
+            pins += 1
+            if actual != wanted:
+                faults.append("%s %s is %s, listed %s" % (
+                    name, pin, "open" if actual == OPEN else "on " + actual, "open" if wanted == OPEN else wanted))
+    detail = "%d pins of %s" % (pins, counted(len(layout.skip & set(layout.used)), "listed spare", "listed spares"))
+    if faults:
+        detail += "; %s, first %s" % (counted(len(faults), "pin fault", "pin faults"), faults[0])
+    else:
+        detail += ", each on its listed net"
+    checks.report("used spare pins", not faults, detail)
+
+
+def check_in_use(checks, layout):
+    listed = sorted(name for name in layout.used if name in layout.skip)
+    idle = [name for name in listed if layout.unused_state(name)]
+    detail = "%s, %d listed" % (counted(len(listed) - len(idle) + len(layout.unlisted), "spare in use", "spares in use"),
+                                len(layout.used))
+    if idle:
+        detail += "; %s, first %s" % (counted(len(idle), "listed spare unused", "listed spares unused"), idle[0])
+    if layout.unlisted:
+        name = sorted(layout.unlisted)[0]
+        pin, net = layout.unlisted[name][0]
+        detail += "; %s, first %s %s on %s" % (
+            counted(len(layout.unlisted), "spare in use not listed", "spares in use not listed"), name, pin, net)
+    checks.report("spares in use", not idle and not layout.unlisted, detail)
+
+
 def run_checks(args):
     checks = Checks()
     if not os.path.isfile(args.def_file):
@@ -578,6 +875,17 @@ def run_checks(args):
     if not layout.count("spare"):
         checks.report("inputs", False, "no spare instance in %s" % args.def_file)
         return checks
+    rows = None
+    if args.used:
+        log("reading the usage list %s" % args.used)
+        try:
+            rows = read_used(args.used)
+        except (Unreadable, OSError) as error:
+            checks.report("inputs", False, str(error))
+            return checks
+        layout.take_used(rows)
+        log("%s listed, %d in use without a row" % (counted(len(rows), "used spare", "used spares"),
+                                                    len(layout.unlisted)))
     log("checking group contents")
     check_contents(checks, layout)
     log("checking tie nets")
@@ -591,6 +899,11 @@ def run_checks(args):
     log("checking macro halos and M6/M7 on the tie nets")
     check_keep_out(checks, layout)
     check_share(checks, layout)
+    if rows is not None:
+        log("checking the used spares against the list")
+        check_used_list(checks, layout, rows)
+        check_used_pins(checks, layout)
+        check_in_use(checks, layout)
     return checks
 
 
@@ -618,26 +931,37 @@ def make_bad_def(args):
     spare input taken off its tie net, a spare flop clocked from a trunk net, a wire of
     a tie net moved to M6, a spare buffer pushed into a macro halo, the groups around one
     design cell deleted so that it falls out of reach, and groups copied until the spare
-    share passes its limit."""
+    share passes its limit. Groups with a used spare are left alone."""
     source, target = args.make_bad_def
     layout = Layout(args.platform, source)
+    if args.used:
+        layout.take_used(read_used(args.used))
     design = layout.design
     with open(source) as handle:
         lines = handle.readlines()
-    complete = [number for number in sorted(layout.groups) if layout.complete(number)]
+    busy = layout.busy_groups()
+    complete = [number for number in sorted(layout.groups) if layout.complete(number) and number not in busy]
     if len(complete) < 8:
-        raise SystemExit("check_spares: %d complete groups, the damaged copy needs 8" % len(complete))
+        raise SystemExit("check_spares: %d complete groups without a used spare, the damaged copy needs 8" %
+                         len(complete))
     macros = sorted(name for name, value in layout.kinds.items() if value == "macro")
     if not macros:
         raise SystemExit("check_spares: no macro to put a spare cell beside")
     units = design["units"]
 
     # Find the design cell within reach of the fewest groups
+    # Once spares are used, the reach counts single cells, so a group covers a design
+    # cell as soon as one of its cells is in reach.
     centres = [(number, layout.group_centre(number)) for number in complete]
     limit = REACH_UM * units
+    spare_cells = SpareIndex(layout, limit) if layout.in_use() else None
     fewest = None
     for cell, (x, y) in sorted(layout.design_centres()):
         covering = [number for number, (gx, gy) in centres if abs(x - gx) + abs(y - gy) <= limit]
+        if spare_cells:
+            covering = sorted(set(covering) | spare_cells.groups_near((x, y)))
+        if any(number in busy or number not in complete for number in covering):
+            continue
         if covering and (fewest is None or len(covering) < len(fewest[1])):
             fewest = (cell, covering)
     if fewest is None:
@@ -761,15 +1085,100 @@ def make_bad_def(args):
         ", ".join("g" + number for number in deleted), exposed, copies, copied))
 
 
+def make_used_def(args):
+    """Write a copy with one more spare buffer put in front of a design input, and the
+    usage list with that buffer added."""
+    source, target, target_list = args.make_used_def
+    layout = Layout(args.platform, source)
+    header = ",".join(USED_HEADER) + "\n"
+    list_text = header
+    if args.used:
+        layout.take_used(read_used(args.used))
+        with open(args.used) as handle:
+            list_text = handle.read()
+        if list_text and not list_text.endswith("\n"):
+            list_text += "\n"
+    design = layout.design
+    if SELFTEST_NET in design["nets"]:
+        raise SystemExit("check_spares: the DEF already has a net %s" % SELFTEST_NET)
+    units = design["units"]
+    limit = REACH_UM * units
+
+    # Pick an unused buffer that no design cell needs alone
+    buffers = unused_spares(layout)["buf"]
+    index = SpareIndex(layout, limit, dict(buffers))
+    sole = set()
+    for _, point in layout.design_centres():
+        near = index.cells_near(point)
+        if len(near) == 1:
+            sole.add(near[0])
+    spare = next((name for name, _ in buffers if name not in sole), None)
+    if spare is None:
+        raise SystemExit("check_spares: every unused buffer is the only one in reach of some design cell")
+    number, _ = layout.member(spare)
+    spare_point = dict(buffers)[spare]
+
+    # Find the nearest design input on a plain signal net
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    chosen = None
+    for distance, cell in sorted((abs(x - spare_point[0]) + abs(y - spare_point[1]), cell)
+                                 for cell, (x, y) in layout.design_centres()):
+        for pin in signal_pins(layout.master_of(cell), "INPUT"):
+            net = pin_net.get((cell, pin))
+            if net is None or design["uses"][net] != "SIGNAL" or pin == CLOCK_PIN:
+                continue
+            connections = design["nets"][net]
+            if len(connections) < 2 or any(instance == "PIN" or instance.startswith(SPARE_PREFIX)
+                                            for instance, _ in connections):
+                continue
+            chosen = (cell, pin, net, distance)
+            break
+        if chosen:
+            break
+    if chosen is None:
+        raise SystemExit("check_spares: no design input on a signal net to put %s in front of" % spare)
+    cell, pin, net, distance = chosen
+
+    # Rewire the copy: the buffer's input leaves the tie net for the design net
+    with open(source) as handle:
+        lines = handle.readlines()
+    remove_pin(lines, design["net_spans"][net], cell, pin)
+    add_pin(lines, design["net_spans"][net], spare, "A")
+    remove_pin(lines, design["net_spans"][TIE_NET % number], spare, "A")
+    nets_end = design["section_end"]["NETS"] - 1
+    lines[nets_end] = "    - %s ( %s %s ) ( %s Y ) + USE SIGNAL ;\n" % (SELFTEST_NET, cell, pin, spare) + lines[nets_end]
+    for position, line in enumerate(lines):
+        if line is not None and line.startswith("NETS "):
+            lines[position] = "NETS %d ;\n" % (design["declared"]["NETS"] + 1)
+            break
+    with open(target, "w") as handle:
+        handle.writelines(lines)
+    with open(target_list, "w") as handle:
+        handle.write(list_text)
+        handle.write("%s,buf,%s,A=%s Y=%s\n" % (spare, SELFTEST_FUNCTION, plain(net), SELFTEST_NET))
+    log("wrote %s and %s" % (target, target_list))
+    log("%s in front of %s %s (%s), %.2f um away, on %s" % (
+        spare, cell, pin, layout.components[cell]["master"], distance / units, SELFTEST_NET))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True, help="kit platform folder with lef/")
     parser.add_argument("--def", dest="def_file", help="final DEF to check")
+    parser.add_argument("--used", help="usage list of the spares that a metal change uses")
     parser.add_argument("--make-bad-def", nargs=2, metavar=("IN", "OUT"),
                         help="write a damaged copy of IN for the self-test")
+    parser.add_argument("--make-used-def", nargs=3, metavar=("IN", "OUT", "LIST"),
+                        help="write a copy of IN with one more used spare, and its usage list")
     args = parser.parse_args()
     if args.make_bad_def:
         make_bad_def(args)
+        return 0
+    if args.make_used_def:
+        make_used_def(args)
         return 0
     if not args.def_file:
         parser.error("--def is required")
