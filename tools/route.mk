@@ -139,13 +139,20 @@ routed-check-selftest: $(FINAL_ODB)
 	@echo "routed-check-selftest: the final DEF passes, the damaged copy fails all three checks"
 
 # Spare groups of the final DEF
+# The usage list of the metal change, where there is one, names the spares it uses.
 .PHONY: spare-check spare-check-selftest
 SPARE_CHECK_ARGS = --platform $(PNR_PLATFORM)
+SPARE_USED ?= eco/ahb_error/spares.csv
+SPARE_USED_ARGS = $(if $(wildcard $(SPARE_USED)),--used $(SPARE_USED))
 spare-check: $(FINAL_ODB)
-	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --def $(FINAL_DEF)
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(SPARE_USED_ARGS) --def $(FINAL_DEF)
 
 # The spare check must pass the final DEF and fail a copy that damages each of its
-# seven items once, each by one fault except the reach and the share
+# seven items once, each by one fault except the reach and the share. Groups with a
+# used spare are left undamaged, so the items of the usage list still pass. A copy
+# with one more spare buffer in use must then pass with the buffer in its usage list,
+# and fail on the spares in use alone once its row is taken out.
+SPARE_SELFTEST := $(ROUTE_DIR)/selftest/spares
 SPARE_SELFTEST_FAULTS := "group contents .*, 1 incomplete, first g[0-9]{3} \(xor missing\)" \
   "tie nets .*; 1 group with a fault, first spare_g[0-9]{3}_nand0 B is open" \
   "spare flop clocks .*; 1 off a leaf net" \
@@ -155,11 +162,12 @@ SPARE_SELFTEST_FAULTS := "group contents .*, 1 incomplete, first g[0-9]{3} \(xor
   "spare share .* at most"
 spare-check-selftest: $(FINAL_ODB)
 	@mkdir -p $(ROUTE_DIR)/selftest
-	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --def $(FINAL_DEF) \
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(SPARE_USED_ARGS) --def $(FINAL_DEF) \
 	  > $(ROUTE_DIR)/selftest/spares_good.log 2>&1 || { cat $(ROUTE_DIR)/selftest/spares_good.log; exit 1; }
 	@grep -E "^PASS|passed," $(ROUTE_DIR)/selftest/spares_good.log
-	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --make-bad-def $(FINAL_DEF) $(ROUTE_DIR)/selftest/spares_bad.def
-	@if python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --def $(ROUTE_DIR)/selftest/spares_bad.def \
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(SPARE_USED_ARGS) \
+	  --make-bad-def $(FINAL_DEF) $(ROUTE_DIR)/selftest/spares_bad.def
+	@if python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(SPARE_USED_ARGS) --def $(ROUTE_DIR)/selftest/spares_bad.def \
 	    > $(ROUTE_DIR)/selftest/spares_bad.log 2>&1; then \
 	  cat $(ROUTE_DIR)/selftest/spares_bad.log; echo "spare-check-selftest: the check passed a bad DEF" >&2; exit 1; \
 	fi
@@ -171,6 +179,26 @@ spare-check-selftest: $(FINAL_ODB)
 	@test $$(grep -c "^FAIL" $(ROUTE_DIR)/selftest/spares_bad.log) -eq 7 \
 	  || { echo "spare-check-selftest: the bad DEF did not fail exactly its seven items" >&2; exit 1; }
 	@echo "spare-check-selftest: the final DEF passes, the damaged copy fails each of the seven items"
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(SPARE_USED_ARGS) \
+	  --make-used-def $(FINAL_DEF) $(SPARE_SELFTEST)_used.def $(SPARE_SELFTEST)_used.csv
+	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --used $(SPARE_SELFTEST)_used.csv \
+	  --def $(SPARE_SELFTEST)_used.def > $(SPARE_SELFTEST)_used.log 2>&1 \
+	  || { cat $(SPARE_SELFTEST)_used.log; echo "spare-check-selftest: the listed use failed" >&2; exit 1; }
+	@grep -E "^PASS  (group reach|used spare|spares in use)|passed," $(SPARE_SELFTEST)_used.log
+	@grep -v ",selftest," $(SPARE_SELFTEST)_used.csv > $(SPARE_SELFTEST)_unlisted.csv
+	@test $$(wc -l < $(SPARE_SELFTEST)_unlisted.csv) -eq $$(($$(wc -l < $(SPARE_SELFTEST)_used.csv) - 1)) \
+	  || { echo "spare-check-selftest: the usage list did not lose exactly one row" >&2; exit 1; }
+	@if python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --used $(SPARE_SELFTEST)_unlisted.csv \
+	    --def $(SPARE_SELFTEST)_used.def > $(SPARE_SELFTEST)_unlisted.log 2>&1; then \
+	  cat $(SPARE_SELFTEST)_unlisted.log; echo "spare-check-selftest: the check passed an unlisted spare" >&2; exit 1; \
+	fi
+	@grep -E "^FAIL|passed," $(SPARE_SELFTEST)_unlisted.log
+	@grep -qE "^FAIL  spares in use .*; 1 spare in use not listed, first spare_g[0-9]{3}_buf A on " \
+	  $(SPARE_SELFTEST)_unlisted.log \
+	  || { echo "spare-check-selftest: the unlisted buffer is not the fault reported" >&2; exit 1; }
+	@test $$(grep -c "^FAIL" $(SPARE_SELFTEST)_unlisted.log) -eq 1 \
+	  || { echo "spare-check-selftest: the unlisted spare failed more than its own item" >&2; exit 1; }
+	@echo "spare-check-selftest: a listed use passes, the same use without its row fails the spares in use alone"
 
 # A metal-only change on the ECO stage's database, finished as the release is
 TRIAL_DIR := $(BUILD_DIR)/trial

@@ -77,12 +77,16 @@ $(VIEWS_DIR)/mrc.lef: $(VIEWS_STAMPS)/lef.sha256
 	python3 scripts/write_lef.py --def $(VIEWS_RESULTS)/6_final.def --platform $(PNR_PLATFORM) --output $@
 
 # Spare cell map from the final DEF
+# The usage list of the metal change, where there is one, gives each used spare's function.
+SPARE_USED ?= eco/ahb_error/spares.csv
+SPARE_MAP_USED = $(wildcard $(SPARE_USED))
 $(VIEWS_STAMPS)/spares.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.def scripts/write_spare_map.py scripts/check_spares.py)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.def scripts/write_spare_map.py scripts/check_spares.py $(SPARE_MAP_USED))
 
 $(VIEWS_DIR)/mrc_spares.csv: $(VIEWS_STAMPS)/spares.sha256
 	@rm -f $@
-	python3 scripts/write_spare_map.py --def $(VIEWS_RESULTS)/6_final.def --output $@
+	python3 scripts/write_spare_map.py --def $(VIEWS_RESULTS)/6_final.def $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) \
+	  --output $@
 
 # Parasitics at each corner, and the timing model at the slow and fast ones
 # Each corner has a session of its own, so that a model sees its own corner's
