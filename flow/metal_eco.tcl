@@ -92,10 +92,12 @@ proc find_or_create_net {name} {
 }
 
 # Make the change in metal
-# Each touched net loses its wiring and is routed again; no cell is added, moved or
-# resized, and the fill stays.
+# No cell is added, moved or resized, and the fill stays. A net that loses a pin is
+# routed again from scratch; a net that only gains loads keeps its wires, and the
+# router adds the new branches, so that its upper layers stay as they were.
 global_route -start_incremental
 set touched [dict create]
+set lost [dict create]
 foreach row $rewires {
   set iterm [find_pin [dict get $row instance] [dict get $row pin]]
   set old [$iterm getNet]
@@ -103,6 +105,7 @@ foreach row $rewires {
     error "[dict get $row instance]/[dict get $row pin] is not on [dict get $row old_net]"
   }
   dict set touched [$old getName] 1
+  dict set lost [$old getName] 1
   $iterm disconnect
   set net [find_or_create_net [dict get $row new_net]]
   $iterm connect $net
@@ -122,6 +125,7 @@ foreach row $spares {
     }
     if {$old ne "NULL"} {
       dict set touched [$old getName] 1
+      dict set lost [$old getName] 1
       $iterm disconnect
     }
     if {$net_name ne "-"} {
@@ -152,21 +156,26 @@ dict for {name flag} $touched {
   }
 }
 puts "metal: tie cells freed: [lsort $freed]"
+set rebuilt {}
 foreach name [dict keys $touched] {
+  if {![dict exists $lost $name] && ![string match eco_* $name]} {
+    continue
+  }
+  lappend rebuilt $name
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
   }
 }
-puts "metal: [dict size $touched] nets touched"
+puts "metal: [dict size $touched] nets touched, [llength $rebuilt] of them new or routed from scratch"
 
 # Route the touched nets within as few layers as the change needs
 # The router's own layer range stays M2 to M7, or it would route every net above
-# the range anew.
+# the range anew, and so does the range of a net that keeps its wires.
 set metal_layers M2-$::env(METAL_TOP_LAYER)
 set_routing_layers -signal $metal_layers
 if {[info exists ::env(NET_LAYER_COMMAND)] && $::env(NET_LAYER_COMMAND) ne ""} {
-  {*}$::env(NET_LAYER_COMMAND) $metal_layers [dict keys $touched]
+  {*}$::env(NET_LAYER_COMMAND) $metal_layers $rebuilt
 }
 global_route -end_incremental -congestion_report_file $reports/7_metal_congestion.rpt
 if {[file exists $reports/7_metal_congestion.rpt]
@@ -257,6 +266,51 @@ foreach target $new_paths {
   puts [format "metal: %-36s setup %.1f ps, hold %.1f ps" [get_full_name $target] \
     [get_property $target slack_max] [get_property $target slack_min]]
 }
+
+# Report how far each used spare reaches
+# An input's distance is to its driver, an output's to its farthest load, centre to
+# centre and Manhattan.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_place {iterm} {
+  return [centre [$iterm getInst]]
+}
+set stream [open $reports/7_metal_spares.rpt w]
+puts $stream "spare role function pin net distance_um"
+foreach row $spares {
+  set inst [$block findInst [dict get $row instance]]
+  lassign [centre $inst] x y
+  set far 0.0
+  foreach assignment [dict get $row pins] {
+    lassign [split $assignment =] pin_name net_name
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set distance 0.0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || [$other isInputSignal] == [$iterm isInputSignal]} {
+          continue
+        }
+        lassign [pin_place $other] ox oy
+        set distance [expr {max($distance, [ord::dbu_to_microns [expr {abs($ox - $x) + abs($oy - $y)}]])}]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set ox [expr {([$box xMin] + [$box xMax]) / 2}]
+        set oy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {max($distance, [ord::dbu_to_microns [expr {abs($ox - $x) + abs($oy - $y)}]])}]
+      }
+    }
+    puts $stream [format "%s %s %s %s %s %.1f" [dict get $row instance] [dict get $row role] \
+      [dict get $row function] $pin_name $net_name $distance]
+    set far [expr {max($far, $distance)}]
+  }
+  puts [format "metal: %-18s %-6s %-20s farthest connection %.1f um" [dict get $row instance] \
+    [dict get $row role] [dict get $row function] $far]
+}
+close $stream
 
 # Write the scan order with the used spare flops in their chains
 # Each used spare flop follows the flop whose output now feeds its scan input.

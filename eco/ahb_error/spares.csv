@@ -3,8 +3,9 @@ instance,role,function,pins
 spare_g002_nand0,nand0,write_accept_n,A=net2977 B=_034922_ Y=eco_write_accept_n
 spare_g002_inv0,inv0,write_accept,A=eco_write_accept_n Y=eco_write_accept
 spare_g037_nand1,nand1,upper_regions,A=_027239_ B=_027197_ Y=eco_upper_regions
-spare_g031_aoi,aoi,low_offsets,A1=net2968 A2=net2967 B1=net2970 B2=net2970 Y=eco_low_offsets
-spare_g039_aoi,aoi,upper_offsets_n,A1=_033777_ A2=eco_upper_regions B1=_027198_ B2=eco_low_offsets Y=eco_upper_offsets_n
+spare_g039_oai,oai,low_offsets_n,A1=_026760_ A2=_026759_ B1=_026761_ B2=_026761_ Y=eco_low_offsets_n
+spare_g038_nor1,nor1,upper_low_offsets,A=_027197_ B=eco_low_offsets_n Y=eco_upper_low_offsets
+spare_g039_aoi,aoi,upper_offsets_n,A1=_033777_ A2=eco_upper_regions B1=eco_upper_low_offsets B2=eco_upper_low_offsets Y=eco_upper_offsets_n
 spare_g037_inv0,inv0,upper_offsets,A=eco_upper_offsets_n Y=eco_upper_offsets
 spare_g039_nand1,nand1,upper_mapped_n,A=_027195_ B=eco_upper_offsets Y=eco_upper_mapped_n
 spare_g039_nand0,nand0,id_select_n,A=_033789_ B=_027238_ Y=eco_id_select_n
