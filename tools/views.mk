@@ -17,7 +17,8 @@ VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chai
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mrc_$(mode)_$(corner).sdc))
 VIEWS_CHECKED = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STAMPS)/$(mode)_$(corner).checked)) \
   $(foreach corner,$(MODEL_CORNERS),$(VIEWS_STAMPS)/model_$(corner).checked)
-VIEWS_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_LAYOUT=$(VIEWS_RESULTS)/7_metal.odb
 CORNER_SCRIPTS := flow/kit_views.tcl flow/views_read.tcl flow/views.tcl constraints/mrc_func.sdc
 SDC_SCRIPTS := flow/kit_views.tcl flow/views_read.tcl flow/views_sdc.tcl
 # A model may miss the flat port slacks by this much, in ps; its output tables are
