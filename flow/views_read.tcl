@@ -15,7 +15,7 @@ set corners [string tolower $::env(VIEWS_CORNERS)]
 source [file dirname [info script]]/kit_views.tcl
 read_kit_views $platform [string toupper $corners] {LVT SLVT}
 
-read_db $results/6_final.odb
+read_db $::env(VIEWS_LAYOUT)
 set block [ord::get_db_block]
 
 # Stop on a cell without a timing view
