@@ -224,7 +224,8 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 are clocked by ``core_clk`` and hold 936 or 937 flops each.
 Chain 15 is clocked by ``ahb_hclk`` and holds the 666 flops of the AHB-Lite
-slave. Every scan flop inverts its data, so a chain of an odd length inverts
+slave, and from release 1.2 also the two spare flops that the ERROR response
+uses, 668 in all. Every scan flop inverts its data, so a chain of an odd length inverts
 the pattern between its ports. ``make views`` writes the order of every chain
 from ``scan_in`` to ``scan_out`` to ``build/views/mrc_scan.chains``.
 
@@ -236,7 +237,9 @@ AHB-Lite subset
 ---------------
 
 The slave is a 4 KB window selected by ``ahb_hsel``. It takes NONSEQ and SEQ
-transfers of one word, inserts no wait states and always answers OKAY.
+transfers of one word and inserts no wait state. From release 1.2 it answers
+a transfer to an unmapped offset, and a write to a read-only register, with
+the two-cycle ERROR response, and every other transfer with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +252,8 @@ transfers of one word, inserts no wait states and always answers OKAY.
      - Inputs. ``HADDR[1:0]`` is ignored and writes of less than a word are
        ignored.
    * - ``HRDATA``, ``HREADYOUT``, ``HRESP``
-     - Outputs. ``HREADYOUT`` is always high and ``HRESP`` always low.
+     - Outputs. ``HREADYOUT`` is low only in the first cycle of an ERROR
+       response, and ``HRESP`` is high in both of its cycles.
    * - ``HBURST``, ``HPROT``, ``HMASTLOCK``
      - Not used and not ports. Bursts are taken as single transfers.
 
@@ -261,6 +265,28 @@ A normal start after reset is:
 
 You need not wait for the thresholds, because an apply waits for the divider
 itself.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 changes the slave's answers and nothing else of the interface.
+Pins, their order and layers, the outline, the supply straps and the LEF
+abstract stay as in release 1.1. What you must change:
+
+* Connect ``ahb_hreadyout`` to the fabric's ``HREADY`` multiplexer and
+  ``ahb_hresp`` to its ``HRESP`` multiplexer. Release 1.1 drove them with
+  constants, so a fabric that tied this slave's ready high or its response
+  to OKAY loses the ERROR response.
+* Take the new timing models. They give ``ahb_hreadyout`` and ``ahb_hresp``
+  clocked arcs from ``ahb_hclk`` (about 0.4 ns at SS against the 2.0 ns
+  budget) where release 1.1 had none.
+* Take the new scan order. Chain 15 is two flops longer, so test patterns of
+  release 1.1 do not fit.
+* Expect ``ID`` to read 0x0001_0110. A driver can tell the releases apart by
+  the metal revision in ``ID[15:8]``.
+
+The Interface document, section Registers, lists the accesses that end in
+ERROR and what the driver sees.
 
 Streams
 -------
@@ -297,34 +323,37 @@ with its instance, master, group, role, x, y and orientation. In each group
 a TIELOx1 drives the net ``spare_gNNN_tielo``, which holds every spare input
 but the flop's clock, and every spare output is open.
 
+Release 1.2 uses 26 spares of five groups, and the map's ``used`` column
+names each one's function in that change. The Specification, section
+Release 1.2: ERROR response in metal, gives the change as an example of the
+steps below.
+
 To use a spare in a metal-only change:
 
-#. Start from the database that the ECO stage writes, the routed layout
-   with the spares placed, and take from the map the nearest unused cell of
-   the master you need. A spare is unused while all its inputs are on the
-   tie net.
+#. Start from the final database of the release, fill included, and take
+   from the map the nearest unused cell of the master you need. A spare is
+   unused while all its inputs are on the tie net. Prefer to connect to
+   nets that are routed locally: a branch off a net whose trunk runs on M6
+   or M7 can join it there and change those masks.
 #. Cut each input that the new function uses off the group's
    ``spare_gNNN_tielo`` net and join it to the new logic. Inputs that you
    do not use stay on the tie net.
 #. Join the spare's output to its loads, and cut them off their old driver.
-#. Route the changed nets in M2 to M5, as the ECO stage routes the tie
-   nets. They then stay off the reserved M6 and M7 tracks, and the M8 and
-   M9 power grid stays untouched. A change near a clock trunk may use M6
-   and M7 away from the reserved tracks, which the routed-database report
-   checks.
-#. Run the finishing stage on the changed database, then compare its cells
-   and their placement with the release's. A metal-only change moves, adds
-   and removes none, so the fill must come out the same.
+#. Route new nets, and nets that lost a pin, in M2 to M5. Keep the wires of
+   a net that only gains a load, so that the router adds a branch and
+   leaves its upper layers alone. The change then stays off the reserved
+   M6 and M7 tracks, and the M8 and M9 power grid stays untouched.
+#. Leave the fill as it is and do not run the finishing stage again. Check
+   that no cell moved, was added, removed or resized, that the router left
+   no marker, and compare the wires of each mask layer with the release's.
+#. List every used spare, with the net on each pin, in the change's usage
+   list, which the spare check, the spare map and sign-off's frozen check
+   read.
 
-``make metal-trial`` walks through these steps on the release database. It
-puts the spare BUFx4 of the first group that has a suitable neighbour in
-front of one load of a nearby net, routes the change and finishes the
-layout into ``build/trial``. ``make metal-trial-signoff`` then runs the
-sign-off's frozen check against the release layout with base layers kept:
-every cell, the fill included, must stand where it stood. In run
-``metal-trial-1`` the change routed three nets again and nothing else, and
-the frozen check passed with no cell added, removed, resized or moved
-(``runs/26_metal_trial.rst``).
+``flow/metal_eco.tcl`` (``make metal``) makes these steps for release 1.2
+from the lists in ``eco/ahb_error``. The metal-only trial of release 1.1,
+which put one spare buffer in front of a load without changing the function
+(``runs/26_metal_trial.rst``), is retired since that change covers it.
 
 Keep the wires short on a path near the worst slack. At SS, a NAND2xp5
 driving 25 um to a spare NAND2xp5, which drives 25 um back to the loads,
@@ -338,13 +367,16 @@ register needs another clock or a free-running one, move its CLK to a leaf
 of that clock in the same change and run the skew check again. No ASAP7 scan flop has a reset, so
 build any reset into the logic ahead of D with the group's gates.
 
-Spare flops are outside the scan chains. To put a used one into a chain,
-the same metal change joins its SE to the scan enable net of a neighbouring
-flop, takes the SI of one flop in the nearest chain of its clock off its
-net, joins the spare's SI to that net and the spare's QN to the freed SI.
-The chain is then one flop longer, and because every scan flop inverts its
-data, the chain's inversion between its ports flips. The chain order file
-and the test patterns must follow.
+Unused spare flops are outside the scan chains. To put a used one into a
+chain, the same metal change joins its SE to the scan enable net of a
+neighbouring flop, takes the SI of one flop in the nearest chain of its clock
+off its net, joins the spare's SI to that net and the spare's QN to the freed
+SI. Choose the two chain neighbours on the spare's own clock leaf, so that
+the shift path gains no clock skew. The chain is then one flop longer, and
+because every scan flop inverts its data, the chain's inversion between its
+ports flips with each flop added. The chain order file and the test patterns
+must follow. Release 1.2 stitches its two used flops this way into chain 15,
+and the metal stage writes the new order.
 
 Hand-off views
 --------------
@@ -380,8 +412,8 @@ proves the committed LEF and timing models equal to those it just built.
      - Flop order of every chain
    * - Spare map
      - ``views/mrc_spares.csv``
-     - Every spare cell: instance, master, group, role, x, y and
-       orientation
+     - Every spare cell: instance, master, group, role, x, y, orientation
+       and the function of a used one
    * - SPEF
      - ``build/views/mrc_ss.spef``, ``_tt``, ``_ff``
      - Parasitics extracted at each corner

@@ -1094,6 +1094,244 @@ The release 1.1 layout (run ``eco-1``) holds these:
    * - Plain fillers
      - 53,456, 1,104.8 um2
 
+Release 1.2: ERROR response in metal
+------------------------------------
+
+Release 1.2 makes the register slave answer unmapped offsets and writes to
+read-only registers with the AHB-Lite ERROR response, and puts the metal
+revision 0x01 into ``ID[15:8]``, as the Interface document's Registers
+section describes. The change is made in metal alone, on the release 1.1
+layout, with the spare cells that release 1.1 placed.
+
+Sources and base layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL freeze of d99c558 stays in force: ``rtl/``, ``tb/`` and ``model/``
+hold the release 1.1 sources, from which the unchanged flow rebuilds the
+release 1.1 layout, the base of the change. The change's RTL, model and
+testbench edits are patches in ``eco/ahb_error``, which ``make change-src``
+applies to a copy in ``build/eco/src``. The design description
+``eco/ahb_error/design.json`` names that copy, so sign-off's bench, coverage,
+mutants and ``rtl`` checks, the testbench runs and the reset simulation all
+judge the changed design. The copy is synthesized on its own
+(``make change-synth``) for sign-off's ``equiv`` check and for the placement
+and equivalence steps of CI.
+
+A committed netlist could also carry the base, but netlists are not
+committed in this project, and a netlist kept beside RTL that no longer
+produces it would leave two sources for one design. Keeping the frozen RTL
+and patching a copy follows the ECO rule of the requirements, and the base
+stays a product of committed sources and the flow. ``make base-check``
+compares the rebuilt ``6_final.def`` with the SHA-256 that
+``eco/ahb_error/base.sha256`` records from the release-3 build of release 1.1
+(751dc66c...effcc); ``make signoff`` runs it before the change.
+
+Logic
+~~~~~
+
+The new function is three pieces. The first flags an erroring transfer in
+its address phase, with the fabric reset folded in, because the spare flop
+has no reset pin::
+
+    error_request = ahb_hresetn & accept & (ahb_hwrite ? !writable : !mapped)
+    error_first  <= error_request
+    error_second <= ahb_hresetn & error_first
+    ahb_hreadyout = !error_first
+    ahb_hresp     = error_first | error_second
+
+The second adds ``ahb_hresetn & accept & !ahb_hwrite & (offset == ID)`` to
+the next value of ``ahb_hrdata[8]``. The third is nothing: the release 1.1
+data-phase decode already ignores a write to a read-only or unmapped offset,
+so an erroring write changes no register without new gates.
+
+The gates were worked out from the 1.1 netlist. A simulation of its
+combinational logic over every word offset found the decodes that the read
+select and the data-phase decode already hold, and the change reuses them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Net
+     - Function (``a`` is ``ahb_haddr[11:2]``)
+     - Driver
+   * - ``_027195_``
+     - ``a[9:8] == 0``
+     - NOR2 by the AHB pins
+   * - ``_027238_``, ``_027239_``, ``_027197_``
+     - ``a[7:4] == 0``, ``!= 1``, ``!= 2``
+     - read select
+   * - ``_027241_``
+     - ``a[7:3] == 1`` (offsets 0x020 to 0x03C)
+     - read select
+   * - ``_033777_``, ``_033789_``
+     - ``a[3:2] == 0``; ``a[9:8] == 0`` and ``a[3:0] == 0``
+     - read select
+   * - ``_033803_``, ``_033799_``, ``_033807_``, ``_033796_``
+     - one-hot decodes of ``CONTROL``, ``STATUS``, ``FRAME_ROWS``,
+       ``PIXEL_SCALE``
+     - read select
+   * - ``_026759_``, ``_026760_``, ``_026761_``
+     - ``!a[0]``, ``!a[1]``, ``!a[3]``
+     - read select
+   * - ``_028638_``
+     - ``!(ahb_hresetn & accept & !ahb_hwrite)``
+     - read data enable
+   * - ``_034922_``, ``net2977``
+     - ``ahb_hresetn & ahb_htrans[1] & ahb_hready & ahb_hwrite``; ``ahb_hsel``
+     - write-phase decode, input buffer
+   * - ``net1936``
+     - ``!ahb_hresetn``
+     - fabric reset tree
+
+With them, ``writable`` is ``a[9:8] == 0 & a[7:3] == 1`` or one of the four
+one-hot decodes, and the read-only offsets are ``ID`` (``_033789_`` and
+``_027238_``) and the upper offsets (``a[9:8] == 0`` with ``a[3:2] == 0`` in
+regions 1 and 2, or ``a[3] == 0`` and ``a[1:0] != 3`` in region 2). The
+change takes 24 gates and two flops from five groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Role
+     - Count
+     - Groups
+     - Function
+   * - NAND2xp5 (``nand0``, ``nand1``)
+     - 7
+     - g002, g037, g038, g039
+     - write accept, region and ID selects, read-only, writable, response
+   * - NOR2xp67 (``nor0``, ``nor1``)
+     - 7
+     - g037, g038, g039, g041
+     - writable pairs, region 2 offsets, read error, second-cycle next state,
+       ID read, read data bit 8
+   * - INVx2 (``inv0``)
+     - 4
+     - g002, g037, g038, g039
+     - write accept, upper offsets, error request, read data bit 8
+   * - AOI22xp5, OAI22xp5
+     - 3 and 1
+     - g037, g038, g039
+     - writable, upper offsets, error request; low offsets
+   * - BUFx4
+     - 2
+     - g037, g038
+     - drivers of the 161 um wires to the ``ahb_hreadyout`` and ``ahb_hresp``
+       output buffers
+   * - SDFHx1
+     - 2
+     - g038, g041
+     - ``error_first``, ``error_second``
+
+``eco/ahb_error/spares.csv`` lists every used spare with the net on each of
+its pins, and ``eco/ahb_error/rewire.csv`` the five design pins that move: the
+two output buffers leave their tie cells, the ``ahb_hrdata[8]`` flop takes
+the new next value, and two scan inputs take the spare flops' outputs. The
+freed TIEHI and TIELO cells keep their places and their nets, which have no
+load left. The stage's report ``7_metal_spares.rpt`` gives each connection's
+length. Most are under 21 um. The longer ones are the write accept (84 um,
+from the AHB pins to group g038), the two region-select inputs that
+``_027195_`` feeds from the AHB pins (94 um and 98 um to its driver, although
+its wire already passes the groups), and the two output drivers (161 um).
+
+The used flops are g038's and g041's, which hang on the ``ahb_hclk`` leaves
+41 and 20 with the registers around them, so no clock pin moves and the
+clock tree keeps its sinks. ``error_first`` drives ``ahb_hreadyout``
+directly from its inverting output.
+
+Scan
+~~~~
+
+Each used flop is stitched into the AHB chain (chain 15) between two flops of
+its own leaf, as the integration notes describe: ``spare_g038_flop`` between
+``u_regs.snapshot_current`` and ``u_regs.u_core_ready_sync.data_out``, and
+``spare_g041_flop`` between ``u_regs.u_divider.state[0]`` and
+``u_regs.u_divider.remainder[8]``. Each SE joins the scan enable net of its
+neighbours (``net229``, ``net212``). Chain 15 grows from 666 to 668 flops and
+keeps its inversion, since two inverting flops are added. The metal stage
+writes the new order as ``7_metal.chains``, which ``make views`` delivers, and
+the scan shift simulation passes on all 16 chains.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+A metal change is paid for in masks, so the stage routes new nets and nets
+that lose a pin in M2 to M5 only, and keeps the wires of a design net that
+only gains a load, so that the router adds a branch and leaves its upper
+layers alone. Three routings were tried on the same connections or nearly so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Routing
+     - Masks
+     - Layers
+   * - Every touched net routed from scratch in M2 to M5
+     - 13
+     - M1 to M7, V1 to V6
+   * - Nets that only gain loads keep their wires
+     - 11
+     - M1 to M6, V1 to V5
+   * - Also the low-offset decode from the local inverted address bits
+       rather than the address nets, whose trunks run on M6 and M7
+     - 9
+     - M1 to M5, V1 to V4
+
+The last is the change. A fourth routing held to M2 to M4 still changed M5
+and V4 on nine nets, where branches join existing M5 wires, so it saved no
+mask. M1 and V1 change wherever a spare pin is joined. The change adds 26
+nets, routes 30 again (those listed plus the tie nets of the five groups)
+and leaves no router marker (run ``metal-1``).
+
+Reach of the unused spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once spares are used, a group is no longer complete, so the reach rule is
+taken per role: every design cell must lie within 25 um (Manhattan) of an
+unused cell of each of the twelve roles. A later change can then still find
+each gate it needs nearby, from one group or several. The spare check
+applies this rule whenever the usage list names a spare. On the release 1.1
+layout the per-role figure is 21.90 um, against 19.84 um by the group rule.
+
+Timing
+~~~~~~
+
+The stage times the change at SS and FF with extracted wires in the
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (run ``metal-1``)
+     - Before
+     - After
+   * - WNS at SS
+     - +120.4 ps
+     - +120.4 ps
+   * - Worst hold at FF
+     - +9.5 ps
+     - +9.5 ps
+   * - Setup slack to ``ahb_hreadyout``, ``ahb_hresp``
+     - constant
+     - +1,628.4 ps, +1,619.4 ps
+   * - Setup slack to ``error_first``, ``error_second``
+     -
+     - +1,387.4 ps, +1,690.2 ps
+   * - Hold slack to ``error_first``, ``error_second``
+     -
+     - +38.0 ps, +32.4 ps
+   * - Setup and hold slack to ``ahb_hrdata[8]``
+     - 
+     - +761.0 ps, +55.6 ps
+
+The new input paths pass at least four gates and the long write-accept wire,
+so hold at FF needs neither a spare buffer nor a detour. Sign-off's figures
+for both modes are in `Status`_.
+
 Status
 ------
 

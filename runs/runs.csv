@@ -32,3 +32,8 @@ eco-1,2026-12-21,clean checkout of 74b2ee3 at 16 lanes (53470 cells) with 120 sp
 metal-trial-1,2026-12-21,the eco-1 layout with one spare buffer wired in by metal,trial and signoff frozen with base layers,120.6,0.0,9.6,0,0 router markers,,,64153,26_metal_trial.rst
 release-3,2026-12-21,clean checkout of eb80f39 at 16 lanes (53470 cells) with 120 spare groups,signoff pass and release pass,133.4,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,25_release_1_1.rst
 metal-trial-2,2026-12-21,the metal-trial-1 layout judged by the whole sign-off (528d4b3),signoff pass,133.4,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,26_metal_trial.rst
+metal-top5,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage failed (router top layer M5 routed 5544 nets anew),,,,0,15838 router markers,,,,27_metal_change.rst
+metal-scratch,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage and sign-off equiv rtl structure,120.4,0.0,9.5,0,0 router markers (13 masks),,,64153,27_metal_change.rst
+metal-keep,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage,120.4,0.0,9.5,0,0 router markers (11 masks),,,64153,27_metal_change.rst
+metal-1,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage and scan shift,120.4,0.0,9.5,0,0 router markers (9 masks),,,64153,27_metal_change.rst
+metal-m4,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage,120.4,0.0,9.5,0,0 router markers (9 masks),,,64153,27_metal_change.rst

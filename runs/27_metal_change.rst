@@ -1,0 +1,130 @@
+Metal-only change for release 1.2
+=================================
+
+Release 1.2 adds the AHB-Lite ERROR response and the metal revision field
+on the release 1.1 layout, with spare cells and metal alone. These runs made
+and routed the change with ``flow/metal_eco.tcl`` on the final database of a
+build whose ``6_final.def`` equals release-3's byte for byte
+(``make base-check``: ``6_final.def: OK``).
+
+Function first
+--------------
+
+Before any routing, the planned connections were simulated on the 1.1
+netlist: 8,192 vectors, every word offset eight times with random AHB
+controls, reset and register state. The new ``error_request``,
+``error_second`` next state, ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_hrdata[8]`` next value matched the changed RTL's equations on every
+vector. Sign-off's ``equiv`` and ``rtl`` checks on the first routed change
+(an early form of ``metal-scratch``) then proved all 100 outputs and 14,720
+registers equal to the resynthesized changed RTL and to the changed RTL, and
+``structure`` passed with the constant-output entry for the two ports
+removed.
+
+Router range
+------------
+
+The first run gave the detailed router M5 as its top layer, to keep the
+change low. The router then took every net with wires on M6 or M7 as out of
+range::
+
+    [WARNING DRT-9675] 5544 nets have wire above the top routing layer and are routed anew.
+    [WARNING DRT-9910] 15838 violations are left after 1 rounds; this call does not close the route.
+
+The stage stopped on the violations and wrote nothing. The router's range
+stays M2 to M7 since then, and the change's own nets get M2 to M5 as a
+per-net range and in the global routes.
+
+Masks
+-----
+
+Each routing after that closed with no router marker, no antenna violation
+and no cell changed (174,132 cells, fill included). ``scripts/layer_changes.py``
+compared each result with the 1.1 final DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 24
+
+   * - Run
+     - Routing
+     - Masks
+     - Changed layers
+   * - ``metal-scratch``
+     - every touched net's wires removed and routed again in M2 to M5
+     - 13
+     - M1 to M7, V1 to V6
+   * - ``metal-keep``
+     - nets that only gain loads keep their wires, with their own range
+     - 11
+     - M1 to M6, V1 to V5
+   * - ``metal-1``
+     - also the low-offset decode taken from the inverted address bits
+       beside the read select, not from the address nets
+     - 9
+     - M1 to M5, V1 to V4
+   * - ``metal-m4``
+     - as ``metal-1`` with new nets held to M2 to M4
+     - 9
+     - M1 to M5, V1 to V4
+
+In ``metal-scratch`` the nets that had trunks on M6 and M7 (``_027195_``,
+the address bits, both scan-enable nets) lost them and came back lower,
+which changes M6 and M7 although no new wire uses them. Keeping the wires of
+nets that only gain loads left two of them, the address bits ``net2967`` and
+``net2968``, whose new branch joined their M6 trunk (``metal-keep``). The
+AOI22 that read the address bits was replaced by an OAI22 on the local
+inverted bits ``_026759_``, ``_026760_`` and ``_026761_`` and a NOR2, one
+gate more, and the change came down to M5 (``metal-1``). Holding the new nets
+to M4 still changed M5 and V4 on nine nets whose branches join existing M5
+wires, so it saved nothing, and the wider range was kept.
+
+``metal-1``'s report (``build/route/reports/7_metal_layers.rpt``)::
+
+    nets added: 26
+    nets removed: 0
+    nets rerouted: 30
+    layer  shapes  nets
+    M1        183    54
+    V1        183    54
+    M2        653    56
+    V2        195    52
+    M3        494    52
+    V3        110    35
+    M4        332    35
+    V4        102    18
+    M5        156    18
+    changed layers: 5 metal (M1 M2 M3 M4 M5), 4 via (V1 V2 V3 V4), 9 masks
+
+Timing
+------
+
+The stage's own timing (functional mode, extracted wires) of ``metal-1``::
+
+    metal: ss wns 120.4 -> 120.4 ps, worst hold 27.6 -> 27.6 ps
+    metal: ff wns 337.3 -> 337.3 ps, worst hold 9.5 -> 9.5 ps
+    metal: ahb_hreadyout                        setup 1628.4 ps, hold 112.4 ps
+    metal: ahb_hresp                            setup 1619.4 ps, hold 114.8 ps
+    metal: spare_g038_flop/D                    setup 1387.4 ps, hold 38.0 ps
+    metal: spare_g041_flop/D                    setup 1690.2 ps, hold 32.4 ps
+    metal: u_regs.ahb_hrdata[8]$_SDFF_PP0_/D    setup 761.0 ps, hold 55.6 ps
+
+The slacks of a pin are the worst over both corners. Hold into the two new
+flops needed no spare buffer.
+
+Scan
+----
+
+The stage wrote ``7_metal.chains`` with chain 15 at 668 flops, and the scan
+shift simulation of the ``metal-1`` netlist passed::
+
+    scan_shift_tb: 16 passed, 0 failed
+    PASS  scan shift through all 16 chains
+
+Not checked here
+----------------
+
+The layer counts compare DEF routing statements, so a wire that the router
+redrew in the same place counts as unchanged, and one moved by a single track
+counts as changed on its layer. Sign-off's own figures for the change come
+from the release runs.
