@@ -630,7 +630,7 @@ def check_outputs(checks, layout):
 
 
 def unused_spares(layout):
-    """Centres of the spare cells that no change uses, by role."""
+    """Centres of the spare cells that no change uses, by master."""
     points = defaultdict(list)
     for number in sorted(layout.groups):
         for role, names in sorted(layout.groups[number].items()):
@@ -638,8 +638,12 @@ def unused_spares(layout):
                 if name in layout.skip or layout.components[name]["master"] != ROLES[role] \
                         or not layout.unused_state(name):
                     continue
-                points[role].append((name, centre(layout.components[name], layout.master_of(name))))
+                points[ROLES[role]].append((name, centre(layout.components[name], layout.master_of(name))))
     return points
+
+
+def short_master(master):
+    return master.split("_")[0]
 
 
 def nearest_points(cells, points, limit):
@@ -672,7 +676,7 @@ def check_role_reach(checks, layout):
     worst_by_role = {}
     worst = None
     beyond = {}
-    for role in ROLES:
+    for role in sorted(set(ROLES.values()), key=list(ROLES.values()).index):
         nearest = nearest_points(cells, points[role], limit)
         role_worst = None
         for name, _ in cells:
@@ -686,13 +690,13 @@ def check_role_reach(checks, layout):
         if worst is None or role_worst[0] > worst[0]:
             worst = role_worst
     distance, name, point = worst
-    detail = "%d design cells, %d unused spare cells; worst by role %s um; worst %.2f um from %s (%s) to %s" % (
+    detail = "%d design cells, %d unused spare cells; worst by master %s um; worst %.2f um from %s (%s) to %s" % (
         len(cells), sum(len(value) for value in points.values()),
-        ", ".join("%s %.2f" % (role, worst_by_role[role][0] / units) for role in ROLES),
+        ", ".join("%s %.2f" % (short_master(role), worst_by_role[role][0] / units) for role in worst_by_role),
         distance / units, name, layout.components[name]["master"], point or "no unused cell")
     if beyond:
         first = sorted(beyond)[0]
-        detail += "; %d beyond %g um, first %s for role %s" % (len(beyond), REACH_UM, first, beyond[first][0])
+        detail += "; %d beyond %g um, first %s for %s" % (len(beyond), REACH_UM, first, short_master(beyond[first][0]))
     checks.report("group reach", not beyond, detail)
 
 
