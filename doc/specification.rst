@@ -1188,7 +1188,7 @@ With them, ``writable`` is ``a[9:8] == 0 & a[7:3] == 1`` or one of the four
 one-hot decodes, and the read-only offsets are ``ID`` (``_033789_`` and
 ``_027238_``) and the upper offsets (``a[9:8] == 0`` with ``a[3:2] == 0`` in
 regions 1 and 2, or ``a[3] == 0`` and ``a[1:0] != 3`` in region 2). The
-change takes 24 gates and two flops from five groups:
+change takes 24 gates and two flops from six groups:
 
 .. list-table::
    :header-rows: 1
@@ -1200,11 +1200,11 @@ change takes 24 gates and two flops from five groups:
      - Function
    * - NAND2xp5 (``nand0``, ``nand1``)
      - 7
-     - g002, g037, g038, g039
+     - g002, g037, g038, g039, g041
      - write accept, region and ID selects, read-only, writable, response
    * - NOR2xp67 (``nor0``, ``nor1``)
      - 7
-     - g037, g038, g039, g041
+     - g037, g038, g039, g041, g042
      - writable pairs, region 2 offsets, read error, second-cycle next state,
        ID read, read data bit 8
    * - INVx2 (``inv0``)
@@ -1213,12 +1213,12 @@ change takes 24 gates and two flops from five groups:
      - write accept, upper offsets, error request, read data bit 8
    * - AOI22xp5, OAI22xp5
      - 3 and 1
-     - g037, g038, g039
+     - g037, g039, g041
      - writable, upper offsets, error request; low offsets
    * - BUFx4
      - 2
-     - g037, g038
-     - drivers of the 161 um wires to the ``ahb_hreadyout`` and ``ahb_hresp``
+     - g038, g041
+     - drivers of the long wires to the ``ahb_hreadyout`` and ``ahb_hresp``
        output buffers
    * - SDFHx1
      - 2
@@ -1231,10 +1231,11 @@ two output buffers leave their tie cells, the ``ahb_hrdata[8]`` flop takes
 the new next value, and two scan inputs take the spare flops' outputs. The
 freed TIEHI and TIELO cells keep their places and their nets, which have no
 load left. The stage's report ``7_metal_spares.rpt`` gives each connection's
-length. Most are under 21 um. The longer ones are the write accept (84 um,
-from the AHB pins to group g038), the two region-select inputs that
+length. Most are under 24 um. The longer ones are the write accept (102 um,
+from the AHB pins to group g041), the two region-select inputs that
 ``_027195_`` feeds from the AHB pins (94 um and 98 um to its driver, although
-its wire already passes the groups), and the two output drivers (161 um).
+its wire already passes the groups), and the two output drivers (161 um and
+181 um).
 
 The used flops are g038's and g041's, which hang on the ``ahb_hclk`` leaves
 41 and 20 with the registers around them, so no clock pin moves and the
@@ -1260,7 +1261,8 @@ Routing and layers
 A metal change is paid for in masks, so the stage routes new nets and nets
 that lose a pin in M2 to M5 only, and keeps the wires of a design net that
 only gains a load, so that the router adds a branch and leaves its upper
-layers alone. Three routings were tried on the same connections or nearly so:
+layers alone. Such a net is held to M2 to M5 as well when its wires already
+lie there. Three routings were tried on the same connections or nearly so:
 
 .. list-table::
    :header-rows: 1
@@ -1282,19 +1284,33 @@ layers alone. Three routings were tried on the same connections or nearly so:
 
 The last is the change. A fourth routing held to M2 to M4 still changed M5
 and V4 on nine nets, where branches join existing M5 wires, so it saved no
-mask. M1 and V1 change wherever a spare pin is joined. The change adds 26
-nets, routes 30 again (those listed plus the tie nets of the five groups)
-and leaves no router marker (run ``metal-1``).
+mask. M1 and V1 change wherever a spare pin is joined. After the spares were
+spread for the reach rule below, one kept net took its new branch on M6
+until nets that keep their wires below M6 were held to M2 to M5 too. The
+change adds 26 nets, routes 32 again (those of the two lists, the tie nets
+of the six groups and the freed tie cells' nets) and leaves no router marker
+(run ``metal-2``).
 
 Reach of the unused spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Once spares are used, a group is no longer complete, so the reach rule is
-taken per role: every design cell must lie within 25 um (Manhattan) of an
-unused cell of each of the twelve roles. A later change can then still find
-each gate it needs nearby, from one group or several. The spare check
-applies this rule whenever the usage list names a spare. On the release 1.1
-layout the per-role figure is 21.90 um, against 19.84 um by the group rule.
+taken per master: every design cell must lie within 25 um (Manhattan,
+centre to centre) of an unused cell of each of the nine masters. A later
+change can then still find each gate it needs nearby, from one group or
+several, and the delay estimate behind the 25 um still holds. The two
+inverters, NAND2s and NOR2s of a group count as one master each, since
+either serves a change. The spare check applies this rule whenever the usage
+list names a spare.
+
+The first assignment took every NAND2, NOR2 and AOI22 of groups g037, g038
+and g039, which stand beside the register slave, and left 141 design cells
+up to 29.24 um from an unused NAND2. Moving the response NAND2, the error
+request AOI22, the read error NOR2 and the ``ahb_hresp`` driver to groups
+g041 and g042, 19 um east, keeps one of each in the cluster. The worst
+distances of run ``metal-2`` are then 23.33 um for NAND2xp5, 23.17 um for
+NOR2xp67, 23.11 um for OAI22xp5, 22.52 um for AOI22xp5, and at most 21.71 um
+for the other masters.
 
 Timing
 ~~~~~~
@@ -1306,7 +1322,7 @@ functional mode:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run ``metal-1``)
+   * - Figure (run ``metal-2``)
      - Before
      - After
    * - WNS at SS
@@ -1317,16 +1333,16 @@ functional mode:
      - +9.5 ps
    * - Setup slack to ``ahb_hreadyout``, ``ahb_hresp``
      - constant
-     - +1,628.4 ps, +1,619.4 ps
+     - +1,623.0 ps, +1,614.4 ps
    * - Setup slack to ``error_first``, ``error_second``
      -
-     - +1,387.4 ps, +1,690.2 ps
+     - +1,320.1 ps, +1,689.4 ps
    * - Hold slack to ``error_first``, ``error_second``
      -
-     - +38.0 ps, +32.4 ps
+     - +66.1 ps, +34.1 ps
    * - Setup and hold slack to ``ahb_hrdata[8]``
-     - 
-     - +761.0 ps, +55.6 ps
+     -
+     - +760.9 ps, +55.6 ps
 
 The new input paths pass at least four gates and the long write-accept wire,
 so hold at FF needs neither a spare buffer nor a detour. Sign-off's figures

@@ -171,11 +171,51 @@ puts "metal: [dict size $touched] nets touched, [llength $rebuilt] of them new o
 
 # Route the touched nets within as few layers as the change needs
 # The router's own layer range stays M2 to M7, or it would route every net above
-# the range anew, and so does the range of a net that keeps its wires.
-set metal_layers M2-$::env(METAL_TOP_LAYER)
+# the range anew. A net that keeps wires above the range keeps its full range too,
+# since a narrower one would have it routed anew.
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return $layers
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      dict set layers [[$via getTopLayer] getName] 1
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+set top_layer $::env(METAL_TOP_LAYER)
+set metal_layers M2-$top_layer
+set held $rebuilt
+dict for {name flag} $touched {
+  if {[lsearch -exact $rebuilt $name] >= 0} {
+    continue
+  }
+  set above 0
+  foreach layer [wire_layers [$block findNet $name]] {
+    if {[string range $layer 1 end] > [string range $top_layer 1 end]} {
+      set above 1
+    }
+  }
+  if {!$above} {
+    lappend held $name
+  }
+}
 set_routing_layers -signal $metal_layers
 if {[info exists ::env(NET_LAYER_COMMAND)] && $::env(NET_LAYER_COMMAND) ne ""} {
-  {*}$::env(NET_LAYER_COMMAND) $metal_layers $rebuilt
+  {*}$::env(NET_LAYER_COMMAND) $metal_layers $held
+  puts "metal: [llength $held] nets held to $metal_layers, [expr {[dict size $touched] - [llength $held]}] keep wires above it"
 }
 global_route -end_incremental -congestion_report_file $reports/7_metal_congestion.rpt
 if {[file exists $reports/7_metal_congestion.rpt]

@@ -121,6 +121,40 @@ shift simulation of the ``metal-1`` netlist passed::
     scan_shift_tb: 16 passed, 0 failed
     PASS  scan shift through all 16 chains
 
+Reach and the final routing
+---------------------------
+
+The spare check of the ``metal-1`` layout failed its reach item. That run
+took every NAND2, NOR2 and AOI22 of groups g037, g038 and g039, beside the
+register slave, and the nearest unused ones then lay further than 25 um
+from 141 design cells::
+
+    FAIL  group reach  ... worst by master ... NAND2xp5 29.24, NOR2xp67 28.97, AOI22xp5 28.65 ...;
+          141 beyond 25 um, first _058729_ for NAND2xp5
+
+The response NAND2, the ``ahb_hresp`` driver and the error request AOI22
+moved to group g041 and the read error NOR2 to g042, 19 um east. Computed
+on the 1.1 layout with the new list, the worst distances fell to 23.33 um
+(NAND2), 23.17 um (NOR2) and 22.52 um (AOI22). Routed that way, the read
+data enable ``_028638_``, a net that keeps its wires, took its new 20 um
+branch to g042 on M6 (11 masks). The stage now also holds a net that keeps
+its wires to M2 to M5 when those wires lie there already, and run
+``metal-2`` came back to 9 masks::
+
+    metal: 53 nets held to M2-M5, 4 keep wires above it
+    metal: 174132 cells unchanged, 26 nets added, 32 nets rerouted
+    metal: 0 rule markers on the layout, 0 between supply vias and reserved-track obstructions
+    metal: ss wns 120.4 -> 120.4 ps, worst hold 27.6 -> 27.6 ps
+    metal: ff wns 337.3 -> 337.2 ps, worst hold 9.5 -> 9.5 ps
+    metal: ahb_hreadyout                        setup 1623.0 ps, hold 114.9 ps
+    metal: ahb_hresp                            setup 1614.4 ps, hold 107.6 ps
+    metal: spare_g038_flop/D                    setup 1320.1 ps, hold 66.1 ps
+    metal: spare_g041_flop/D                    setup 1689.4 ps, hold 34.1 ps
+    metal: u_regs.ahb_hrdata[8]$_SDFF_PP0_/D    setup 760.9 ps, hold 55.6 ps
+    changed layers: 5 metal (M1 M2 M3 M4 M5), 4 via (V1 V2 V3 V4), 9 masks
+
+``metal-2`` is the release 1.2 change.
+
 Not checked here
 ----------------
 

@@ -37,3 +37,4 @@ metal-scratch,2026-12-21,release 1.1 final layout with the 1.2 metal change,meta
 metal-keep,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage,120.4,0.0,9.5,0,0 router markers (11 masks),,,64153,27_metal_change.rst
 metal-1,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage and scan shift,120.4,0.0,9.5,0,0 router markers (9 masks),,,64153,27_metal_change.rst
 metal-m4,2026-12-21,release 1.1 final layout with the 1.2 metal change,metal stage,120.4,0.0,9.5,0,0 router markers (9 masks),,,64153,27_metal_change.rst
+metal-2,2026-12-21,release 1.1 final layout with the 1.2 metal change (spares spread for reach),metal stage and project checks,120.4,0.0,9.5,0,0 router markers (9 masks),,,64153,27_metal_change.rst

@@ -14,15 +14,15 @@ spare_g037_nor0,nor0,writable_low_n,A=_033803_ B=_033799_ Y=eco_writable_low_n
 spare_g037_nor1,nor1,writable_high_n,A=_033807_ B=_033796_ Y=eco_writable_high_n
 spare_g037_nand0,nand0,writable_single,A=eco_writable_low_n B=eco_writable_high_n Y=eco_writable_single
 spare_g037_aoi,aoi,writable_n,A1=_027195_ A2=_027241_ B1=eco_writable_single B2=eco_writable_single Y=eco_writable_n
-spare_g038_nor0,nor0,read_error,A=_028638_ B=eco_read_only Y=eco_read_error
-spare_g038_aoi,aoi,error_request_n,A1=eco_writable_n A2=eco_write_accept B1=eco_writable_n B2=eco_read_error Y=eco_error_request_n
+spare_g042_nor0,nor0,read_error,A=_028638_ B=eco_read_only Y=eco_read_error
+spare_g041_aoi,aoi,error_request_n,A1=eco_writable_n A2=eco_write_accept B1=eco_writable_n B2=eco_read_error Y=eco_error_request_n
 spare_g038_inv0,inv0,error_request,A=eco_error_request_n Y=eco_error_request
 spare_g038_flop,flop,error_first,CLK=clknet_leaf_41_ahb_hclk D=eco_error_request SE=net229 SI=_014562_ QN=eco_error_first_n
 spare_g041_nor0,nor0,error_second_next,A=net1936 B=eco_error_first_n Y=eco_error_second_next
 spare_g041_flop,flop,error_second,CLK=clknet_leaf_20_ahb_hclk D=eco_error_second_next SE=net212 SI=_014064_ QN=eco_error_second_n
-spare_g038_nand0,nand0,response,A=eco_error_first_n B=eco_error_second_n Y=eco_response
+spare_g041_nand0,nand0,response,A=eco_error_first_n B=eco_error_second_n Y=eco_response
 spare_g038_buf,buf,hreadyout_drive,A=eco_error_first_n Y=eco_hreadyout
-spare_g037_buf,buf,hresp_drive,A=eco_response Y=eco_hresp
+spare_g041_buf,buf,hresp_drive,A=eco_response Y=eco_hresp
 spare_g039_nor0,nor0,id_read,A=_028638_ B=eco_id_select_n Y=eco_id_read
 spare_g039_nor1,nor1,read_data_8_n,A=_043492_ B=eco_id_read Y=eco_read_data_8_n
 spare_g039_inv0,inv0,read_data_8,A=eco_read_data_8_n Y=eco_read_data_8
