@@ -1109,7 +1109,7 @@ def make_used_def(args):
     limit = REACH_UM * units
 
     # Pick an unused buffer that no design cell needs alone
-    buffers = unused_spares(layout)["buf"]
+    buffers = unused_spares(layout)[ROLES["buf"]]
     index = SpareIndex(layout, limit, dict(buffers))
     sole = set()
     for _, point in layout.design_centres():
