@@ -76,7 +76,7 @@
       "+test=one_row_figures",
       "+test=config_midframe",
       "+test=discard",
-      "+test=resets"
+      "+test=resets +errors=1"
     ],
     "timescale": "1ns/1ps"
   },
