@@ -1312,6 +1312,34 @@ distances of run ``metal-2`` are then 23.33 um for NAND2xp5, 23.17 um for
 NOR2xp67, 23.11 um for OAI22xp5, 22.52 um for AOI22xp5, and at most 21.71 um
 for the other masters.
 
+Verification
+~~~~~~~~~~~~
+
+The testbench patch was written from the Interface document's Registers
+section. A protocol checker in every run follows each data phase from the
+pins: it must end OKAY with no wait state, or in the two-cycle ERROR with
+``ahb_hrdata`` at 0, and ERROR must come exactly for the offsets that the
+error table lists. The master honours ``ahb_hreadyout`` and can hold, place
+or cancel its next transfer behind an ERROR. The ERROR checks cover every
+mapped access at every size, each error class at sizes 0 to 2, all 1,024
+word offsets, transfers in the second ERROR cycle, a fabric reset in either
+cycle and the new ``ID``, and read every register back after each erroring
+write. Sign-off takes at most twelve bench runs, so they run behind the
+``resets`` run (``+errors=1``). The reset simulation's fabric now follows
+``ahb_hreadyout``, since the slave may hold the bus.
+
+The default mutant draw put one mutant into the changed lines, and it was
+caught. Two further draws held to the register file (runs
+``mutants-regs-1`` and ``mutants-regs-2``, with every other module free of
+mutants) put 11 and 7 mutants into the changed lines and caught all of them.
+No draw reached the lines of the ``writable`` case, the ``error_second``
+update and the ``ID`` read value; hand-made faulty copies of each were
+caught by the ERROR checks.
+
+The ``frozen`` check lists no exception. The used spares' cells, places and
+clock pins are those of release 1.1, so none of the kept items changes for
+them, and the check fails an ``except`` name that matches no change.
+
 Timing
 ~~~~~~
 
@@ -1357,3 +1385,12 @@ RTL change (``runs/10_signoff_full.rst``). Later changes to the RTL are made
 as ECOs. ``LANES`` is 16, and the reporter's sizes and the record-rate
 condition under `Reporter`_ are those of the frozen RTL. Figures that rest on
 the abstract SRAM views are estimates.
+
+Release 1.2 keeps that freeze: its RTL change is the patch in
+``eco/ahb_error``, and the RTL in ``rtl/`` is still d99c558's. The whole
+sign-off of the 1.2 layout (run ``metal-record``) gave SIGNOFF PASS. In both
+modes WNS at SS is +134.5 ps (+133.4 ps at release 1.1) and the worst hold
++26.1 ps at SS and +8.3 ps at FF, as at release 1.1. The frozen check counted
+no cell added, removed, resized or moved and 58 nets routed again, and the
+``equiv`` and ``rtl`` checks proved all 100 outputs and 14,720 registers equal
+to the resynthesized changed RTL and to the changed RTL.

@@ -155,6 +155,39 @@ its wires to M2 to M5 when those wires lie there already, and run
 
 ``metal-2`` is the release 1.2 change.
 
+Mutants in the changed lines
+----------------------------
+
+Sign-off's default mutant draw put one mutant into the lines that the patch
+changes in ``mrc_regs.sv`` (line 149 of the patched file), and the testbench
+caught it. Two draws from a configuration that left every module but the
+register file free of mutants followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - Caught
+     - Control logic
+     - Changed lines
+   * - ``mutants-regs-1``
+     - 28 of 30
+     - 20 of 20
+     - 11 of 11
+   * - ``mutants-regs-2``
+     - 26 of 30 (2 proved equivalent)
+     - 20 of 20
+     - 7 of 7
+
+They hit patched lines 141, 142, 146, 148, 149, 153, 164 and 174. No draw
+reached lines 138, 162, 166 to 170, 175 or 448; faulty copies of each,
+made by hand, were caught by the ERROR checks. The survivors lie in release
+1.1's register logic (the acknowledge edge detector, ``snap_take_next`` and
+the clear flag's hold, whose effect depends on handshake latency) and in
+the top level (the front end's configuration valid held at 1), and are
+listed as open.
+
 Not checked here
 ----------------
 

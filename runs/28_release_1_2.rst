@@ -1,0 +1,93 @@
+Release 1.2
+===========
+
+Release 1.2 is the release 1.1 layout with the metal-only ERROR response
+change of run ``metal-2`` (``runs/27_metal_change.rst``). This record holds the
+whole sign-off that recorded its figures and the release runs.
+
+Recording run
+-------------
+
+Run ``metal-record`` ran ``make signoff SIGNOFF_ARGS=--record`` in a build at
+5e8c4bc, whose stages were all up to date (the build that made ``metal-2``,
+with the testbench and model patches committed since); the uncommitted
+changes of the checkout touched documents only. Every stage found its inputs
+unchanged, ``make base-check`` found the rebuilt ``6_final.def`` equal to
+release-3's, and sign-off, views and the routed report read one layout::
+
+    PASS     base-check         1 s
+    LAYOUT   sign-off       build/flow, 7_metal.{def,odb,v,gds} content 55d55dcc385be586
+    PASS     sign-off        1384 s, exit 0, SIGNOFF PASS mrc: 30 passed; not applicable: antenna, levels, faults, record
+    PASS     checks             8 s
+    PASS     routed-check      11 s
+    PASS     scan-shift         5 s
+    PASS     spare-check        7 s
+    PASS     layout         sign-off, routed report and views read one layout
+    signed off: every step passed
+
+Lines of the sign-off report::
+
+    PASS  frozen       6 of 6 items passed
+        base_layers, placement, pins, pin_order, outline, clock_tree: 0 changes
+        cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 58
+    PASS  equiv        6 of 6 items passed
+        100 of 100 outputs, 14720 of 14720 registers' next states proved equal to the synthesised netlist
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     lines 1375 of 1375, branches 491 of 491
+    PASS  mutants      30 of 30 caught (1 set aside), control 20 of 20
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        42 of 42 items passed
+        setup/func/SS 0.13454 ns, hold/func/SS 0.026086 ns, hold/func/FF 0.008342 ns
+        setup/shift/SS 0.45716 ns, hold/shift/SS 0.026086 ns, hold/shift/FF 0.008342 ns
+    PASS  ir           drop/VDD 1.5947 %, drop/VSS 1.5709 %
+    PASS  power        60.7 mW on the run test=workload, mode func, corner TT
+    PASS  drc          3 of 3 items passed (47356 stock-rule markers, not judged)
+
+The record renewed ``runs/signoff.csv``: setup slack 0.133374 to 0.13454 ns,
+hold slack 0.008341 to 0.008342 ns, power 60.6965 to 60.6956 mW, the
+synthesized cells 53,470 to 53,747 (the changed RTL's netlist, which carries
+the two new registers and their decode), timed endpoints 62,657 to 62,669
+and wire length 523,108 to 523,945 um.
+
+The project's checks in the same run: skew 63.0 ps between related sinks and
+68.5 ps spread, SLVT 0.56 %, starting utilization 52.24 %, scan shift 16 of 16
+chains (chain 15 at 668 flops), the routed report's three items, the LEF
+check's 14 items, and the spare check's ten items with the usage list (26
+spares in use, 26 listed, worst reach 23.33 um for NAND2).
+
+Against release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 (``release-3``)
+     - 1.2 (``metal-record``)
+   * - WNS at SS, both modes
+     - +133.4 ps
+     - +134.5 ps
+   * - Worst hold at SS and FF, both modes
+     - +26.1 ps, +8.3 ps
+     - +26.1 ps, +8.3 ps
+   * - IR drop on VDD and VSS (estimate)
+     - 1.5947 %, 1.5709 %
+     - 1.5947 %, 1.5709 %
+   * - Power at TT (estimate)
+     - 60.70 mW
+     - 60.70 mW
+   * - Stock-rule DRC markers (not judged)
+     - 47,344
+     - 47,356
+
+The 12 new markers, against release-3's list, are M4 and M5 spacing markers
+on the new wires: four beside groups g037 and g038 and eight along the
+write-accept wire from group g002. None went away.
+
+Not run here
+------------
+
+No flat timing of the processor. The ``--release`` run and a clean
+rebuild from the release commit follow below.
