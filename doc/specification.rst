@@ -1103,6 +1103,15 @@ revision 0x01 into ``ID[15:8]``, as the Interface document's Registers
 section describes. The change is made in metal alone, on the release 1.1
 layout, with the spare cells that release 1.1 placed.
 
+The change fits in spares because it is small and sits where release 1.1
+put its late-change groups. It needs two registers and about two dozen
+two-input gates, and the register slave's read select already decodes most
+of the address. Groups g037, g038 and g039 stand beside that decode, with
+g041 and g042 19 um east, and together hold 55 spare gates and flops,
+three of the flops on ``ahb_hclk`` leaves. The
+longest new wires, to the output buffers by the AHB pins, have more than
+1.6 ns of slack at SS, so distance costs nothing that matters here.
+
 Sources and base layout
 ~~~~~~~~~~~~~~~~~~~~~~~
 
