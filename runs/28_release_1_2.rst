@@ -86,8 +86,39 @@ The 12 new markers, against release-3's list, are M4 and M5 spacing markers
 on the new wires: four beside groups g037 and g038 and eight along the
 write-accept wire from group g002. None went away.
 
+Release runs
+------------
+
+Run ``release-4`` cloned 205896d into a new folder with ``build/`` a link to
+an empty folder and ran ``make signoff``. Every stage ran from synthesis on,
+in 26 minutes::
+
+    make signoff at commit 205896d, LANES=16
+    PASS     change-synth      32 s
+    PASS     synth             30 s
+    ...
+    PASS     base-check         1 s
+    PASS     metal             20 s
+    PASS     sign-off        1259 s, exit 0, SIGNOFF PASS mrc: 31 passed; not applicable: antenna, levels, faults
+    PASS     checks             8 s
+    PASS     routed-check      11 s
+    PASS     scan-shift         7 s
+    PASS     spare-check        6 s
+    PASS     layout         sign-off, routed report and views read one layout
+    signed off: every step passed
+
+The record check compared 19 of 19 figures with ``metal-record``'s. The
+rebuilt ``6_final.def`` matched release-3's checksum, and ``7_metal.def``,
+``7_metal.v``, ``7_metal.odb`` and ``7_metal.chains`` equal ``metal-record``'s
+byte for byte; the two GDS files differ only in their structures' time
+stamps. ``signoff run signoff/mrc.toml --release`` on the same build then
+gave::
+
+    SIGNOFF PASS mrc: 31 passed; not applicable: antenna, levels, faults
+
+with ``release`` true in its report and nothing left out.
+
 Not run here
 ------------
 
-No flat timing of the processor. The ``--release`` run and a clean
-rebuild from the release commit follow below.
+No flat timing of the processor.

@@ -41,3 +41,4 @@ metal-2,2026-12-21,release 1.1 final layout with the 1.2 metal change (spares sp
 mutants-regs-1,2026-12-21,patched RTL with mutants drawn in the register file alone (seed 1),signoff mutants,,,,,,,,,27_metal_change.rst
 mutants-regs-2,2026-12-21,patched RTL with mutants drawn in the register file alone (seed 2),signoff mutants,,,,,,,,,27_metal_change.rst
 metal-record,2026-12-21,build of 5e8c4bc (release 1.1 base with the metal change of metal-2),signoff pass and every project check (recorded),134.5,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,28_release_1_2.rst
+release-4,2026-12-21,clean checkout of 205896d at 16 lanes (release 1.1 rebuilt with the 1.2 metal change),signoff pass and release pass,134.5,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,28_release_1_2.rst

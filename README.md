@@ -22,24 +22,25 @@ scale; the spare map lists them.
 
 ## Status
 
-**Release 1.2 is in progress: its release commit and verdicts follow the
-release run.** It is release 1.1 with the AHB-Lite ERROR response for
-unmapped offsets and writes to read-only registers, and the metal revision
-0x01 in `ID[15:8]`, made in metal alone on the release 1.1 layout with 26 of
-its spare cells. Run `metal-record` (`make signoff SIGNOFF_ARGS=--record` at
-5e8c4bc, whose uncommitted changes touched documents only) gave SIGNOFF
-PASS with every project script passing. Sign-off's frozen check proves that
-the 1.2 layout keeps every cell, the fill included, the pins, the outline and
-the clock tree of the 1.1 layout of the same build (cells added, removed,
-resized and moved all 0, 58 nets routed again), and its `equiv` and `rtl`
-checks prove the layout's netlist equal to the resynthesized changed RTL and
-to the changed RTL.
+**Release 1.2 is commit 205896d, and the block is signed off.** It is
+release 1.1 with the AHB-Lite ERROR response for unmapped offsets and writes
+to read-only registers, and the metal revision 0x01 in `ID[15:8]`, made in
+metal alone on the release 1.1 layout with 26 of its spare cells. `make
+signoff` from a clean checkout of 205896d (run `release-4`) gave SIGNOFF PASS
+with every project script passing, and `signoff run signoff/mrc.toml
+--release` on that build gave SIGNOFF PASS against the release bars
+(`runs/28_release_1_2.rst`). Sign-off's frozen check proves that the 1.2
+layout keeps every cell, the fill included, the pins, the outline and the
+clock tree of the 1.1 layout of the same build (cells added, removed, resized
+and moved all 0, 58 nets routed again), and its `equiv` and `rtl` checks
+prove the layout's netlist equal to the resynthesized changed RTL and to the
+changed RTL. The commit after 205896d adds a paragraph to the specification.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
 | 1.0 | 0f552cc | the block closed at 1.0 GHz with its hand-off views | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-2`) |
 | 1.1 | eb80f39 | 120 spare groups placed by an ECO stage after routing, decoupling cells ahead of plain fillers, the frozen check, the spare check and the spare map | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-3`) |
-| 1.2 | see above | AHB-Lite ERROR response for unmapped offsets and writes to read-only registers, metal revision 0x01 in `ID[15:8]`, made in metal alone on the 1.1 layout with 26 spare cells | `make signoff` SIGNOFF PASS (run `metal-record`); release run to follow |
+| 1.2 | 205896d | AHB-Lite ERROR response for unmapped offsets and writes to read-only registers, metal revision 0x01 in `ID[15:8]`, made in metal alone on the 1.1 layout with 26 spare cells | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-4`) |
 
 The RTL freeze of d99c558 still holds: `rtl/`, `tb/` and `model/` are release
 1.1's, and the flow rebuilds the 1.1 layout from them, which `make base-check`
