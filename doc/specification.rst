@@ -1319,7 +1319,11 @@ request AOI22, the read error NOR2 and the ``ahb_hresp`` driver to groups
 g041 and g042, 19 um east, keeps one of each in the cluster. The worst
 distances of run ``metal-2`` are then 23.33 um for NAND2xp5, 23.17 um for
 NOR2xp67, 23.11 um for OAI22xp5, 22.52 um for AOI22xp5, and at most 21.71 um
-for the other masters.
+for the other masters. Taken per role instead, the same layout would fail:
+the change uses the first inverter and the second NAND2 and NOR2 of several
+neighbouring groups, which leaves 113 to 122 design cells up to 29.35 um
+from an unused ``inv0``, ``nand1`` or ``nor1``, although an unused cell of
+the same master stands within 23.65 um of each.
 
 Verification
 ~~~~~~~~~~~~

@@ -165,6 +165,8 @@ Nothing is listed in `signoff/pending`. These weaknesses are known:
   2 %. With 26 used, every design cell still lies within 25 um of an unused
   cell of each master (worst 23.33 um), a rule per master that replaces the
   group rule of release 1.1 (19.84 um), so the two figures do not compare.
+  Taken per role (the first and second inverter, NAND2 and NOR2 apart), the
+  1.2 layout would fail, up to 29.35 um.
 * Most spare flops hang on gated clock leaves, because most registers do. A
   change that needs another clock moves the flop's clock pin, and the skew
   check must then run again.
