@@ -46,8 +46,10 @@ Lines of the sign-off report::
 
 The record renewed ``runs/signoff.csv``: setup slack 0.133374 to 0.13454 ns,
 hold slack 0.008341 to 0.008342 ns, power 60.6965 to 60.6956 mW, the
-synthesized cells 53,470 to 53,747 (the changed RTL's netlist, which carries
-the two new registers and their decode), timed endpoints 62,657 to 62,669
+synthesized cells 53,470 to 53,747 (``files.synth`` is now the changed RTL's
+own synthesis; the two new registers and their decode account for a few
+dozen cells, and the rest of the difference, a different mapping of
+unchanged logic, was not examined), timed endpoints 62,657 to 62,669
 and wire length 523,108 to 523,945 um.
 
 The project's checks in the same run: skew 63.0 ps between related sinks and
@@ -83,8 +85,9 @@ Against release 1.1
      - 47,356
 
 The 12 new markers, against release-3's list, are M4 and M5 spacing markers
-on the new wires: four beside groups g037 and g038 and eight along the
-write-accept wire from group g002. None went away.
+where new wires pass existing ones: four beside groups g037 and g038, and
+eight between x = 36 and 50 um at y = 32 to 34 um, where the new
+write-accept and ``ahb_hreadyout`` wires run. None went away.
 
 Release runs
 ------------

@@ -97,8 +97,9 @@ Against release 1.1 (`release-3`) the metal change moved these figures:
 
 The stock-rule markers are counted on the same 80 windows and are not
 judged. Against release-3's list, 12 markers are new and none went away:
-M4 and M5 spacing markers of the stock rules on the new wires, four beside
-groups g037 and g038 and eight along the write-accept wire from group g002.
+M4 and M5 spacing markers of the stock rules where new wires pass existing
+ones, four beside groups g037 and g038 and eight where the new write-accept
+and `ahb_hreadyout` wires run (x = 36 to 50 um).
 
 The core skew target covers every flop and SRAM clock pin of `core_clk`, as
 the specification's clocking section defines it. The skew check also prints
