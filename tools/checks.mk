@@ -14,8 +14,8 @@ XCHECK_SEEDS := 1 2
 UTILIZATION_DEF ?= $(PLACED_DEF)
 UTILIZATION_SETTINGS ?= $(FLOW_DIR)/2_floorplan.settings
 UTILIZATION_LOG ?= $(CHECKS_DIR)/utilization/floorplan.log
-SLVT_DEF ?= $(FLOW_DIR)/7_metal.def
-SKEW_DATABASE ?= $(FLOW_DIR)/7_metal.odb
+SLVT_DEF ?= $(FLOW_DIR)/6_final.def
+SKEW_DATABASE ?= $(FLOW_DIR)/6_final.odb
 SKEW_SDC := constraints/mrc_func.sdc
 SKEW_LOG ?= $(CHECKS_DIR)/skew/skew.log
 
@@ -23,9 +23,9 @@ SKEW_LOG ?= $(CHECKS_DIR)/skew/skew.log
 
 # Four-state reset simulation in Poppy
 # A seed passes on exit 0 with BENCH PASS and no error line.
-xcheck: change-src
+xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(CHECKS_MODELS) $(XCHECK_RTL) $(CHANGE_SRC)/tb/reset_x_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(CHECKS_MODELS) $(XCHECK_RTL) tb/reset_x_tb.sv > $(XCHECK_DIR)/files.f
 	@status=0; \
 	for seed in $(XCHECK_SEEDS); do \
 	  log=$(XCHECK_DIR)/seed$$seed.log; \

@@ -15,17 +15,15 @@ ECO_ODB := $(ROUTE_RESULTS)/6_eco.odb
 FINAL_ODB := $(ROUTE_RESULTS)/6_final.odb
 FINAL_DEF := $(ROUTE_RESULTS)/6_final.def
 FINAL_GDS := $(ROUTE_RESULTS)/6_final.gds
-METAL_ODB := $(ROUTE_RESULTS)/7_metal.odb
-LAYOUT_DEF := $(ROUTE_RESULTS)/7_metal.def
-LAYOUT_GDS := $(ROUTE_RESULTS)/7_metal.gds
-METAL_TOP_LAYER ?= M5
+LAYOUT_DEF := $(ROUTE_RESULTS)/6_final.def
+LAYOUT_GDS := $(ROUTE_RESULTS)/6_final.gds
 
 # laypnr's own per-net layer range holds the clock trunk in detailed routing as well
 NET_LAYER_COMMAND := set_net_routing -layers
 
 ROUTE_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS) \
   SDC_FILE=$(ROUTE_SDC) PLACED_DB=$(ROUTE_INPUT) NET_LAYER_COMMAND="$(NET_LAYER_COMMAND)" \
-  ECO_INPUT=$(ROUTE_ODB) METAL_INPUT=$(FINAL_ODB) METAL_CHANGE=$(CHANGE_DIR) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
+  ECO_INPUT=$(ROUTE_ODB)
 
 # GDS merge: the kit's cell layouts, and macros without a layout of their own
 GDS_TECH = $(PNR_PLATFORM)/KLayout/asap7.lyt
@@ -35,14 +33,13 @@ GDS_LEFS = $(addprefix $(PNR_PLATFORM)/lef/, asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_64x256.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
-.PHONY: stitch cts route eco final metal gds routed-check routed-check-selftest
+.PHONY: stitch cts route eco final gds routed-check routed-check-selftest
 
 stitch: $(STITCH_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
 final: $(FINAL_ODB)
-metal: $(METAL_ODB)
 gds: $(LAYOUT_GDS)
 
 # Run one stage, keep its log and its run time
@@ -84,8 +81,8 @@ $(ROUTE_ODB): $(ROUTE_STAMPS)/route.sha256
 	$(call route_run,route,flow/route.tcl)
 	@grep -E "^route:" $(ROUTE_LOGS)/route.log
 
-# Spare groups go onto the routed database in a stage of their own, whose database a
-# later metal-only change starts from
+# Spare groups go onto the routed database in a stage of their own, whose final database
+# a later metal-only change starts from
 $(ROUTE_STAMPS)/eco.sha256: $(ROUTE_ODB) FORCE
 	$(call pnr_stamp,$@,$(ROUTE_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/eco_session.tcl flow/eco.tcl)
 
@@ -101,20 +98,6 @@ $(FINAL_ODB): $(ROUTE_STAMPS)/final.sha256
 	@rm -f $@
 	$(call route_run,final,flow/finish.tcl)
 	@grep -E "^finish:" $(ROUTE_LOGS)/final.log
-
-# The metal-only change of release 1.2 goes onto the release 1.1 layout
-$(ROUTE_STAMPS)/metal.sha256: $(FINAL_ODB) FORCE
-	$(call pnr_stamp,$@,$(FINAL_ODB) $(ROUTE_RESULTS)/4_stitch.chains $(ROUTE_SDC) flow/rules.tcl \
-	  flow/kit_views.tcl flow/corners.tcl flow/eco_session.tcl flow/metal_eco.tcl \
-	  $(CHANGE_DIR)/spares.csv $(CHANGE_DIR)/rewire.csv)
-
-$(METAL_ODB): $(ROUTE_STAMPS)/metal.sha256
-	@rm -f $@
-	$(call route_run,metal,flow/metal_eco.tcl)
-	@grep -E "^metal:" $(ROUTE_LOGS)/metal.log | cut -c1-400
-	python3 scripts/layer_changes.py --before $(FINAL_DEF) --after $(LAYOUT_DEF) > $(ROUTE_REPORTS)/7_metal_layers.rpt \
-	  || { cat $(ROUTE_REPORTS)/7_metal_layers.rpt; rm -f $@; exit 1; }
-	@cat $(ROUTE_REPORTS)/7_metal_layers.rpt
 
 # Merge the cell layouts into a layout's DEF
 # KLayout finds the LEFs of its technology file relative to the DEF, so a run-time
@@ -138,12 +121,12 @@ $(ROUTE_RESULTS)/%.gds: $(ROUTE_RESULTS)/%.odb
 
 # The routed-database report on the final DEF
 ROUTED_CHECK_ARGS = --platform $(PNR_PLATFORM)
-routed-check: $(METAL_ODB)
+routed-check: $(FINAL_ODB)
 	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(LAYOUT_DEF)
 
 # The report must pass the final DEF and fail a copy with a clock trunk moved to M3,
 # a padded cell pushed against its neighbour and a wire laid on a reserved track
-routed-check-selftest: $(METAL_ODB)
+routed-check-selftest: $(FINAL_ODB)
 	@mkdir -p $(ROUTE_DIR)/selftest
 	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(LAYOUT_DEF) \
 	  > $(ROUTE_DIR)/selftest/good.log 2>&1 || { cat $(ROUTE_DIR)/selftest/good.log; exit 1; }
@@ -158,12 +141,12 @@ routed-check-selftest: $(METAL_ODB)
 	@echo "routed-check-selftest: the final DEF passes, the damaged copy fails all three checks"
 
 # Spare groups of the final DEF
-# The usage list of the metal change, where there is one, names the spares it uses.
+# The usage list of a metal change, where there is one, names the spares it uses.
 .PHONY: spare-check spare-check-selftest
 SPARE_CHECK_ARGS = --platform $(PNR_PLATFORM)
-SPARE_USED ?= $(CHANGE_DIR)/spares.csv
+SPARE_USED ?=
 SPARE_USED_ARGS = $(if $(wildcard $(SPARE_USED)),--used $(SPARE_USED))
-spare-check: $(METAL_ODB)
+spare-check: $(FINAL_ODB)
 	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(SPARE_USED_ARGS) --def $(LAYOUT_DEF)
 
 # The spare check must pass the final DEF and fail a copy that damages each of its
@@ -179,7 +162,7 @@ SPARE_SELFTEST_FAULTS := "group contents .*, 1 incomplete, first g[0-9]{3} \(xor
   "group reach .*; [0-9]+ beyond" \
   "halos and M6/M7 .*; 1 spare cell in a halo, first spare_g[0-9]{3}_buf .*; 1 tie net on M6/M7" \
   "spare share .* at most"
-spare-check-selftest: $(METAL_ODB)
+spare-check-selftest: $(FINAL_ODB)
 	@mkdir -p $(ROUTE_DIR)/selftest
 	python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(SPARE_USED_ARGS) --def $(LAYOUT_DEF) \
 	  > $(ROUTE_DIR)/selftest/spares_good.log 2>&1 || { cat $(ROUTE_DIR)/selftest/spares_good.log; exit 1; }

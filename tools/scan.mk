@@ -1,8 +1,8 @@
 # Scan shift simulation of the stitched netlist in Poppy
 
 SCAN_DIR := $(BUILD_DIR)/scan_shift
-SCAN_NETLIST = $(or $(NETLIST),$(FLOW_DIR)/7_metal.v)
-SCAN_CHAINS ?= $(FLOW_DIR)/7_metal.chains
+SCAN_NETLIST = $(or $(NETLIST),$(FLOW_DIR)/6_final.v)
+SCAN_CHAINS ?= $(FLOW_DIR)/4_stitch.chains
 SCAN_WORK ?= $(SCAN_DIR)/routed
 SCAN_JOBS := 4
 SCAN_SEED := 1

@@ -3,10 +3,10 @@
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN ?= signoff run
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/mrc
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/mrc_1200
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff/logs
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
-SIGNOFF_BUILD_STEPS ?= change-synth synth place stitch cts route final base-check metal gds
+SIGNOFF_BUILD_STEPS ?= synth place stitch cts route eco final gds
 SIGNOFF_VIEW_STEPS ?= views lef-check
 SIGNOFF_CHECK_STEPS ?= checks routed-check scan-shift spare-check
 
@@ -38,13 +38,13 @@ endef
 # Name the layout that a consumer reads, with a hash of its final files
 # $(1): consumer, $(2): layout folder, $(3): shell variable that keeps the hash
 define signoff_database
-files="$(2)/7_metal.def $(2)/7_metal.odb $(2)/7_metal.v $(2)/7_metal.gds"; \
+files="$(2)/6_final.def $(2)/6_final.odb $(2)/6_final.v $(2)/6_final.gds"; \
 if ls $$files > /dev/null 2>&1; then \
   $(3)=$$(sha256sum $$files | awk '{print $$1}' | sha256sum | cut -c1-16); \
 else \
   $(3)=missing; \
 fi; \
-printf 'LAYOUT   %-14s %s, 7_metal.{def,odb,v,gds} content %s\n' "$(1)" $(2) $$$(3) | tee -a $(SIGNOFF_SUMMARY)
+printf 'LAYOUT   %-14s %s, 6_final.{def,odb,v,gds} content %s\n' "$(1)" $(2) $$$(3) | tee -a $(SIGNOFF_SUMMARY)
 endef
 
 signoff: SHELL := /bin/bash

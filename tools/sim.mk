@@ -3,8 +3,8 @@
 BENCH_DIR := build/bench
 BENCH_JOBS := 4
 BENCH_TOP := mrc_tb
-BENCH_RUNS := $(CHANGE_SRC)/tb/runs.txt
-BENCH_PERIOD_NS := 1.0
+BENCH_RUNS := tb/runs.txt
+BENCH_PERIOD_NS = $(call BENCH_JSON_FILES,d["clocks"][0]["period_ns"])
 BENCH_FILE_LIST := $(BENCH_DIR)/files.f
 
 # Sources come from the design description, as sign-off reads them; BENCH_DESIGN swaps in another mrc
@@ -16,7 +16,7 @@ BENCH_MODELS = $(sort $(wildcard tb/models/*.sv))
 # Assertions bound to the RTL's internal signals
 # Sign-off's bench rules forbid binds in the bench it runs, so the binds come in here only,
 # and a netlist in BENCH_DESIGN leaves them without a target.
-BENCH_ASSERTIONS ?= $(CHANGE_SRC)/tb/mrc_assertions.sv
+BENCH_ASSERTIONS ?= tb/mrc_assertions.sv
 
 # Judge a run log: the last line before the simulator's own closing lines must be BENCH PASS
 define bench_verdict
@@ -55,7 +55,7 @@ endef
 $(BENCH_DIR)/logs:
 	mkdir -p $@
 
-bench-build: change-src | $(BENCH_DIR)/logs
+bench-build: | $(BENCH_DIR)/logs
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) > $(BENCH_FILE_LIST)
 	verilator --binary --timing -j $(BENCH_JOBS) --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps -Mdir $(BENCH_DIR)/verilator -f $(BENCH_FILE_LIST) \
@@ -66,7 +66,7 @@ bench: bench-build
 	@$(call bench_run_all,verilator,$(BENCH_DIR)/verilator/V$(BENCH_TOP))
 
 # Poppy compiles and runs in one call; its cache keeps the build between runs
-sim: change-src | $(BENCH_DIR)/logs
+sim: | $(BENCH_DIR)/logs
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) > $(BENCH_FILE_LIST)
 	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --threads 1 --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy-cache --seed $${seed:-1})

@@ -9,7 +9,7 @@ VIEWS_CORNERS := ss tt ff
 MODEL_CORNERS := ss ff
 COMMITTED_VIEWS := views/mrc.lef $(foreach corner,$(MODEL_CORNERS),views/mrc_$(corner).lib) views/mrc_spares.csv
 
-VIEWS_DATABASE = $(addprefix $(VIEWS_RESULTS)/7_metal.,def odb v gds)
+VIEWS_DATABASE = $(addprefix $(VIEWS_RESULTS)/6_final.,def odb v gds)
 VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chains $(VIEWS_DIR)/mrc.lef \
   $(VIEWS_DIR)/mrc_spares.csv \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mrc_$(corner).spef) \
@@ -18,7 +18,7 @@ VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chai
 VIEWS_CHECKED = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STAMPS)/$(mode)_$(corner).checked)) \
   $(foreach corner,$(MODEL_CORNERS),$(VIEWS_STAMPS)/model_$(corner).checked)
 VIEWS_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) \
-  VIEWS_LAYOUT=$(VIEWS_RESULTS)/7_metal.odb
+  VIEWS_LAYOUT=$(VIEWS_RESULTS)/6_final.odb
 CORNER_SCRIPTS := flow/kit_views.tcl flow/views_read.tcl flow/views.tcl constraints/mrc_func.sdc
 SDC_SCRIPTS := flow/kit_views.tcl flow/views_read.tcl flow/views_sdc.tcl
 # A model may miss the flat port slacks by this much, in ps; its output tables are
@@ -52,41 +52,40 @@ endef
 
 # GDS and netlist as the final stage wrote them
 $(VIEWS_STAMPS)/gds.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.gds)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.gds)
 
 $(VIEWS_DIR)/mrc.gds: $(VIEWS_STAMPS)/gds.sha256
-	cp $(VIEWS_RESULTS)/7_metal.gds $@
+	cp $(VIEWS_RESULTS)/6_final.gds $@
 
 $(VIEWS_STAMPS)/netlist.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.v)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.v)
 
 $(VIEWS_DIR)/mrc.v: $(VIEWS_STAMPS)/netlist.sha256
-	cp $(VIEWS_RESULTS)/7_metal.v $@
+	cp $(VIEWS_RESULTS)/6_final.v $@
 
 # Scan chain order, as stitched and as the final stage traced it through the netlist
 $(VIEWS_STAMPS)/chains.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.chains)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/4_stitch.chains)
 
 $(VIEWS_DIR)/mrc_scan.chains: $(VIEWS_STAMPS)/chains.sha256
-	cp $(VIEWS_RESULTS)/7_metal.chains $@
+	cp $(VIEWS_RESULTS)/4_stitch.chains $@
 
 # LEF abstract from the final DEF
 $(VIEWS_STAMPS)/lef.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.def scripts/write_lef.py)
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.def scripts/write_lef.py)
 
 $(VIEWS_DIR)/mrc.lef: $(VIEWS_STAMPS)/lef.sha256
-	python3 scripts/write_lef.py --def $(VIEWS_RESULTS)/7_metal.def --platform $(PNR_PLATFORM) --output $@
+	python3 scripts/write_lef.py --def $(VIEWS_RESULTS)/6_final.def --platform $(PNR_PLATFORM) --output $@
 
 # Spare cell map from the final DEF
-# The usage list of the metal change, where there is one, gives each used spare's function.
-SPARE_USED ?= $(CHANGE_DIR)/spares.csv
+# The usage list of a metal change, where there is one, gives each used spare's function.
 SPARE_MAP_USED = $(wildcard $(SPARE_USED))
 $(VIEWS_STAMPS)/spares.sha256: views-database FORCE
-	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/7_metal.def scripts/write_spare_map.py scripts/check_spares.py $(SPARE_MAP_USED))
+	$(call pnr_stamp,$@,$(VIEWS_RESULTS)/6_final.def scripts/write_spare_map.py scripts/check_spares.py $(SPARE_MAP_USED))
 
 $(VIEWS_DIR)/mrc_spares.csv: $(VIEWS_STAMPS)/spares.sha256
 	@rm -f $@
-	python3 scripts/write_spare_map.py --def $(VIEWS_RESULTS)/7_metal.def $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) \
+	python3 scripts/write_spare_map.py --def $(VIEWS_RESULTS)/6_final.def $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) \
 	  --output $@
 
 # Parasitics at each corner, and the timing model at the slow and fast ones
@@ -95,7 +94,7 @@ $(VIEWS_DIR)/mrc_spares.csv: $(VIEWS_STAMPS)/spares.sha256
 # $(1): corner
 define views_corner_rules
 $(VIEWS_STAMPS)/corner_$(1).sha256: views-database FORCE
-	$$(call pnr_stamp,$$@,$(VIEWS_RESULTS)/7_metal.odb $(CORNER_SCRIPTS))
+	$$(call pnr_stamp,$$@,$(VIEWS_RESULTS)/6_final.odb $(CORNER_SCRIPTS))
 
 $(VIEWS_DIR)/mrc_$(1).spef $(if $(filter $(1),$(MODEL_CORNERS)),$(VIEWS_DIR)/mrc_$(1).lib) &: $(VIEWS_STAMPS)/corner_$(1).sha256
 	@rm -f $(VIEWS_DIR)/mrc_$(1).spef $(VIEWS_DIR)/mrc_$(1).lib
@@ -143,7 +142,7 @@ views-update: $(VIEWS_DIR)/mrc.lef $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR
 	@for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$(basename $$view) $$view; echo "views-update: $$view"; done
 
 # The LEF abstract against the final DEF and the specification's pin order
-LEF_CHECK_ARGS = --platform $(PNR_PLATFORM) --def $(VIEWS_RESULTS)/7_metal.def
+LEF_CHECK_ARGS = --platform $(PNR_PLATFORM) --def $(VIEWS_RESULTS)/6_final.def
 lef-check: $(VIEWS_DIR)/mrc.lef
 	python3 scripts/check_lef.py $(LEF_CHECK_ARGS) --lef $(VIEWS_DIR)/mrc.lef
 
