@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "ahb_hclk",
@@ -76,7 +76,7 @@
       "+test=one_row_figures",
       "+test=config_midframe",
       "+test=discard",
-      "+test=resets"
+      "+test=resets +errors=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,6 +8,7 @@ MAX_ACTIVE_EDGES = 32
 OPEN_COUNT = 127
 SQRT2_Q16 = 0x16A0A
 VERSION = 0x0001
+METAL_REVISION = 0x01
 
 # Register offsets
 ID = 0x000
@@ -25,6 +26,16 @@ ROWS = 0x08C
 FRAMES = 0x090
 RECORDS = 0x094
 STALL_CYCLES = 0x098
+
+COUNTERS = (FIGURES_ACCEPTED, FIGURES_REJECTED, FIGURES_DROPPED, ROWS, FRAMES, RECORDS,
+            STALL_CYCLES)
+WRITABLE = (CONTROL, STATUS, FRAME_ROWS, PIXEL_SCALE) + RULE_WIDTH + RULE_SPACE
+READ_ONLY = (ID,) + THRESHOLD + COUNTERS
+
+# AHB-Lite responses, as on ahb_hresp
+OKAY = 0
+ERROR = 1
+WORD = 2
 
 # CONTROL and STATUS bits
 CONTROL_ENABLE = 0x01
@@ -50,6 +61,16 @@ MASK32 = 0xFFFFFFFF
 
 class StimulusError(Exception):
     """The stimulus would stall the figure stream forever."""
+
+
+def response(offset, write):
+    """ERROR for an unmapped offset or a write to a read-only register, else OKAY."""
+    offset &= 0xFFC
+    if offset in WRITABLE:
+        return OKAY
+    if offset in READ_ONLY and not write:
+        return OKAY
+    return ERROR
 
 
 class Record(NamedTuple):
@@ -247,7 +268,22 @@ class MrcModel:
             values.append(width | (space << 8))
         return values
 
-    def write(self, offset, value):
+    def access(self, offset, write, value=0, size=WORD):
+        """One bus transfer: (response, read data). A transfer that ends in ERROR
+        changes nothing and reads 0, and a write of another size than a word is ignored."""
+        if response(offset, write) == ERROR:
+            return ERROR, 0
+        if not write:
+            return OKAY, self.read(offset)
+        if size == WORD:
+            self.store(offset, value)
+        return OKAY, 0
+
+    def write(self, offset, value, size=WORD):
+        """Register write; returns the bus response."""
+        return self.access(offset, True, value, size)[0]
+
+    def store(self, offset, value):
         offset &= 0xFFC
         value &= MASK32
         if offset == CONTROL:
@@ -271,9 +307,10 @@ class MrcModel:
             self.rule_space[RULE_SPACE.index(offset)] = value & 0xFFFF
 
     def read(self, offset):
+        """Register read data; an unmapped offset reads 0 (and answers ERROR)."""
         offset &= 0xFFC
         if offset == ID:
-            return (VERSION << 16) | self.lanes
+            return (VERSION << 16) | (METAL_REVISION << 8) | self.lanes
         if offset == CONTROL:
             return self.control
         if offset == STATUS:

@@ -134,6 +134,7 @@ module mrc_tb;
   bit check_row_time = 1'b0;
   bit print_figures = 1'b0;
   bit row_report = 1'b0;
+  bit errors_after = 1'b0;
   real core_period_ns = 1.0;
   longint watchdog_ns = 400000;
   int lanes = 32;
@@ -582,15 +583,98 @@ module mrc_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // AHB-side monitor and master
+  // AHB-side protocol checker and master
 
-  int ahb_reset_edges = 0;
+  // Responses that the register table and its error table call for
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+
+  function automatic bit offset_read_only(logic [11:0] address);
+    logic [11:0] offset;
+    offset = {address[11:2], 2'b00};
+    return offset == ADDR_ID || (offset >= ADDR_THRESHOLD_H && offset <= ADDR_THRESHOLD_A)
+           || (offset >= ADDR_ACCEPTED && offset <= ADDR_STALL_CYCLES);
+  endfunction
+
+  function automatic bit offset_writable(logic [11:0] address);
+    logic [11:0] offset;
+    offset = {address[11:2], 2'b00};
+    return (offset >= ADDR_CONTROL && offset <= ADDR_PIXEL_SCALE) || (offset >= 12'h020 && offset <= 12'h03C);
+  endfunction
+
+  function automatic int listed_response(logic [11:0] address, logic write);
+    if (!offset_read_only(address) && !offset_writable(address)) return RESPONSE_ERROR;
+    return (write && offset_read_only(address)) ? RESPONSE_ERROR : RESPONSE_OKAY;
+  endfunction
+
+  // Follow every data phase from the pins alone
+  // A data phase ends OKAY in one cycle, or ERROR in two: hreadyout low and hresp high,
+  // then both high, with hrdata 0 in both. The first reset edge arms the checks, and
+  // every reset edge ends a response and drops the address phase it samples.
+  bit ahb_reset_seen = 1'b0;
+  bit ahb_data_phase = 1'b0;
+  int ahb_expected = RESPONSE_OKAY;
+  int ahb_error_cycle = 0;
+  logic [11:0] ahb_data_address = '0;
+  bit ahb_data_write = 1'b0;
+  longint ahb_okay_count = 0;
+  longint ahb_error_count = 0;
+  longint ahb_cut_count = 0;
+
+  function automatic string transfer_name(logic [11:0] address, bit write);
+    if (write) return $sformatf("write of 0x%03h", address);
+    return $sformatf("read of 0x%03h", address);
+  endfunction
 
   always @(posedge ahb_hclk) begin
-    if (ahb_hresetn !== 1'b1 && ahb_reset_edges < 2) ahb_reset_edges++;
-    if (ahb_reset_edges >= 2) begin
-      if (ahb_hreadyout !== 1'b1) error("ahb_hreadyout not high");
-      if (ahb_hresp !== 1'b0) error("ahb_hresp not OKAY");
+    if (ahb_reset_seen && !ahb_data_phase) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        error($sformatf("hreadyout %b hresp %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
+      end
+    end else if (ahb_reset_seen) begin
+      if (ahb_expected == RESPONSE_OKAY) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          error($sformatf("%s: hreadyout %b hresp %b, expected OKAY with no wait",
+                          transfer_name(ahb_data_address, ahb_data_write), ahb_hreadyout, ahb_hresp));
+        end
+      end else begin
+        if (ahb_hrdata !== 32'h0) begin
+          error($sformatf("%s: hrdata 0x%08h in ERROR cycle %0d", transfer_name(ahb_data_address, ahb_data_write),
+                          ahb_hrdata, ahb_error_cycle + 1));
+        end
+        if (ahb_error_cycle == 0 && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)) begin
+          error($sformatf("%s: hreadyout %b hresp %b in the first cycle, expected ERROR's 0 and 1",
+                          transfer_name(ahb_data_address, ahb_data_write), ahb_hreadyout, ahb_hresp));
+        end
+        if (ahb_error_cycle != 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)) begin
+          error($sformatf("%s: hreadyout %b hresp %b in cycle %0d, expected ERROR's 1 and 1 in the second",
+                          transfer_name(ahb_data_address, ahb_data_write), ahb_hreadyout, ahb_hresp,
+                          ahb_error_cycle + 1));
+        end
+      end
+
+      // Follow the pins, so that one fault is reported once
+      if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp === 1'b1) ahb_error_count++;
+        else ahb_okay_count++;
+        ahb_data_phase = 1'b0;
+      end else begin
+        ahb_error_cycle++;
+      end
+    end
+
+    // Reset ends the response; otherwise take the address phase when the bus is ready
+    if (ahb_hresetn !== 1'b1) begin
+      if (ahb_data_phase) ahb_cut_count++;
+      ahb_reset_seen = 1'b1;
+      ahb_data_phase = 1'b0;
+      ahb_error_cycle = 0;
+    end else if (ahb_reset_seen && ahb_hready === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1) begin
+      ahb_data_phase = 1'b1;
+      ahb_data_address = ahb_haddr;
+      ahb_data_write = ahb_hwrite;
+      ahb_expected = listed_response(ahb_haddr, ahb_hwrite);
+      ahb_error_cycle = 0;
     end
   end
 
@@ -612,11 +696,50 @@ module mrc_tb;
   localparam int BUS_RESET_WRITE_FIRST = 2;
   localparam int BUS_RESET_READ_FIRST = 3;
   localparam int BUS_WRITE_THEN_READ = 4;
+  localparam int BUS_SCRIPT = 5;
+
+  // Script items: transfers, and fabric resets placed between them
+  localparam int SCRIPT_DEPTH = 64;
+  localparam int ITEM_TRANSFER = 0;
+  localparam int ITEM_RESET = 1;
+
+  // What a transfer does when the one before it answers ERROR
+  localparam int CANCEL_NONE = 0;
+  localparam int CANCEL_AT_EDGE = 1;
+  localparam int CANCEL_IN_CYCLE = 2;
+
+  localparam int RESULT_PENDING = -1;
+  localparam int RESULT_OKAY = 0;
+  localparam int RESULT_ERROR = 1;
+  localparam int RESULT_CANCELLED = 2;
+  localparam int RESULT_CUT = 3;
+  localparam int RESULT_NOT_TAKEN = 4;
+  localparam int RESULT_RESET = 5;
+
+  typedef struct {
+    int kind;
+    logic select;
+    logic [1:0] trans;
+    logic [11:0] address;
+    logic write;
+    logic [2:0] size;
+    logic [31:0] data;
+    int gap;
+    int cancel;
+    int cycles;
+  } bus_item_t;
+
+  bus_item_t script [SCRIPT_DEPTH];
+  int script_length = 0;
+  int script_result [SCRIPT_DEPTH];
+  logic [31:0] script_data [SCRIPT_DEPTH];
+  int script_waits [SCRIPT_DEPTH];
 
   int bus_kind = BUS_READ;
   logic [11:0] bus_address = '0;
   logic [31:0] bus_data = '0;
   logic [31:0] bus_result = '0;
+  int bus_response = RESULT_OKAY;
   int bus_cycles = 1;
   logic bus_select = 1'b1;
   logic [1:0] bus_trans = 2'b10;
@@ -634,13 +757,27 @@ module mrc_tb;
     result = bus_result;
   endtask
 
-  task automatic ahb_address(input logic [11:0] address, input bit write);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= address;
-    ahb_hwrite <= write;
-    ahb_hsize <= 3'b010;
-  endtask
+  // Add a NONSEQ transfer to the script, placed gap idle cycles after the one before it
+  function automatic int script_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                         input logic [2:0] size, input int gap, input int cancel);
+    if (script_length >= SCRIPT_DEPTH) begin
+      error("bus script overflow");
+      return SCRIPT_DEPTH - 1;
+    end
+    script[script_length] = '{kind: ITEM_TRANSFER, select: 1'b1, trans: 2'b10, address: address, write: write,
+                              size: size, data: data, gap: gap, cancel: cancel, cycles: 0};
+    script_length++;
+    return script_length - 1;
+  endfunction
+
+  // Add a fabric reset of some edges, with a transfer held on the bus while it lasts
+  function automatic int script_reset(input int cycles, input int gap, input logic [11:0] address, input bit write);
+    int index;
+    index = script_transfer(address, write, 32'hFFFF_FFFF, 3'b010, gap, CANCEL_NONE);
+    script[index].kind = ITEM_RESET;
+    script[index].cycles = cycles;
+    return index;
+  endfunction
 
   task automatic ahb_no_transfer();
     ahb_hsel <= 1'b0;
@@ -648,78 +785,202 @@ module mrc_tb;
     ahb_hwrite <= 1'b0;
   endtask
 
+  task automatic drive_item(input int index);
+    ahb_hsel <= script[index].select;
+    ahb_htrans <= script[index].trans;
+    ahb_haddr <= script[index].address;
+    ahb_hwrite <= script[index].write;
+    ahb_hsize <= script[index].size;
+  endtask
+
+  // Assert ahb_hresetn between edges for the item's edge count, and end the data phase it meets
+  task automatic script_reset_item(input int index, inout int data_item);
+    ahb_hresetn <= 1'b0;
+    drive_item(index);
+    for (int edges = 0; edges < script[index].cycles; edges++) begin
+      @(posedge ahb_hclk);
+      if (edges == 0 && data_item >= 0) begin
+        script_data[data_item] = ahb_hrdata;
+        if (ahb_hreadyout !== 1'b1) script_result[data_item] = RESULT_CUT;
+        else script_result[data_item] = (ahb_hresp === 1'b1) ? RESULT_ERROR : RESULT_OKAY;
+      end
+      @(negedge ahb_hclk);
+    end
+    data_item = -1;
+    ahb_hresetn <= 1'b1;
+    ahb_no_transfer();
+    control_shadow = '0;
+    sticky_model = 2'b00;
+    script_result[index] = RESULT_RESET;
+  endtask
+
+  // Run the script as a pipelined master that honours hready
+  // Pins change at the falling edge and are sampled at the rising one. A waited data phase
+  // holds the next address phase, which a CANCEL_AT_EDGE transfer turns into IDLE once the
+  // first ERROR cycle has ended and a CANCEL_IN_CYCLE transfer within that cycle.
+  task automatic run_script();
+    int next;
+    int address_item;
+    int data_item;
+    int idle_left;
+    bit hold_idle;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+
+    for (int i = 0; i < script_length; i++) begin
+      script_result[i] = RESULT_PENDING;
+      script_data[i] = 'x;
+      script_waits[i] = 0;
+    end
+    next = 0;
+    address_item = -1;
+    data_item = -1;
+    hold_idle = 1'b0;
+    idle_left = (script_length > 0) ? script[0].gap : 0;
+    @(negedge ahb_hclk);
+    forever begin
+      // Place the next item once the address bus is free and its gap has passed
+      if (address_item < 0 && !hold_idle) begin
+        while (next < script_length && idle_left == 0 && script[next].kind == ITEM_RESET) begin
+          script_reset_item(next, data_item);
+          next++;
+          idle_left = (next < script_length) ? script[next].gap : 0;
+        end
+        if (next < script_length && idle_left == 0) begin
+          drive_item(next);
+          address_item = next;
+          next++;
+          idle_left = (next < script_length) ? script[next].gap : 0;
+        end else begin
+          ahb_no_transfer();
+          if (idle_left > 0) idle_left--;
+        end
+      end
+      hold_idle = 1'b0;
+      if (address_item < 0 && data_item < 0 && next >= script_length) break;
+
+      // Cancel within the first ERROR cycle, as a master that decodes hresp at once
+      if (address_item >= 0 && script[address_item].cancel == CANCEL_IN_CYCLE) begin
+        #(AHB_PERIOD_NS / 4.0);
+        if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+          script_result[address_item] = RESULT_CANCELLED;
+          address_item = -1;
+          ahb_no_transfer();
+        end
+      end
+
+      @(posedge ahb_hclk);
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+
+      // Return at the edge that ends the last data phase, as a single transfer always has
+      if (ready === 1'b1 && address_item < 0 && next >= script_length) begin
+        if (data_item >= 0) begin
+          script_result[data_item] = (response === 1'b1) ? RESULT_ERROR : RESULT_OKAY;
+          script_data[data_item] = read_data;
+        end
+        break;
+      end
+
+      @(negedge ahb_hclk);
+      if (ready === 1'b1) begin
+        if (data_item >= 0) begin
+          script_result[data_item] = (response === 1'b1) ? RESULT_ERROR : RESULT_OKAY;
+          script_data[data_item] = read_data;
+        end
+        data_item = -1;
+        if (address_item >= 0) begin
+          if (script[address_item].select && script[address_item].trans[1]) data_item = address_item;
+          else script_result[address_item] = RESULT_NOT_TAKEN;
+          address_item = -1;
+        end
+        if (data_item >= 0) ahb_hwdata <= script[data_item].data;
+      end else begin
+        if (data_item >= 0) script_waits[data_item]++;
+        if (address_item >= 0 && script[address_item].cancel == CANCEL_AT_EDGE && response === 1'b1) begin
+          script_result[address_item] = RESULT_CANCELLED;
+          address_item = -1;
+          ahb_no_transfer();
+          hold_idle = 1'b1;
+        end
+      end
+    end
+  endtask
+
   initial begin : fabric_master
+    int index;
+    int result_item;
     forever begin
       wait (bus_served != bus_requests);
-      @(negedge ahb_hclk);
+      result_item = 0;
       case (bus_kind)
         BUS_READ, BUS_WRITE: begin
-          ahb_address(bus_address, bus_kind == BUS_WRITE);
-          ahb_hsel <= bus_select;
-          ahb_htrans <= bus_trans;
-          ahb_hsize <= bus_size;
-          do @(posedge ahb_hclk); while (ahb_hreadyout !== 1'b1);
-          @(negedge ahb_hclk);
-          ahb_no_transfer();
-          ahb_hwdata <= bus_data;
-          do @(posedge ahb_hclk); while (ahb_hreadyout !== 1'b1);
-          bus_result = ahb_hrdata;
+          script_length = 0;
+          index = script_transfer(bus_address, bus_kind == BUS_WRITE, bus_data, bus_size, 0, CANCEL_NONE);
+          script[index].select = bus_select;
+          script[index].trans = bus_trans;
         end
         BUS_WRITE_THEN_READ: begin
-          ahb_address(bus_address, 1'b1);
-          @(posedge ahb_hclk);
-          @(negedge ahb_hclk);
-          ahb_hwdata <= bus_data;
-          ahb_address(bus_address, 1'b0);
-          @(posedge ahb_hclk);
-          @(negedge ahb_hclk);
-          ahb_no_transfer();
-          @(posedge ahb_hclk);
-          bus_result = ahb_hrdata;
+          script_length = 0;
+          index = script_transfer(bus_address, 1'b1, bus_data, 3'b010, 0, CANCEL_NONE);
+          result_item = script_transfer(bus_address, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
         end
-        default: begin
+        BUS_RESET_WRITE_FIRST, BUS_RESET_READ_FIRST: begin
           // Reset, then a transfer in the first cycle after release and a second one pipelined behind it
-          ahb_hresetn <= 1'b0;
-          ahb_no_transfer();
-          repeat (bus_cycles) @(negedge ahb_hclk);
-          ahb_hresetn <= 1'b1;
+          script_length = 0;
+          index = script_reset(bus_cycles, 0, ADDR_FRAME_ROWS, 1'b0);
+          script[index].select = 1'b0;
+          script[index].trans = 2'b00;
           if (bus_kind == BUS_RESET_WRITE_FIRST) begin
-            ahb_address(ADDR_FRAME_ROWS, 1'b1);
-            @(posedge ahb_hclk);
-            @(negedge ahb_hclk);
-            ahb_hwdata <= bus_data;
-            ahb_address(ADDR_ID, 1'b0);
-            @(posedge ahb_hclk);
-            @(negedge ahb_hclk);
-            ahb_no_transfer();
-            @(posedge ahb_hclk);
-            bus_result = ahb_hrdata;
+            index = script_transfer(ADDR_FRAME_ROWS, 1'b1, bus_data, 3'b010, 0, CANCEL_NONE);
+            result_item = script_transfer(ADDR_ID, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
           end else begin
-            ahb_address(ADDR_FRAME_ROWS, 1'b0);
-            @(posedge ahb_hclk);
-            @(negedge ahb_hclk);
-            ahb_address(ADDR_PIXEL_SCALE, 1'b1);
-            @(posedge ahb_hclk);
-            bus_result = ahb_hrdata;
-            @(negedge ahb_hclk);
-            ahb_hwdata <= bus_data;
-            ahb_no_transfer();
-            @(posedge ahb_hclk);
+            result_item = script_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+            index = script_transfer(ADDR_PIXEL_SCALE, 1'b1, bus_data, 3'b010, 0, CANCEL_NONE);
           end
         end
+        default: ;
       endcase
+      run_script();
+      if (script_length > 0) begin
+        bus_result = script_data[result_item];
+        bus_response = script_result[result_item];
+      end
       bus_served++;
     end
   end
 
+  function automatic string result_name(int result);
+    case (result)
+      RESULT_PENDING: return "no end";
+      RESULT_OKAY: return "OKAY";
+      RESULT_ERROR: return "ERROR";
+      RESULT_CANCELLED: return "cancelled";
+      RESULT_CUT: return "cut by reset";
+      RESULT_NOT_TAKEN: return "not taken";
+      default: return "reset";
+    endcase
+  endfunction
+
+  function automatic void expect_response(input logic [11:0] address, input bit write, input int result);
+    int listed;
+    listed = (listed_response(address, write) == RESPONSE_ERROR) ? RESULT_ERROR : RESULT_OKAY;
+    if (result != listed) error($sformatf("%s ended %s, expected %s", transfer_name(address, write),
+                                          result_name(result), result_name(listed)));
+  endfunction
+
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bus_request(BUS_WRITE, address, data, unused);
+    expect_response(address, 1'b1, bus_response);
     note_write(address, data);
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
     bus_request(BUS_READ, address, '0, data);
+    expect_response(address, 1'b0, bus_response);
     if ($isunknown(data)) error($sformatf("unknown bits in read data %h from 0x%03h", data, address));
   endtask
 
@@ -797,15 +1058,15 @@ module mrc_tb;
   task automatic register_checks();
     logic [31:0] data;
     note("register reset values and access rules");
-    expect_register(ADDR_ID, 32'h0001_0000 | 32'(lanes), "ID");
+    expect_register(ADDR_ID, 32'h0001_0100 | 32'(lanes), "ID");
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL after reset");
     expect_register(ADDR_STATUS, 32'h0000_0018, "STATUS after reset with the core unconfigured");
     expect_register(ADDR_PIXEL_SCALE, 32'h0000_0100, "PIXEL_SCALE after reset");
     for (int i = 0; i < 8; i++) expect_register(12'h020 + 12'(4 * i), 32'h0, "rule after reset");
     for (int i = 0; i < 4; i++) expect_register(ADDR_THRESHOLD_H + 12'(4 * i), 32'h0, "threshold after reset");
     for (int i = 0; i < 7; i++) expect_register(ADDR_ACCEPTED + 12'(4 * i), 32'h0, "counter after reset");
-    expect_register(12'h0FC, 32'h0, "unmapped read");
-    expect_register(12'h014, 32'h0, "unmapped read");
+    expect_register(12'h0FC, 32'h0, "unmapped read, ERROR");
+    expect_register(12'h014, 32'h0, "unmapped read, ERROR");
 
     // Transfers that must be ignored
     ahb_write(ADDR_FRAME_ROWS, 32'h0000_0040);
@@ -818,9 +1079,9 @@ module mrc_tb;
     ahb_write_odd(ADDR_FRAME_ROWS, 32'h0000_0046, 1'b1, 2'b11, 3'b010);
     expect_register(ADDR_FRAME_ROWS, 32'h0000_0046, "FRAME_ROWS after a SEQ write");
     ahb_write(ADDR_ID, 32'hFFFF_FFFF);
-    expect_register(ADDR_ID, 32'h0001_0000 | 32'(lanes), "ID after a write");
+    expect_register(ADDR_ID, 32'h0001_0100 | 32'(lanes), "ID after a write, ERROR");
     ahb_write(12'h0FC, 32'hFFFF_FFFF);
-    expect_register(12'h0FC, 32'h0, "unmapped read after a write");
+    expect_register(12'h0FC, 32'h0, "unmapped read after an unmapped write, both ERROR");
 
     // Field widths and clamps
     ahb_write(ADDR_FRAME_ROWS, 32'h0);
@@ -1527,11 +1788,529 @@ module mrc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // ERROR responses
+
+  localparam logic [11:0] MAPPED_OFFSETS [24] = '{
+    12'h000, 12'h004, 12'h008, 12'h00C, 12'h010,
+    12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C,
+    12'h040, 12'h044, 12'h048, 12'h04C,
+    12'h080, 12'h084, 12'h088, 12'h08C, 12'h090, 12'h094, 12'h098};
+  localparam logic [11:0] WRITABLE_OFFSETS [12] = '{
+    12'h004, 12'h008, 12'h00C, 12'h010,
+    12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C};
+  localparam logic [11:0] READ_ONLY_OFFSETS [12] = '{
+    12'h000, 12'h040, 12'h044, 12'h048, 12'h04C,
+    12'h080, 12'h084, 12'h088, 12'h08C, 12'h090, 12'h094, 12'h098};
+
+  // First and last word of each unmapped range, their neighbours, and the top half's aliases
+  localparam logic [11:0] UNMAPPED_EDGES [16] = '{
+    12'h014, 12'h018, 12'h01C, 12'h050, 12'h054, 12'h07C, 12'h09C, 12'h0A0,
+    12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'h804, 12'h880, 12'hFFC};
+
+  localparam logic [31:0] STATUS_SETTLED = 32'h0000_030B;
+  localparam logic [31:0] CONTROL_SETTLED = 32'h0000_0011;
+
+  logic [31:0] error_random_state = 32'h1;
+  logic [31:0] golden [24];
+  longint error_transfers_expected = 0;
+  int error_script_faults = 0;
+
+  // Byte lanes of a transfer size, which the slave ignores
+  function automatic logic [11:0] sized_address(logic [11:0] offset, logic [2:0] size);
+    logic [31:0] draw;
+    draw = next_random(error_random_state);
+    case (size)
+      3'b000: return {offset[11:2], draw[1:0]};
+      3'b001: return {offset[11:2], draw[1], 1'b0};
+      default: return {offset[11:2], 2'b00};
+    endcase
+  endfunction
+
+  function automatic logic [2:0] random_size();
+    logic [31:0] draw;
+    draw = next_random(error_random_state);
+    return (draw[1:0] == 2'd3) ? 3'b010 : 3'(draw[1:0]);
+  endfunction
+
+  function automatic int mapped_index(logic [11:0] address);
+    for (int i = 0; i < 24; i++) if (MAPPED_OFFSETS[i] == {address[11:2], 2'b00}) return i;
+    return -1;
+  endfunction
+
+  // Run the script and compare each transfer with its expected result and read data
+  int script_expected [SCRIPT_DEPTH];
+  logic [31:0] script_expected_data [SCRIPT_DEPTH];
+
+  function automatic void expect_item(int index, int result, logic [31:0] data);
+    script_expected[index] = result;
+    script_expected_data[index] = data;
+  endfunction
+
+  // Expect the listed response, and for an OKAY read the golden value
+  function automatic int script_listed(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                       input logic [2:0] size, input int gap, input int cancel);
+    int index;
+    int listed;
+    index = script_transfer(address, write, data, size, gap, cancel);
+    listed = (listed_response(address, write) == RESPONSE_ERROR) ? RESULT_ERROR : RESULT_OKAY;
+    expect_item(index, listed, (listed == RESULT_ERROR || write) ? 32'h0 : golden[mapped_index(address)]);
+    return index;
+  endfunction
+
+  task automatic run_checked_script(input string what);
+    logic [31:0] unused;
+    for (int i = 0; i < script_length; i++) begin
+      if (script_expected[i] == RESULT_ERROR) error_transfers_expected++;
+    end
+    bus_request(BUS_SCRIPT, '0, '0, unused);
+    for (int i = 0; i < script_length; i++) begin
+      string name;
+      name = (script[i].kind == ITEM_RESET) ? "fabric reset" : transfer_name(script[i].address, script[i].write);
+      if (script_result[i] != script_expected[i]) begin
+        error($sformatf("%s, item %0d (%s, size %0d): %s, expected %s", what, i, name, script[i].size,
+                        result_name(script_result[i]), result_name(script_expected[i])));
+        error_script_faults++;
+      end else if (script_result[i] inside {RESULT_OKAY, RESULT_ERROR} && !script[i].write
+                   && script_data[i] !== script_expected_data[i]) begin
+        error($sformatf("%s, item %0d (%s): read 0x%08h, expected 0x%08h", what, i, name, script_data[i],
+                        script_expected_data[i]));
+        error_script_faults++;
+      end else if (script_result[i] inside {RESULT_OKAY, RESULT_ERROR}
+                   && script_waits[i] != ((script_result[i] == RESULT_ERROR) ? 1 : 0)) begin
+        error($sformatf("%s, item %0d (%s): %0d wait cycles in an %s response", what, i, name, script_waits[i],
+                        result_name(script_result[i])));
+        error_script_faults++;
+      end
+    end
+    script_length = 0;
+  endtask
+
+  // Follow a transfer with reads of STATUS and CONTROL, which show every side effect of a write
+  function automatic void add_side_effect_reads();
+    int index;
+    index = script_transfer(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    expect_item(index, RESULT_OKAY, golden[mapped_index(ADDR_STATUS)]);
+    index = script_transfer(ADDR_CONTROL, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    expect_item(index, RESULT_OKAY, golden[mapped_index(ADDR_CONTROL)]);
+  endfunction
+
+  task automatic read_golden(input string what);
+    int index;
+    script_length = 0;
+    for (int i = 0; i < 24; i++) begin
+      index = script_transfer(MAPPED_OFFSETS[i], 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+      expect_item(index, RESULT_OKAY, golden[i]);
+    end
+    run_checked_script(what);
+  endtask
+
+  // Register values after both resets, with the core unconfigured
+  function automatic void golden_reset_values();
+    for (int i = 0; i < 24; i++) golden[i] = 32'h0;
+    golden[0] = 32'h0001_0100 | 32'(lanes);
+    golden[mapped_index(ADDR_STATUS)] = 32'h0000_0018;
+    golden[mapped_index(ADDR_FRAME_ROWS)] = 32'h0000_1000;
+    golden[mapped_index(ADDR_PIXEL_SCALE)] = 32'h0000_0100;
+  endfunction
+
+  // Check the error table itself: 24 offsets take reads and 12 take writes
+  task automatic error_table_check();
+    int read_errors;
+    int write_errors;
+    read_errors = 0;
+    write_errors = 0;
+    for (int word = 0; word < 1024; word++) begin
+      if (listed_response(12'(4 * word), 1'b0) == RESPONSE_ERROR) read_errors++;
+      if (listed_response(12'(4 * word), 1'b1) == RESPONSE_ERROR) write_errors++;
+    end
+    if (read_errors != 1000 || write_errors != 1012) begin
+      error($sformatf("bench error table lists %0d read and %0d write offsets, not 1000 and 1012",
+                      read_errors, write_errors));
+    end
+  endtask
+
+  // Every mapped access ends OKAY with no wait; writes other than words are ignored
+  task automatic mapped_access_checks();
+    int index;
+    logic [31:0] value;
+    note("mapped accesses: reads at every size, word writes, ignored narrow writes");
+    golden_reset_values();
+    for (int size = 0; size < 3; size++) begin
+      script_length = 0;
+      for (int i = 0; i < 24; i++) begin
+        void'(script_listed(sized_address(MAPPED_OFFSETS[i], 3'(size)), 1'b0, '0, 3'(size), 0, CANCEL_NONE));
+      end
+      run_checked_script($sformatf("reads of size %0d at reset", size));
+    end
+
+    // Word writes, each read back in the transfer behind it: every field bit at 1, then distinct values
+    for (int pass = 0; pass < 2; pass++) begin
+      script_length = 0;
+      for (int i = 0; i < 12; i++) begin
+        logic [11:0] offset;
+        offset = WRITABLE_OFFSETS[i];
+        case (offset)
+          ADDR_CONTROL: value = CONTROL_DISCARD;
+          ADDR_STATUS: value = 32'h0000_0300;
+          ADDR_FRAME_ROWS: value = (pass == 0) ? 32'hFFFF_EFFF : 32'h0000_0ABC;
+          default: value = (pass == 0) ? 32'hFFFF_FFFF : 32'h0000_0101 * 32'(i + 1);
+        endcase
+        index = script_transfer(offset, 1'b1, value, 3'b010, 0, CANCEL_NONE);
+        expect_item(index, RESULT_OKAY, '0);
+        if (offset == ADDR_FRAME_ROWS) golden[mapped_index(offset)] = (pass == 0) ? 32'h0000_0FFF : value;
+        else if (offset != ADDR_STATUS) golden[mapped_index(offset)] = value & 32'h0000_FFFF;
+        index = script_transfer(offset, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+        expect_item(index, RESULT_OKAY, golden[mapped_index(offset)]);
+      end
+      run_checked_script("word writes read back");
+      poll_bit(ADDR_STATUS, 3, 1'b1, "thresholds ready");
+    end
+    control_shadow = CONTROL_DISCARD;
+    golden_thresholds();
+
+    // Byte and halfword writes of all ones change nothing: no request, no divider start
+    for (int size = 0; size < 2; size++) begin
+      script_length = 0;
+      for (int i = 0; i < 12; i++) begin
+        void'(script_listed(sized_address(WRITABLE_OFFSETS[i], 3'(size)), 1'b1, 32'hFFFF_FFFF, 3'(size), 0,
+                            CANCEL_NONE));
+        add_side_effect_reads();
+      end
+      run_checked_script($sformatf("writes of size %0d to writable registers", size));
+    end
+    read_golden("registers after narrow writes");
+
+    // Back to the reset values of the writable registers
+    for (int i = 0; i < 12; i++) begin
+      if (WRITABLE_OFFSETS[i] != ADDR_STATUS) ahb_write(WRITABLE_OFFSETS[i], golden_reset(WRITABLE_OFFSETS[i]));
+    end
+    poll_bit(ADDR_STATUS, 3, 1'b1, "thresholds ready");
+  endtask
+
+  // THRESHOLD register from the rules and scale, by the interface's formula
+  function automatic logic [6:0] threshold_of(longint rule, longint scale, bit diagonal);
+    longint numerator;
+    longint denominator;
+    longint quotient;
+    if (rule == 0) return 7'd0;
+    if (scale == 0) return 7'd127;
+    numerator = diagonal ? rule << 24 : rule << 8;
+    denominator = diagonal ? scale * 92682 : scale;
+    quotient = (numerator + denominator - 1) / denominator;
+    return (quotient > 127) ? 7'd127 : 7'(quotient);
+  endfunction
+
+  function automatic void golden_thresholds();
+    longint scale;
+    scale = longint'(golden[mapped_index(ADDR_PIXEL_SCALE)][15:0]);
+    for (int direction = 0; direction < 4; direction++) begin
+      golden[mapped_index(ADDR_THRESHOLD_H + 12'(4 * direction))] =
+        {17'd0, threshold_of(longint'(golden[mapped_index(12'h030 + 12'(4 * direction))][15:0]), scale, direction >= 2),
+         1'b0, threshold_of(longint'(golden[mapped_index(12'h020 + 12'(4 * direction))][15:0]), scale, direction >= 2)};
+    end
+  endfunction
+
+  function automatic logic [31:0] golden_reset(logic [11:0] offset);
+    case (offset)
+      ADDR_FRAME_ROWS: return 32'h0000_1000;
+      ADDR_PIXEL_SCALE: return 32'h0000_0100;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Fill every register with a value that an erroring write could disturb
+  // Rules of 0 while the frame runs keep the record stream empty; the rules written after
+  // it are not applied, so they show only in the THRESHOLD registers.
+  task automatic settle_error_state();
+    logic [31:0] value;
+    note("registers filled: one frame with a reject and a drop, then rules that are not applied");
+    ahb_write(ADDR_FRAME_ROWS, 32'd4);
+    apply_and_wait(CONTROL_ENABLE | CONTROL_APPLY);
+    for (int i = 0; i < 17; i++) send_figure({4'h0, 12'd0, 12'd0, 16'(1600 * i), 16'(1600 * i + 800), 68'h0}, -1);
+    send_figure({4'h2, 124'h0}, -1);
+    send_figure({4'h1, 124'h0}, -1);
+    figure_idle(0);
+    repeat (2000) @(posedge core_clk);
+    take_snapshot();
+    expect_register(ADDR_ACCEPTED, 32'd17, "FIGURES_ACCEPTED of the filling frame");
+    expect_register(ADDR_REJECTED, 32'd1, "FIGURES_REJECTED of the filling frame");
+    expect_register(ADDR_DROPPED, 32'd1, "FIGURES_DROPPED of the filling frame");
+    expect_register(ADDR_ROWS, 32'd4, "ROWS of the filling frame");
+    expect_register(ADDR_FRAMES, 32'd1, "FRAMES of the filling frame");
+
+    // A second snapshot, with no clear in flight, returns the same counts
+    ahb_write(ADDR_CONTROL, control_shadow | CONTROL_SNAPSHOT);
+    for (int i = 0; i < 3; i++) begin
+      ahb_read(ADDR_CONTROL, value);
+      if (value[3] !== 1'b0) error($sformatf("CONTROL 0x%08h shows a clear in flight behind a snapshot alone", value));
+    end
+    poll_bit(ADDR_STATUS, 1, 1'b1, "second snapshot current");
+    expect_register(ADDR_ACCEPTED, 32'd17, "FIGURES_ACCEPTED in a second snapshot");
+    expect_register(ADDR_ROWS, 32'd4, "ROWS in a second snapshot");
+
+    ahb_write(ADDR_PIXEL_SCALE, 32'h0000_0180);
+    for (int i = 0; i < 8; i++) ahb_write(12'h020 + 12'(4 * i), 32'(3 + 2 * i));
+    ahb_write(ADDR_FRAME_ROWS, 32'h0000_0123);
+    ahb_write(ADDR_CONTROL, CONTROL_SETTLED);
+    poll_bit(ADDR_STATUS, 3, 1'b1, "thresholds ready");
+    for (int i = 0; i < 24; i++) begin
+      ahb_read(MAPPED_OFFSETS[i], value);
+      golden[i] = value;
+    end
+    if (golden[mapped_index(ADDR_STATUS)] !== STATUS_SETTLED) begin
+      error($sformatf("STATUS reads 0x%08h before the erroring writes, expected 0x%08h",
+                      golden[mapped_index(ADDR_STATUS)], STATUS_SETTLED));
+    end
+    if (golden[mapped_index(ADDR_CONTROL)] !== CONTROL_SETTLED) error("CONTROL did not take its settled value");
+    for (int i = 0; i < 4; i++) begin
+      if (golden[mapped_index(ADDR_THRESHOLD_H + 12'(4 * i))][6:0] == 7'd0) error("a settled threshold is 0");
+    end
+
+    // Each rule and the scale start the divider on their own, as STATUS shows directly behind the write
+    for (int i = 3; i < 12; i++) begin
+      logic [11:0] offset;
+      offset = WRITABLE_OFFSETS[i];
+      script_length = 0;
+      void'(script_transfer(offset, 1'b1, golden[mapped_index(offset)], 3'b010, 0, CANCEL_NONE));
+      void'(script_transfer(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+      bus_request(BUS_SCRIPT, '0, '0, value);
+      if (script_data[1][3] !== 1'b0) begin
+        error($sformatf("STATUS 0x%08h shows thresholds ready directly behind a write of 0x%03h", script_data[1], offset));
+      end
+      poll_bit(ADDR_STATUS, 3, 1'b1, "thresholds ready");
+    end
+  endtask
+
+  // Each kind of erroring transfer at every size, with STATUS and CONTROL read behind each
+  task automatic error_class_checks();
+    note("ERROR for writes to every read-only register and for the unmapped range edges, at every size");
+    for (int size = 0; size < 3; size++) begin
+      script_length = 0;
+      for (int i = 0; i < 12; i++) begin
+        void'(script_listed(sized_address(READ_ONLY_OFFSETS[i], 3'(size)), 1'b1, 32'hFFFF_FFFF, 3'(size), 0,
+                            CANCEL_NONE));
+        add_side_effect_reads();
+      end
+      run_checked_script($sformatf("writes of size %0d to read-only registers", size));
+      script_length = 0;
+      for (int i = 0; i < 16; i++) begin
+        void'(script_listed(sized_address(UNMAPPED_EDGES[i], 3'(size)), 1'b0, '0, 3'(size), 0, CANCEL_NONE));
+        void'(script_listed(sized_address(UNMAPPED_EDGES[i], 3'(size)), 1'b1, 32'hFFFF_FFFF, 3'(size), 0,
+                            CANCEL_NONE));
+        add_side_effect_reads();
+      end
+      run_checked_script($sformatf("unmapped edges at size %0d", size));
+    end
+    read_golden("registers after the erroring writes");
+  endtask
+
+  // Every word of the 12-bit space, read and written at a random size and byte lane
+  task automatic error_sweep();
+    logic [31:0] data;
+    logic [11:0] offset;
+    logic [2:0] size;
+    int index;
+    note("sweep of all 1,024 word offsets");
+    for (int word = 0; word < 1024; word += 8) begin
+      script_length = 0;
+      for (int step = 0; step < 8; step++) begin
+        offset = 12'(4 * (word + step));
+        size = random_size();
+        index = script_listed(sized_address(offset, size), 1'b0, '0, size, 0, CANCEL_NONE);
+        if (offset_writable(offset)) continue;
+        data = next_random(error_random_state);
+        if (data[0]) data = 32'hFFFF_FFFF;
+        size = random_size();
+        index = script_listed(sized_address(offset, size), 1'b1, data, size, 0, CANCEL_NONE);
+        if (data[1]) script[index].trans = 2'b11;
+        add_side_effect_reads();
+      end
+      run_checked_script($sformatf("sweep from 0x%03h", 4 * word));
+    end
+    read_golden("registers after the sweep");
+  endtask
+
+  // Transfers that the slave does not take get no response, whatever the offset
+  task automatic error_ignored_checks();
+    int index;
+    note("idle, busy and unselected transfers to unmapped offsets");
+    script_length = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      index = script_transfer(12'h0FC, kind[0], 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE);
+      script[index].select = (kind != 2);
+      script[index].trans = (kind == 0) ? 2'b00 : (kind == 1) ? 2'b01 : 2'b10;
+      expect_item(index, RESULT_NOT_TAKEN, '0);
+      add_side_effect_reads();
+    end
+    index = script_listed(12'h0FC, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    script[index].trans = 2'b11;
+    run_checked_script("ignored transfers");
+  endtask
+
+  // Transfers right behind an ERROR: pipelined, placed in the second cycle, and cancelled
+  task automatic error_back_to_back_checks();
+    int index;
+    logic [31:0] id;
+    note("transfers behind an ERROR: held through the first cycle, placed in the second, cancelled");
+    id = golden[0];
+
+    // Held through the first cycle, then taken
+    script_length = 0;
+    void'(script_listed(12'h0FC, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(ADDR_ID, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(ADDR_THRESHOLD_H, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(12'h7FC, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(12'h500, 1'b0, '0, 3'b000, 0, CANCEL_NONE));
+    void'(script_listed(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(12'h0A0, 1'b0, '0, 3'b001, 0, CANCEL_NONE));
+    index = script_listed(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0456, 3'b010, 0, CANCEL_NONE);
+    index = script_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    expect_item(index, RESULT_OKAY, 32'h0000_0456);
+    run_checked_script("transfers held through the first ERROR cycle");
+    golden[mapped_index(ADDR_FRAME_ROWS)] = 32'h0000_0456;
+
+    // Placed in the second cycle, OKAY and ERROR kinds
+    script_length = 0;
+    void'(script_listed(ADDR_ID, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(ADDR_ID, 1'b0, '0, 3'b010, 1, CANCEL_NONE));
+    void'(script_listed(12'h014, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(12'h01C, 1'b1, 32'hFFFF_FFFF, 3'b000, 1, CANCEL_NONE));
+    void'(script_listed(ADDR_ACCEPTED, 1'b1, 32'hFFFF_FFFF, 3'b001, 1, CANCEL_NONE));
+    void'(script_listed(12'h050, 1'b0, '0, 3'b010, 1, CANCEL_NONE));
+    index = script_listed(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0789, 3'b010, 1, CANCEL_NONE);
+    index = script_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    expect_item(index, RESULT_OKAY, 32'h0000_0789);
+    run_checked_script("transfers placed in the second ERROR cycle");
+    golden[mapped_index(ADDR_FRAME_ROWS)] = 32'h0000_0789;
+
+    // Cancelled at the end of the first cycle and within it; neither transfer acts
+    script_length = 0;
+    void'(script_listed(12'h0FC, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    index = script_transfer(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0321, 3'b010, 0, CANCEL_AT_EDGE);
+    expect_item(index, RESULT_CANCELLED, '0);
+    index = script_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    expect_item(index, RESULT_OKAY, 32'h0000_0789);
+    void'(script_listed(ADDR_STALL_CYCLES, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    index = script_transfer(12'h014, 1'b0, '0, 3'b010, 0, CANCEL_AT_EDGE);
+    expect_item(index, RESULT_CANCELLED, '0);
+    void'(script_listed(ADDR_ID, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(12'h018, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    index = script_transfer(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0654, 3'b010, 0, CANCEL_IN_CYCLE);
+    expect_item(index, RESULT_CANCELLED, '0);
+    void'(script_listed(12'h01C, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    index = script_transfer(ADDR_CONTROL, 1'b1, 32'h0000_000F, 3'b010, 0, CANCEL_IN_CYCLE);
+    expect_item(index, RESULT_CANCELLED, '0);
+    void'(script_listed(ADDR_ID, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    add_side_effect_reads();
+    index = script_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    expect_item(index, RESULT_OKAY, 32'h0000_0789);
+    run_checked_script("transfers cancelled behind an ERROR");
+    if (id !== golden[0]) error("ID golden value moved");
+  endtask
+
+  // A fabric reset in either ERROR cycle ends the response, and the first cycle after it is served
+  task automatic error_reset_checks();
+    int index;
+    longint cut_before;
+    note("fabric reset in the first and in the second ERROR cycle");
+    cut_before = ahb_cut_count;
+
+    // The core keeps its configuration, so STATUS shows only the thresholds ready
+    golden_reset_values();
+    golden[mapped_index(ADDR_STATUS)] = 32'h0000_0008;
+
+    // Reset edge at the end of the first cycle; a read in the first cycle after release
+    script_length = 0;
+    index = script_transfer(12'h0FC, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    expect_item(index, RESULT_CUT, '0);
+    index = script_reset(2, 0, 12'h0FC, 1'b0);
+    expect_item(index, RESULT_RESET, '0);
+    void'(script_listed(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(ADDR_ID, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    run_checked_script("fabric reset in the first ERROR cycle");
+
+    // Reset edge at the end of the second cycle, with an unmapped read held on the bus through it;
+    // an erroring write in the first cycle after release
+    script_length = 0;
+    void'(script_listed(ADDR_ID, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    index = script_reset(3, 1, 12'h0FC, 1'b0);
+    expect_item(index, RESULT_RESET, '0);
+    void'(script_listed(12'h0FC, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    void'(script_listed(ADDR_PIXEL_SCALE, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    run_checked_script("fabric reset in the second ERROR cycle");
+
+    // A transfer whose address phase falls in the reset gets no response
+    script_length = 0;
+    index = script_reset(2, 0, ADDR_ID, 1'b1);
+    expect_item(index, RESULT_RESET, '0);
+    index = script_transfer(12'h0FC, 1'b0, '0, 3'b010, 1, CANCEL_NONE);
+    expect_item(index, RESULT_ERROR, '0);
+    run_checked_script("write held on the bus through a fabric reset");
+
+    if (ahb_cut_count - cut_before != 1) begin
+      error($sformatf("%0d responses cut by the fabric resets, expected 1", ahb_cut_count - cut_before));
+    end
+    read_golden("registers after the fabric resets");
+  endtask
+
+  // A clear written while a snapshot is in its handshake waits for the next one
+  task automatic clear_behind_snapshot_check();
+    logic [31:0] value;
+    note("clear written behind a snapshot in its handshake");
+    ahb_write(ADDR_CONTROL, control_shadow | CONTROL_SNAPSHOT);
+    ahb_write(ADDR_CONTROL, control_shadow | CONTROL_CLEAR);
+    poll_bit(ADDR_CONTROL, 3, 1'b0, "clear to be acknowledged");
+
+    // The first snapshot carried the core's flags from the filling frame
+    sticky_model = 2'b11;
+    take_snapshot();
+    for (int i = 0; i < 7; i++) expect_register(ADDR_ACCEPTED + 12'(4 * i), 32'h0, "counter after the clear");
+
+    // Writing 1 clears only the sticky bit written
+    ahb_write(ADDR_STATUS, 32'h0000_0200);
+    ahb_read(ADDR_STATUS, value);
+    if (value[9:8] !== 2'b01) error($sformatf("STATUS 0x%08h after writing 1 to bit 9 alone", value));
+    ahb_write(ADDR_STATUS, 32'h0000_0100);
+    ahb_read(ADDR_STATUS, value);
+    if (value[9:8] !== 2'b00) error($sformatf("STATUS 0x%08h after writing 1 to bit 8", value));
+  endtask
+
+  // Start from both resets, so that the checks can follow any other run
+  task automatic error_checks();
+    longint errors_before;
+    int index;
+    note("ERROR responses: core and fabric reset first");
+    figure_idle(0);
+    pulse_core_reset(8, 1'b0);
+    script_length = 0;
+    index = script_reset(3, 0, 12'h0FC, 1'b0);
+    expect_item(index, RESULT_RESET, '0);
+    run_checked_script("fabric reset before the checks");
+    errors_before = ahb_error_count;
+    error_random_state = 32'hA5A5_0F0F ^ (32'(seed) * 32'h0001_0001);
+    if (error_random_state == 0) error_random_state = 32'h1;
+    error_table_check();
+    if (lanes == 16) expect_register(ADDR_ID, 32'h0001_0110, "ID at 16 lanes");
+    mapped_access_checks();
+    settle_error_state();
+    error_class_checks();
+    error_sweep();
+    error_ignored_checks();
+    error_back_to_back_checks();
+    error_reset_checks();
+    clear_behind_snapshot_check();
+    note($sformatf("%0d ERROR responses seen, %0d expected by the scripts; %0d script items differed",
+                   ahb_error_count - errors_before, error_transfers_expected, error_script_faults));
+    if (ahb_error_count - errors_before != error_transfers_expected) error("ERROR count differs from the scripts'");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
 
   initial begin : main
     logic [31:0] id;
     string ready_name;
+    string cases;
     int pauses;
     int phases;
     pauses = -1;
@@ -1540,6 +2319,7 @@ module mrc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("inject_error=%d", inject_error));
     void'($value$plusargs("row_report=%d", row_report));
+    void'($value$plusargs("errors=%d", errors_after));
     ready_random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     figure_random_state = 32'h85EB_CA6B ^ (32'(seed) * 32'h0001_0003);
     if (ready_random_state == 0) ready_random_state = 32'h1;
@@ -1569,7 +2349,7 @@ module mrc_tb;
       "crossed_insert", "frames", "rejects", "config_midframe", "discard", "short": begin
         case_name = test_name;
       end
-      "resets": ;
+      "resets", "errors": ;
       default: begin
         error({"unknown test ", test_name});
         finish_run();
@@ -1591,19 +2371,23 @@ module mrc_tb;
     if (pauses >= 0) figure_pauses = (pauses != 0);
     void'($value$plusargs("traffic_case=%s", traffic_case));
     void'($value$plusargs("short_case=%s", short_case));
-    note($sformatf("test %s, case %s, seed %0d, core clock %.3f ns", test_name,
-                   (test_name == "resets") ? {traffic_case, " and ", short_case} : case_name, seed, core_period_ns));
+    cases = case_name;
+    if (test_name == "resets") cases = {traffic_case, " and ", short_case};
+    if (test_name == "errors") cases = "none";
+    if (errors_after) cases = {cases, ", ERROR checks after it"};
+    note($sformatf("test %s, case %s, seed %0d, core clock %.3f ns", test_name, cases, seed, core_period_ns));
 
     power_up(test_name == "resets");
 
     // Lanes from the ID register
     ahb_read(ADDR_ID, id);
-    if (id[31:16] !== 16'h0001 || id[15:8] !== 8'h00 || !(id[7:0] inside {8'd16, 8'd32})) begin
+    if (id[31:16] !== 16'h0001 || id[15:8] !== 8'h01 || !(id[7:0] inside {8'd16, 8'd32})) begin
       error($sformatf("ID reads 0x%08h", id));
       finish_run();
     end
     lanes = int'(id[7:0]);
-    phases = (test_name == "resets") ? RESET_PHASES : (test_name == "config_midframe") ? 2 : 1;
+    phases = (test_name == "resets") ? RESET_PHASES : (test_name == "config_midframe") ? 2
+             : (test_name == "errors") ? 0 : 1;
     if (print_figures) $display("FIGURE lanes %0d", lanes);
 
     for (int phase = 0; phase < phases; phase++) begin
@@ -1626,6 +2410,12 @@ module mrc_tb;
     report_latency();
     note($sformatf("%0d figure words taken in all; %0d records checked and %0d stall cycles since the last core reset",
                    figures_taken, bench_records, bench_stalls));
+    if (test_name == "errors" || errors_after) error_checks();
+
+    // Let the checker take the edge that ended the last transfer
+    @(negedge ahb_hclk);
+    note($sformatf("fabric: %0d transfers ended OKAY and %0d ERROR, %0d responses cut by a reset",
+                   ahb_okay_count, ahb_error_count, ahb_cut_count));
     finish_run();
   end
 

@@ -40,7 +40,7 @@ module reset_x_tb;
   logic         ahb_hwrite = 1'bx;
   logic [2:0]   ahb_hsize = 'x;
   logic [31:0]  ahb_hwdata = 'x;
-  logic         ahb_hready = 1'bx;
+  logic         ahb_hready;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
@@ -100,6 +100,7 @@ module reset_x_tb;
   int figures_taken = 0;
   int records_taken = 0;
   int reads_done = 0;
+  int error_responses = 0;
 
   task automatic fail(input string what);
     errors++;
@@ -218,62 +219,74 @@ module reset_x_tb;
   // phase but a write's.
   logic [31:0] write_data;
 
+  // Give the slave its own hreadyout as hready outside reset
+  // An unmapped read ends in a two-cycle ERROR, and its first cycle must hold the bus.
+  logic ahb_hready_follows = 1'b0;
+  assign ahb_hready = ahb_hready_follows ? ahb_hreadyout : 1'bx;
+
   always @(posedge ahb_hclk) begin
     logic read_next;
     logic write_next;
     logic [31:0] data_next;
+    logic ready_at_edge;
     write_t entry;
 
+    ready_at_edge = ahb_hready;
+    if (ahb_hresetn === 1'b1 && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) error_responses++;
     #0.3;
-    read_next = 1'b0;
-    write_next = 1'b0;
-    data_next = 'x;
-    ahb_hwdata <= write_in_data_phase ? write_data : 'x;
-    if (!ahb_hresetn) begin
-      ahb_hsel <= 1'bx;
-      ahb_haddr <= 'x;
-      ahb_htrans <= 'x;
-      ahb_hwrite <= 1'bx;
-      ahb_hsize <= 'x;
-      ahb_hready <= 1'bx;
-      ahb_hwdata <= 'x;
-    end else begin
-      ahb_hready <= 1'b1;
-      if ($urandom_range(2) == 0) begin
+
+    // Hold every pin while the slave waits, so that a waited address phase stays on the bus
+    if (ahb_hresetn !== 1'b1 || ready_at_edge !== 1'b0) begin
+      read_next = 1'b0;
+      write_next = 1'b0;
+      data_next = 'x;
+      ahb_hwdata <= write_in_data_phase ? write_data : 'x;
+      if (!ahb_hresetn) begin
         ahb_hsel <= 1'bx;
         ahb_haddr <= 'x;
-        ahb_htrans <= 2'b00;
+        ahb_htrans <= 'x;
         ahb_hwrite <= 1'bx;
         ahb_hsize <= 'x;
-      end else if (setup.size() != 0 || $urandom_range(3) == 0) begin
-        entry = (setup.size() != 0) ? setup.pop_front() : random_write();
-        ahb_hsel <= 1'b1;
-        ahb_haddr <= entry.address;
-        ahb_htrans <= 2'b10;
-        ahb_hwrite <= 1'b1;
-        ahb_hsize <= 3'b010;
-        if (setup.size() == 0 && $urandom_range(15) == 0) begin
-          ahb_hsize <= 3'($urandom_range(1));
-        end
-        write_next = 1'b1;
-        data_next = entry.data;
+        ahb_hready_follows <= 1'b0;
+        ahb_hwdata <= 'x;
       end else begin
-        ahb_hsel <= 1'b1;
-        ahb_haddr <= ($urandom_range(15) == 0) ? 12'($urandom_range(4095)) & 12'hFFC
-                                               : READ_ADDRESSES[$urandom_range(23)];
-        ahb_htrans <= ($urandom_range(1) == 0) ? 2'b10 : 2'b11;
-        ahb_hwrite <= 1'b0;
-        ahb_hsize <= 3'b010;
-        read_next = 1'b1;
+        ahb_hready_follows <= 1'b1;
+        if ($urandom_range(2) == 0) begin
+          ahb_hsel <= 1'bx;
+          ahb_haddr <= 'x;
+          ahb_htrans <= 2'b00;
+          ahb_hwrite <= 1'bx;
+          ahb_hsize <= 'x;
+        end else if (setup.size() != 0 || $urandom_range(3) == 0) begin
+          entry = (setup.size() != 0) ? setup.pop_front() : random_write();
+          ahb_hsel <= 1'b1;
+          ahb_haddr <= entry.address;
+          ahb_htrans <= 2'b10;
+          ahb_hwrite <= 1'b1;
+          ahb_hsize <= 3'b010;
+          if (setup.size() == 0 && $urandom_range(15) == 0) begin
+            ahb_hsize <= 3'($urandom_range(1));
+          end
+          write_next = 1'b1;
+          data_next = entry.data;
+        end else begin
+          ahb_hsel <= 1'b1;
+          ahb_haddr <= ($urandom_range(15) == 0) ? 12'($urandom_range(4095)) & 12'hFFC
+                                                 : READ_ADDRESSES[$urandom_range(23)];
+          ahb_htrans <= ($urandom_range(1) == 0) ? 2'b10 : 2'b11;
+          ahb_hwrite <= 1'b0;
+          ahb_hsize <= 3'b010;
+          read_next = 1'b1;
+        end
       end
+      if (read_in_data_phase) begin
+        read_seen = 1'b1;
+        reads_done++;
+      end
+      read_in_data_phase = read_next;
+      write_in_data_phase = write_next;
+      write_data = data_next;
     end
-    if (read_in_data_phase) begin
-      read_seen = 1'b1;
-      reads_done++;
-    end
-    read_in_data_phase = read_next;
-    write_in_data_phase = write_next;
-    write_data = data_next;
   end
 
   // Pick a random write: mostly control, now and then a rule or the frame size
@@ -298,8 +311,8 @@ module reset_x_tb;
   endfunction
 
   function automatic void report_progress();
-    $display("reset_x_tb: %0d core and %0d fabric cycles checked; %0d figures, %0d records, %0d reads",
-             core_checked, ahb_checked, figures_taken, records_taken, reads_done);
+    $display("reset_x_tb: %0d core and %0d fabric cycles checked; %0d figures, %0d records, %0d reads, %0d error responses",
+             core_checked, ahb_checked, figures_taken, records_taken, reads_done, error_responses);
   endfunction
 
   // Release the fabric reset in step with its clock

@@ -12,6 +12,8 @@ for half in $halves; do
   verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --no-sched-zero-delay \
     --top-module tb_regs -GCORE_HALF="$half" --Mdir "$out/obj" -o tb_regs \
     "$root/tb/models/ICGx1_ASAP7_75t_L.sv" \
+    "$root/tb/models/INVx1_ASAP7_75t_L.sv" \
+    "$root/tb/models/AO22x1_ASAP7_75t_L.sv" \
     "$root/rtl/mrc_sync.sv" \
     "$root/rtl/mrc_clock_gate.sv" \
     "$root/rtl/mrc_reset_sync.sv" \

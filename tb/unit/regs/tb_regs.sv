@@ -182,6 +182,8 @@ module tb_regs #(
 
   transfer_t transfers [16];
   logic [31:0] read_data [16];
+  logic transfer_response [16];
+  int transfer_waits [16];
   int transfer_count = 0;
 
   task automatic queue_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -194,7 +196,9 @@ module tb_regs #(
   endtask
 
   // Starts just after a rising edge of ahb_hclk
+  // A waited data phase holds the next address phase on the bus until hready rises.
   task automatic run_transfers();
+    logic ready;
     for (int k = 0; k <= transfer_count; k++) begin
       if (k < transfer_count) begin
         ahb_hsel = 1'b1;
@@ -209,15 +213,28 @@ module tb_regs #(
       end
       if (k > 0) begin
         ahb_hwdata = transfers[k-1].data;
+        transfer_waits[k-1] = 0;
       end
-      @(negedge ahb_hclk);
-      if (k > 0) begin
-        read_data[k-1] = ahb_hrdata;
-      end
-      @(posedge ahb_hclk);
-      #100;
+      do begin
+        @(negedge ahb_hclk);
+        if (k > 0) begin
+          read_data[k-1] = ahb_hrdata;
+        end
+        @(posedge ahb_hclk);
+        ready = ahb_hready;
+        if (k > 0) begin
+          transfer_response[k-1] = ahb_hresp;
+          if (ready !== 1'b1) transfer_waits[k-1]++;
+        end
+        #100;
+      end while (ready !== 1'b1);
     end
     transfer_count = 0;
+  endtask
+
+  // Check that the last transfer ended with the two-cycle ERROR response
+  task automatic check_error(input string what);
+    check(transfer_response[0] === 1'b1 && transfer_waits[0] == 1, {what, ": ERROR after one wait"});
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
@@ -531,7 +548,7 @@ module tb_regs #(
     logic [31:0] value;
     $display("[%0t] test: reset values and decode", $time);
     ahb_read(ID, value);
-    check_equal(value, 32'h0001_0020, "ID");
+    check_equal(value, 32'h0001_0120, "ID");
     ahb_read(CONTROL, value);
     check_equal(value, 32'h0, "CONTROL after reset");
     ahb_read(STATUS, value);
@@ -542,8 +559,15 @@ module tb_regs #(
     check_equal(value, 32'h100, "PIXEL_SCALE after reset");
     ahb_read(12'h014, value);
     check_equal(value, 32'h0, "unmapped read");
+    check_error("unmapped read");
     ahb_read(12'hFFC, value);
     check_equal(value, 32'h0, "unmapped read at the top");
+    check_error("unmapped read at the top");
+    ahb_write(ID, 32'hFFFF_FFFF);
+    check_error("write to ID");
+    ahb_read(ID, value);
+    check_equal(value, 32'h0001_0120, "ID after a write");
+    check(transfer_response[0] === 1'b0 && transfer_waits[0] == 0, "ID read: OKAY with no wait");
     for (int i = 0; i < 7; i++) begin
       ahb_read(COUNTER + 12'(4 * i), value);
       check_equal(value, 32'h0, "counter snapshot after reset");
