@@ -10,27 +10,13 @@ FLOW_DIR := $(BUILD_DIR)/flow
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
 PLACED_NETLIST := $(FLOW_DIR)/3_place.v
 PLACED_DEF := $(FLOW_DIR)/3_place.def
-SIGNOFF_CONFIG := signoff/mrc.toml
-
-# Release 1.2 change
-# rtl/, tb/ and model/ stay as release 1.1, from which the flow rebuilds the layout that
-# the metal-only change starts from. The change's own RTL, model and testbench edits are
-# patches that make applies to a copy, which the design description names.
-CHANGE_DIR := eco/ahb_error
-CHANGE_SRC := $(BUILD_DIR)/eco/src
-CHANGE_COPY := rtl tb model tests
-CHANGE_PATCHES = $(sort $(wildcard $(CHANGE_DIR)/*.patch))
-CHANGE_BUILD := $(BUILD_DIR)/eco
-CHANGE_NETLIST := $(CHANGE_BUILD)/1_synth.v
-CHANGE_FLOW := $(CHANGE_BUILD)/flow
-DESIGN_JSON := $(CHANGE_DIR)/design.json
+SIGNOFF_CONFIG := signoff/mrc_1200.toml
+DESIGN_JSON := design.json
 
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all early signoff-fast signoff-mutants test model-test floorplan-check layout-picture \
-  change-src change-synth change-place change-equiv change-early change-floorplan-check \
-  change-floorplan-selftest change-model-test base-check
+.PHONY: all early signoff-fast signoff-mutants test model-test floorplan-check layout-picture
 
 all: synth
 
@@ -43,58 +29,11 @@ place:
 	@echo "place: tools/pnr.mk is missing, so the flow has no placement step" >&2; exit 1
 endif
 
-# Apply the change's patches to a copy of the release 1.1 sources
-# The copy is made again only when a source or a patch changes.
-change-src:
-	@mkdir -p $(CHANGE_BUILD)
-	@{ find $(CHANGE_COPY) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(CHANGE_PATCHES); } \
-	  > $(CHANGE_BUILD)/src.sha256.new
-	@if [ -d $(CHANGE_SRC) ] && cmp -s $(CHANGE_BUILD)/src.sha256.new $(CHANGE_BUILD)/src.sha256; then \
-	  rm -f $(CHANGE_BUILD)/src.sha256.new; \
-	else \
-	  rm -rf $(CHANGE_SRC) $(CHANGE_BUILD)/src.sha256 && mkdir -p $(CHANGE_SRC) \
-	  && cp -r --parents $(CHANGE_COPY) $(CHANGE_SRC)/ \
-	  && for patch in $(CHANGE_PATCHES); do \
-	    echo "change-src: $$patch"; \
-	    patch -p1 -s -d $(CHANGE_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	  done \
-	  && mv $(CHANGE_BUILD)/src.sha256.new $(CHANGE_BUILD)/src.sha256; \
-	fi
-
-# Synthesize the changed RTL on its own, for equivalence and the placement check
-CHANGE_RTL = $(patsubst rtl/%,$(CHANGE_SRC)/rtl/%,$(SYNTH_RTL))
-change-synth: change-src
-	@$(MAKE) --no-print-directory synth SYNTH_RTL="$(CHANGE_RTL)" SYNTH_DIR=$(CHANGE_BUILD)/synth \
-	  SYNTH_NETLIST=$(CHANGE_NETLIST)
-
-change-place: change-synth
-	@$(MAKE) --no-print-directory place PNR_NETLIST=$(CHANGE_NETLIST) PNR_RESULTS=$(CHANGE_FLOW)
-
-change-equiv: change-synth
-	@$(MAKE) --no-print-directory equiv SYNTH_RTL="$(CHANGE_RTL)" SYNTH_DIR=$(CHANGE_BUILD)/synth \
-	  SYNTH_NETLIST=$(CHANGE_NETLIST) PLACED_NETLIST=$(CHANGE_FLOW)/3_place.v
-
-change-early:
-	@$(MAKE) --no-print-directory early PLACED_DEF=$(CHANGE_FLOW)/3_place.def
-
-change-floorplan-check:
-	@$(MAKE) --no-print-directory floorplan-check FLOW_DIR=$(CHANGE_FLOW) PLACED_DEF=$(CHANGE_FLOW)/3_place.def
-
-change-floorplan-selftest:
-	@$(MAKE) --no-print-directory check-floorplan-selftest PNR_NETLIST=$(CHANGE_NETLIST) PNR_RESULTS=$(CHANGE_FLOW)
-
-change-model-test: change-src
-	cd $(CHANGE_SRC) && python3 tests/model/test_model.py
-
-# The rebuilt release 1.1 layout must equal release-3's byte for byte
-base-check: $(FINAL_ODB)
-	@cd $(ROUTE_RESULTS) && sha256sum -c $(CURDIR)/$(CHANGE_DIR)/base.sha256
-
 # Sign-off on the sources and on the placed design
-signoff-fast: change-src
+signoff-fast:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage
 
-signoff-mutants: change-src
+signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants
 
 early:
@@ -103,7 +42,7 @@ early:
 
 # Draw the routed block for the README
 PICTURE_PNG ?= doc/layout_picture.png
-layout-picture: $(METAL_ODB)
+layout-picture: $(FINAL_ODB)
 	@mkdir -p $(BUILD_DIR)/picture
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(PICTURE_PNG) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture/picture.log 2>&1 \
@@ -129,8 +68,8 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/2_floorplan.settings --def $(PLACED_DEF)
 
 # Continuous integration: every step runs, and the summary counts them
-TEST_STEPS := model-test change-model-test xcheck bench signoff-fast signoff-mutants change-place change-equiv \
-  change-early change-floorplan-check change-floorplan-selftest
+TEST_STEPS := model-test xcheck bench signoff-fast signoff-mutants place equiv early floorplan-check \
+  check-floorplan-selftest
 
 test:
 	@passed=0; failed=0; missed=; \

@@ -1,7 +1,7 @@
 # Layout picture
 
 set platform $::env(PLATFORM_DIR)
-set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "build/flow/7_metal.def"}]
+set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "build/flow/6_final.def"}]
 set png_file [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "doc/layout_picture.png"}]
 
 # Read the views and the layout

@@ -1,25 +1,15 @@
-include = "signoff/mrc.limits.toml"
-name = "mrc"
-design = "eco/ahb_error/design.json"
+include = "signoff/mrc_1200.limits.toml"
+name = "mrc_1200"
+design = "design.json"
 
 # Checkpoints of the flow; -D flow=FOLDER judges a copy of them
 [vars]
 flow = "build/flow"
-change = "build/eco"
 
 [files]
-synth = "$change/1_synth.v"
-def = "$flow/7_metal.def"
-gds = "$flow/7_metal.gds"
-
-# The metal-only change of release 1.2 against the release 1.1 layout it started from
-# Only connections and wires may change: every cell, fill included, stays in its place
-# with its size. The used spare flops already hung on ahb_hclk leaves, so the clock
-# tree keeps its sinks. The function changes, so equiv and rtl judge the logic against
-# the resynthesized changed RTL.
-[frozen]
-start = "$flow/6_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # Static IR drop at the chip's bump assumption
 # VDD bumps sit at (10 + 40i, 10 + 40j) um and VSS bumps 20 um further along both axes.
