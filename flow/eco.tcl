@@ -300,6 +300,43 @@ if {[llength $leaf_flops] == 0} {
   error "no register hangs on a clock leaf"
 }
 
+# Keep spare flops off the leaves with the least hold slack
+# A spare's clock pin and its wire delay every register of its leaf by a picosecond or
+# two, which comes off the hold slack of the paths into them, so a leaf whose registers
+# keep less than the floor below at either corner takes no spare flop.
+set leaf_hold_floor 12.5
+set leaf_hold [dict create]
+foreach {x y net_name port} $leaf_flops {
+  dict set leaf_hold $net_name {}
+}
+foreach net_name [dict keys $leaf_hold] {
+  set worst ""
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [[$input getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  dict set leaf_hold $net_name $worst
+}
+set held_back 0
+dict for {net_name worst} $leaf_hold {
+  if {$worst ne "" && $worst < $leaf_hold_floor} {
+    incr held_back
+  }
+}
+puts "eco: [dict size $leaf_hold] clock leaves, $held_back of them under [format %.1f $leaf_hold_floor] ps of hold slack and left without a spare flop"
+
 # Tie the inputs and clock the flops
 set tie_pins 0
 set clock_pins 0
@@ -325,6 +362,10 @@ foreach {group members} $groups {
         set best_distance 0
         foreach {x y net_name port} $leaf_flops {
           set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+          set worst [dict get $leaf_hold $net_name]
+          if {$worst ne "" && $worst < $leaf_hold_floor} {
+            continue
+          }
           if {![dict exists $used_leaves $net_name] && ($best eq "" || $distance < $best_distance)} {
             set best $net_name
             set best_port $port
