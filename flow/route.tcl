@@ -321,6 +321,9 @@ if {$trimmed == 0 && [sta::worst_slack -min] >= $routed_hold_margin} {
   global_route -end_incremental
 } else {
   puts [format "route: routed worst hold %.1f ps, %d SRAM clocks sized again, mending" [sta::worst_slack -min] $trimmed]
+  # Sign-off's timer read the SRAM inputs about 4 ps short of this session at FF
+  # (6.8 ps where the session read 11), so they are brought to 15 ps at their flops first.
+  mend_sram_hold 15.0
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
   detailed_placement
   check_placement -verbose -report_file_name $reports/6_check_placement.rpt
