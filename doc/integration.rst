@@ -8,9 +8,74 @@ connect and time it. Formats, registers and protocol rules are in the
 Interface document, and the floorplan, power grid and clock tree are derived
 in the Specification.
 
-Unless a figure names another run, it comes from the whole sign-off run
-``closure-1`` (commit 9d61e1b) or from the views that ``make views`` builds
-from the same layout.
+The block comes in two speed grades with the same function, outline, pins
+and pin order, so either drops into the same slot of the engine's floorplan.
+The 1.0 GHz grade is releases 1.0 to 1.2, and the 1.2 GHz grade is release
+2.0, which runs ``core_clk`` at 833 ps. Figures that name no run are the
+1.0 GHz grade's, from the whole sign-off run ``closure-1`` (commit 9d61e1b)
+or from the views that ``make views`` builds from the same layout. The
+outline, pins, reserved tracks and supply straps hold for both grades.
+
+Speed grades
+------------
+
+The 1.2 GHz grade is release 1.2's function built again from new base
+layers for a core period of 833 ps at SS, 0.63 V and 100 C with 5 % OCV.
+Every other target is the 1.0 GHz grade's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.0 GHz grade (releases 1.0 to 1.2)
+     - 1.2 GHz grade (release 2.0)
+   * - ``core_clk``
+     - 1.0 ns
+     - 833 ps
+   * - ``ahb_hclk``, shift mode
+     - 250 MHz, 100 MHz
+     - 250 MHz, 100 MHz
+   * - External delays of the ports
+     - As under `Port timing`_
+     - The same
+   * - Row time at 16 lanes
+     - 128 cycles, 128 ns
+     - 128 cycles, 106.6 ns
+   * - First record of a word, ``vio_ready`` high
+     - 4 cycles after the stamp
+     - 4 cycles after the stamp
+   * - Macro power for IR
+     - 4 mW and 2 mW
+     - 4.8 mW and 2.4 mW
+   * - Timing models, netlist, parasitics, scan order, spare map
+     - Those of tag ``v1.2``
+     - The grade's own
+   * - ``ID``
+     - 0x0001_0110 from release 1.2
+     - 0x0001_0110
+
+What you must change for the 1.2 GHz grade:
+
+* Constrain ``core_clk`` with a period of 833 ps. The port budgets keep
+  their external delays, so your constraints at the block's ports stay as
+  they are.
+* Take the grade's own timing models. The layout is new, so its clock
+  latencies, arcs and slacks differ from release 1.2's. Balance the chip's
+  clock tree to them and time the processor flat again for hold.
+* Budget more power. The switching power of the logic and the SRAM macros
+  rises with the clock, and the IR analysis takes the macros at 4.8 mW and
+  2.4 mW. See `Power`_.
+* Take the grade's own scan order and spare map. The chains and the spares
+  are placed again on the new layout, so test patterns and metal changes of
+  the 1.0 GHz grade do not fit it.
+
+The pins, their order and layers, the outline, the reserved tracks, the
+supply straps and the LEF abstract are the same, and so are the protocol,
+the registers, the resets and the format of the scan order file. ``ID``
+reads 0x0001_0110 in both grades, so software cannot tell them apart, and
+the grade is given by the part's marking. Row time and latency are counted
+in cycles, so the defect merger keeps its offset in cycles.
 
 Outline and pins
 ----------------
@@ -87,20 +152,30 @@ map must meet or better:
        the bump's row
    * - Macro power
      - 4 mW for each fakeram7_64x256, 2 mW for the fakeram_256x64 and the
-       fakeram7_256x32
+       fakeram7_256x32 in the 1.0 GHz grade, scaled with the clock to 4.8 mW
+       and 2.4 mW in the 1.2 GHz grade
    * - Corner
      - Typical
    * - Limit
      - 3 % per rail, static
 
-On that assumption the worst drop is 1.59 % on VDD and 1.57 % on VSS, at two
-SRAM macros (see the IR drop margin record for where it sits). A bump map
-that leaves the block's east edge more than about 15 um from a VDD bump
-column reads higher. The 3 % is the block's own share, from its M9 pins to
-its cells. Drops at different levels add, so the chip's budget must add the
-drop of its own grid and package on top of the block's figure, and keep the
-sum within the chip's limit. The macro powers are assumptions for abstract
-views, so every IR figure is an estimate.
+The 3 % is the block's own share, from its M9 pins to its cells. Drops at
+different levels add, so the chip's budget must add the drop of its own grid
+and package on top of the block's figure, and keep the sum within the chip's
+limit. The macro powers are assumptions for abstract views, so every IR
+figure is an estimate.
+
+On that assumption the worst drop of the 1.0 GHz grade is 1.59 % on VDD and
+1.57 % on VSS, at two SRAM macros (see the run record Static IR drop margin
+from a denser M8 grid for where it sits). A bump map that leaves the block's
+east edge more than about 15 um from a VDD bump column reads higher. Its
+power estimate is 60.7 mW at TT on the testbench's ``workload`` run, 51.2 mW
+of it in the SRAM macros (run ``metal-record``).
+
+The 1.2 GHz grade has the same grid and is analysed on the same bumps and
+corner with its own macro powers. Its switching current, and with it the
+drop, rises with the clock, while leakage does not. Its drop and power
+estimate come from its own sign-off run, on the same ``workload`` activity.
 
 Decoupling fill
 ~~~~~~~~~~~~~~~
@@ -114,7 +189,8 @@ because the kit's views give none. The LEF abstract and the timing models
 carry none of it either, and the block's static IR figures do not change
 with it. No dynamic IR analysis of the block has been run, so if the chip's
 own analysis counts on the block's decoupling, take it as this estimate,
-spread over the rows.
+spread over the rows. The 1.2 GHz grade is filled by the same rule on its
+own layout and has its own count.
 
 Clocks and resets
 -----------------
@@ -126,7 +202,8 @@ Clocks and resets
    * - Port
      - What the chip provides
    * - ``core_clk``
-     - The render engine's core clock, 1.0 GHz.
+     - The render engine's core clock, 1.0 GHz in the 1.0 GHz grade and
+       1.2 GHz (833 ps) in the 1.2 GHz grade.
    * - ``ahb_hclk``
      - The AHB-Lite fabric clock, 250 MHz, asynchronous to ``core_clk``.
        The block needs no phase relation between them.
@@ -141,9 +218,10 @@ Clocks and resets
 
 Both clocks enter at their own ports, and the block has no divided or
 generated clock. The block's own tree keeps the ``core_clk`` sinks (every
-flop and SRAM clock pin) within 80 ps of each other at SS. Balance the chip's
-tree to the latency of the timing models, which is measured from the clock
-port with no driver on it, at a clock transition of 0 ps and a rising edge:
+flop and SRAM clock pin) within 80 ps of each other at SS in both grades.
+Balance the chip's tree to the latency of the timing models, which is
+measured from the clock port with no driver on it, at a clock transition of
+0 ps and a rising edge. In the 1.0 GHz grade it is:
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +239,8 @@ port with no driver on it, at a clock transition of 0 ps and a rising edge:
 
 The shortest ``core_clk`` paths reach the SRAM clock pins, which the tree
 clocks about 30 ps before the earliest flop to ease the macros' input hold.
+The 1.2 GHz grade builds its tree again on its own layout in the same way,
+and its timing models give its latencies, measured as above.
 
 Each reset acts on its own domain only, and either can be pulsed alone while
 the other domain runs. A core reset alone clears the core pipeline, its
@@ -178,7 +258,9 @@ Port timing
 
 The ports are constrained with these budgets, measured from the mean clock
 arrival at the registers of the port's clock. Every port is timed with a
-``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. Both grades use the same
+external delays, because they come from the engine's wiring and the fabric,
+not from the block's clock.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +282,12 @@ arrival at the registers of the port's clock. Every port is timed with a
      - 400 ps in, 450 ps out, on ``ahb_hclk``
      - 4 ns in and out
 
+The time left inside the block shrinks with the period. At 833 ps a
+stream input leaves 833 - 400 - 30 = 403 ps from the mean clock arrival for
+its logic, and a stream output 833 - 450 - 30 = 353 ps for clock-to-output,
+logic and wire, against 570 ps and 520 ps at 1.0 GHz. The AHB-Lite ports
+keep 1,900 ps in both grades.
+
 Every port is registered in the block, except ``vio_ready``. It drives the
 output register's load and the read pointers of the record queues directly,
 so drive it from a flop at the sink.
@@ -211,23 +299,33 @@ the mean arrival that they count from moves between corners.
 Hold inside the block is worse in a flat timing of the processor than in the
 block alone, by 4 to 6 ps on other ASAP7 blocks, since the top's parasitics
 and clock arrivals replace the block's own. The block therefore keeps at
-least 5 ps of hold at every corner: sign-off gives 8.3 ps at FF and 26.1 ps
-at SS in both modes, so about 2 to 4 ps remain at FF in a flat timing. The
-routing stage mends every end to 11 ps on its own extracted wires, because
-sign-off's timer reads the delay cells on the figure inputs up to 5 ps faster
-than the flow's (see the hold margin record). Time the processor flat, with each copy's netlist and parasitics,
-before you rely on the timing models for hold.
+least 5 ps of hold at every corner in both grades. In the 1.0 GHz grade
+sign-off gives 8.3 ps at FF and 26.1 ps at SS in both modes, so about 2 to
+4 ps remain at FF in a flat timing. The routing stage mends every end to
+11 ps on its own extracted wires, because sign-off's timer reads the delay
+cells on the figure inputs up to 5 ps faster than the flow's (see the run
+record Hold margin for the processor's flat timing). Time the processor
+flat, with each copy's netlist and parasitics, before you rely on the timing
+models for hold. The 1.2 GHz grade's hold at each corner comes from its own
+sign-off run.
 
 Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
-Chains 0 to 14 are clocked by ``core_clk`` and hold 936 or 937 flops each.
-Chain 15 is clocked by ``ahb_hclk`` and holds the 666 flops of the AHB-Lite
-slave, and from release 1.2 also the two spare flops that the ERROR response
-uses, 668 in all. Every scan flop inverts its data, so a chain of an odd length inverts
-the pattern between its ports. ``make views`` writes the order of every chain
-from ``scan_in`` to ``scan_out`` to ``build/views/mrc_scan.chains``.
+Chains 0 to 14 are clocked by ``core_clk``, and chain 15 is clocked by
+``ahb_hclk`` and holds the flops of the AHB-Lite slave. Every scan flop
+inverts its data, so a chain of an odd length inverts the pattern between
+its ports. ``make views`` writes the order of every chain from ``scan_in``
+to ``scan_out`` to ``build/views/mrc_scan.chains``, in the same format in
+both grades.
+
+In the 1.0 GHz grade chains 0 to 14 hold 936 or 937 flops each, and chain
+15 holds 666 flops of the slave and, from release 1.2, the two spare flops
+that the ERROR response uses, 668 in all. In the 1.2 GHz grade the two flops
+of the ERROR response are ordinary flops of the slave, and every chain is
+stitched again by placement on the new layout, so its order file gives the
+lengths and the order.
 
 In shift mode both clock ports run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1, and ``scan_mode`` hands the core reset to the port. Tie
@@ -237,9 +335,9 @@ AHB-Lite subset
 ---------------
 
 The slave is a 4 KB window selected by ``ahb_hsel``. It takes NONSEQ and SEQ
-transfers of one word and inserts no wait state. From release 1.2 it answers
-a transfer to an unmapped offset, and a write to a read-only register, with
-the two-cycle ERROR response, and every other transfer with OKAY.
+transfers of one word and inserts no wait state. It answers a transfer to an
+unmapped offset, and a write to a read-only register, with the two-cycle
+ERROR response, and every other transfer with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -266,24 +364,20 @@ A normal start after reset is:
 You need not wait for the thresholds, because an apply waits for the divider
 itself.
 
-Release 1.2
-~~~~~~~~~~~
+Coming from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes the slave's answers and nothing else of the interface.
-Pins, their order and layers, the outline, the supply straps and the LEF
-abstract stay as in release 1.1. What you must change:
+Releases 1.0 and 1.1 drove ``ahb_hreadyout`` and ``ahb_hresp`` with
+constants and answered every transfer with OKAY. If your fabric was built
+for them, change these:
 
 * Connect ``ahb_hreadyout`` to the fabric's ``HREADY`` multiplexer and
-  ``ahb_hresp`` to its ``HRESP`` multiplexer. Release 1.1 drove them with
-  constants, so a fabric that tied this slave's ready high or its response
-  to OKAY loses the ERROR response.
-* Take the new timing models. They give ``ahb_hreadyout`` and ``ahb_hresp``
-  clocked arcs from ``ahb_hclk`` (about 0.4 ns at SS against the 2.0 ns
-  budget) where release 1.1 had none.
-* Take the new scan order. Chain 15 is two flops longer, so test patterns of
-  release 1.1 do not fit.
-* Expect ``ID`` to read 0x0001_0110. A driver can tell the releases apart by
-  the metal revision in ``ID[15:8]``.
+  ``ahb_hresp`` to its ``HRESP`` multiplexer. A fabric that ties this
+  slave's ready high or its response to OKAY loses the ERROR response.
+* Expect clocked arcs from ``ahb_hclk`` to ``ahb_hreadyout`` and
+  ``ahb_hresp`` in the timing models, where release 1.1 had none. In
+  release 1.2 they were about 0.4 ns at SS against the 2.0 ns budget.
+* Expect ``ID`` to read 0x0001_0110 rather than 0x0001_0010.
 
 The Interface document, section Registers, lists the accesses that end in
 ERROR and what the driver sees.
@@ -293,7 +387,8 @@ Streams
 
 The block is built with 16 lanes, so it takes one row of 2,048 pixels every
 128 cycles while records stay within the record-rate condition of the
-Interface document.
+Interface document. That is 106.6 ns in the 1.2 GHz grade and 128 ns in the
+1.0 GHz grade.
 
 The downstream defect merger aligns flags with the die-to-database image at a
 fixed offset. While ``vio_ready`` is held high, the first record of a pixel
@@ -316,17 +411,20 @@ Spare cells and metal-only changes
 
 From release 1.1 the block carries groups of twelve spare cells, so that a
 functional fix can be made in metal alone. Every design standard cell lies
-within 25 um (Manhattan, centre to centre) of a complete group. The
-Specification, section Spare cells and decoupling fill, gives the mix, the grid and the delay behind the
-distance. The spare map ``views/mrc_spares.csv`` lists every spare cell
-with its instance, master, group, role, x, y and orientation. In each group
-a TIELOx1 drives the net ``spare_gNNN_tielo``, which holds every spare input
-but the flop's clock, and every spare output is open.
+within 25 um (Manhattan, centre to centre) of a complete group, and once a
+change has used spares, within 25 um of an unused cell of each master. The
+Specification, section Spare cells and decoupling fill, gives the mix, the
+grid and the delay behind the distance. The spare map
+``views/mrc_spares.csv`` lists every spare cell with its instance, master,
+group, role, x, y and orientation, and its ``used`` column names the
+function of each spare that a change has used. In each group a TIELOx1
+drives the net ``spare_gNNN_tielo``, which holds every spare input but the
+flop's clock, and every spare output is open.
 
-Release 1.2 uses 26 spares of five groups, and the map's ``used`` column
-names each one's function in that change. The Specification, section
-Release 1.2: ERROR response in metal, gives the change as an example of the
-steps below.
+Each grade carries its own spares on its own layout, so take the map of the
+grade that you change. In the 1.2 GHz grade every spare is unused. A change
+of the 1.0 GHz grade starts from release 1.2 (tag ``v1.2``), whose map shows
+the 26 spares that its ERROR response uses.
 
 To use a spare in a metal-only change:
 
@@ -350,22 +448,26 @@ To use a spare in a metal-only change:
    list, which the spare check, the spare map and sign-off's frozen check
    read.
 
-``flow/metal_eco.tcl`` (``make metal``) makes these steps for release 1.2
-from the lists in ``eco/ahb_error``. The metal-only trial of release 1.1,
-which put one spare buffer in front of a load without changing the function
-(``runs/26_metal_trial.rst``), is retired since that change covers it.
+At tag ``v1.2`` the metal stage makes these steps for release 1.2 from its
+lists of used spares and moved pins, and it can serve as the start of a
+later change of the 1.0 GHz grade. The current sources have no metal stage.
 
 Keep the wires short on a path near the worst slack. At SS, a NAND2xp5
 driving 25 um to a spare NAND2xp5, which drives 25 um back to the loads,
-adds about 101 ps (run ``spare-delay``), against a worst setup slack of
-+134.8 ps.
+adds about 101 ps (run ``spare-delay``). The 1.0 GHz grade's worst setup
+slack was +134.8 ps (run ``release-2``). The 1.2 GHz grade's period is
+167 ps shorter, so compare the added delay with its own worst slack, and
+take the group's BUFx4 or a nearer spare where it does not fit.
 
 The spare flop is an SDFHx1 with D, SI and SE on the tie net. Its clock is
 already on the leaf of the nearest register, of ``core_clk`` or
 ``ahb_hclk``, and that leaf is often behind a clock gate. If the new
 register needs another clock or a free-running one, move its CLK to a leaf
-of that clock in the same change and run the skew check again. No ASAP7 scan flop has a reset, so
-build any reset into the logic ahead of D with the group's gates.
+of that clock in the same change and run the skew check again. No ASAP7
+scan flop has a reset, so build any reset into the logic ahead of D with the
+group's gates. In the 1.2 GHz grade a clock leaf whose registers keep less
+than 12.5 ps of hold slack carries no spare flop, so a spare flop's clock
+can come from a leaf a little farther away.
 
 Unused spare flops are outside the scan chains. To put a used one into a
 chain, the same metal change joins its SE to the scan enable net of a
@@ -375,15 +477,17 @@ SI. Choose the two chain neighbours on the spare's own clock leaf, so that
 the shift path gains no clock skew. The chain is then one flop longer, and
 because every scan flop inverts its data, the chain's inversion between its
 ports flips with each flop added. The chain order file and the test patterns
-must follow. Release 1.2 stitches its two used flops this way into chain 15,
-and the metal stage writes the new order.
+must follow.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database that sign-off
 checks, and ``make signoff`` builds them before it runs the sign-off, which
-proves the committed LEF and timing models equal to those it just built.
+proves the committed LEF, timing models and spare map equal to those it just
+built. The current sources build the 1.2 GHz grade's views, with the core
+clock at 833 ps in the timing models and the SDC. The 1.0 GHz grade's views
+build from tag ``v1.2``. The LEF is the same file in both.
 
 .. list-table::
    :header-rows: 1

@@ -6,10 +6,16 @@ processor. It takes the fractured trapezoids of a photomask database, renders
 them into rows of 2,048 pixels and measures every horizontal, vertical and
 diagonal run of fill and gap. A run shorter than the programmed minimum width
 or space leaves the block as a 64-bit violation record. The block is closed
-flat on ASAP7 at 1.0 GHz with eight SRAM macros, and it is sized for about
-50,000 placed instances. What you see at the ports and registers, with every format and rule
-that the testbench checks, is in the Interface document. This document says
-how the block is built to meet it.
+flat on ASAP7 with eight SRAM macros, and it is sized for about 50,000 placed
+instances.
+
+This document describes release 2.0, the 1.2 GHz speed grade, whose core
+clock has a period of 833 ps at SS, 0.63 V and 100 C with 5 % OCV. It keeps
+the function, outline, pins and pin order of release 1.2, the last release of
+the 1.0 GHz grade, so it drops into the same slot of the engine's floorplan,
+but it is built from new base layers. What you see at the ports and
+registers, with every format and rule that the testbench checks, is in the
+Interface document. This document says how the block is built to meet it.
 
 Data path
 ---------
@@ -65,8 +71,8 @@ one word a cycle.
      - First-record queue, record queue, wide entries, credits, output
        register
    * - ``mrc_regs`` and the configuration crossing
-     - AHB-Lite slave, rules, pixel scale, threshold divider, counters and
-       the two handshakes to the core
+     - AHB-Lite slave with its OKAY and ERROR responses, rules, pixel
+       scale, threshold divider, counters and the two handshakes to the core
      - Register file, holding registers
 
 Every pixel decision uses the same 16-bit key (Q12.4) that orders the list,
@@ -375,11 +381,14 @@ from the pin drives that register's load and the queues' pops directly,
 because a registered copy would lose one record when backpressure starts and
 repeat one when it ends. Both queues count a pop in their occupancy one cycle
 later, so the pin drives only the read pointers, a few flags and the output
-register's clock gate. That path has about 540 ps for the pin buffer and
-this logic. The stall counter uses a registered copy.
+register's clock gate. That path has 833 - 400 - 30 = 403 ps from the mean
+clock arrival for the pin buffer, this logic and the setup of the registers
+it ends on. The stall counter uses a registered copy.
 
-The first record of a word leaves 4 cycles after its stamp, as the schedule
-under `Back end`_ shows, against the 11 cycles that the requirements allow.
+The first record of a word leaves 4 cycles after its stamp (3.3 ns at
+833 ps), as the schedule under `Back end`_ shows, against the 11 cycles that
+the requirements allow. The bound is counted in cycles, so it holds at either
+speed grade.
 With ``vio_ready`` high the first-record queue holds at most one record,
 because at most one word arrives a cycle and a first record leaves every
 cycle, so the latency is 4 at any record rate. Dense records delay the
@@ -401,6 +410,38 @@ empty. This drain-and-switch costs one drain of the pipeline at each change
 of configuration, and it guarantees that every unit works on a frame with the
 configuration that the figure input checked it against.
 
+Bus responses
+~~~~~~~~~~~~~
+
+The slave registers the address phase of every accepted transfer
+(``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) and answers it in
+the next cycle. A read of a mapped offset and a write to a writable one end
+with OKAY and no wait state. A write of a word then acts on the register
+that the data-phase decode selects, and a narrower write is ignored.
+
+A read of an unmapped offset or a write to any offset that is not writable
+gets the two-cycle ERROR response of AHB-Lite. The offset is decoded in the
+address phase, from ``ahb_haddr[11:2]``, into ``writable`` (``CONTROL``,
+``STATUS``, ``FRAME_ROWS``, ``PIXEL_SCALE`` and the eight rules) and
+``mapped`` (those, ``ID``, the four thresholds and the seven counters), and
+two flops on ``ahb_hclk`` make the response::
+
+    error_request = accept & (ahb_hwrite ? !writable : !mapped)
+    error_first  <= error_request
+    error_second <= error_first
+    ahb_hreadyout = !error_first
+    ahb_hresp     = error_first | error_second
+
+Both flops take the synchronous fabric reset, so a reset ends a response in
+progress. The data-phase decode acts only on writable offsets, so an erroring
+write changes no register without further logic, and an unmapped offset
+reads 0. ``ahb_hreadyout`` and ``ahb_hresp`` therefore leave
+from flops through one gate, and their timing arcs run from ``ahb_hclk``.
+
+``ID[15:8]`` holds the metal revision 0x01 as a constant, so ``ID`` reads
+0x0001_0110 in release 1.2 and in release 2.0. Software cannot tell the two
+speed grades apart, and the grade is given by the part's marking.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -412,7 +453,7 @@ Clocks, resets and crossings
      - Frequency
      - Use
    * - ``core_clk``
-     - 1.0 GHz
+     - 1.2 GHz (833 ps)
      - Everything but the AHB slave and its register file
    * - ``ahb_hclk``
      - 250 MHz
@@ -463,6 +504,24 @@ reset the core holds its ready flag low for 32 cycles, so the AHB side sees
 every core reset and settles an acknowledge left over from before it. The
 core then treats a request that is still high as rising. The AHB side waits
 for an acknowledge left over from before its own reset to fall.
+
+The clocks are asynchronous, so no path between them has a hold check, and
+every path from one clock to the other is bounded to one core period, 833 ps,
+measured without clock latency, in both modes. Each such path ends on a
+synchronizer's first flop or on a holding register that loads only while the
+data is held stable under a high request or acknowledge. The receiving side
+acts on that request or acknowledge only after it has passed two flops of the
+receiving clock, at least one full period after it was first sampled, and
+the data left its register no later than the request. Bounding the data to
+one core period therefore makes it settle in time for the faster receiver,
+the core, and the fabric with its 4 ns period has far more time than it
+needs. The bound follows the core period, and it was 1,000 ps in the 1.0 GHz
+grade.
+
+The core reset input is bounded from its port to one core period, 833 ps, in
+the same way. It asserts asynchronously and its release passes the two-flop
+synchronizer, so only its wire and buffers need a bound, and it has no hold
+or removal check.
 
 Core clock skew
 ~~~~~~~~~~~~~~~
@@ -534,10 +593,19 @@ the core area, as sign-off counts it.
 The core's width and height are whole multiples of 2.16 um, which is a
 multiple of the row height, the site width and the M4 pitch, so that macros
 snapped to it keep their pins on track. The floorplan script recomputes the
-core from the synthesized cell area, so every size in this section is an
-estimate. At 32 lanes the netlist of 67,189 cells gave a core of 250.56 x
-157.68 um at 51.95 % (run rtl-6 in the runs records). The core at 16 lanes
-follows from its own synthesis and has not been placed yet.
+core from the synthesized cell area, so the sizes in the table are the plan's
+estimates. At 32 lanes the netlist of 67,189 cells gave a core of 250.56 x
+157.68 um at 51.95 % (run rtl-6 in the runs records). At 16 lanes the first
+placement gave a core of 239.76 x 149.04 um at 52.24 % and a die of 244.08 x
+153.36 um (run l16-1), and every release has kept that outline.
+
+The 1.2 GHz grade keeps the same outline, so that it drops into the same slot
+of the engine's floorplan, and sign-off's outline goal holds the die area to
+37,300 to 37,500 um2. Because the script still derives the core from the
+netlist, with 10,390 um2 of macros only a standard-cell area of about 8,110
+to 8,325 um2 gives this core. The 16-lane netlist of run l16-1 had 8,277 um2,
+so a synthesis for 833 ps that adds more than about 50 um2 of cells moves the
+core to another step of the grid and fails the goal.
 
 The floorplan follows the data. The scan array is split by direction, not by
 lane. Each of the vertical, down-right and down-left directions is an island
@@ -662,13 +730,19 @@ pads stay clear of them. The block's supply pins are its M9 straps.
      - vertical
      - 1.6 um wide, pairs every 10.24 um, and the supply pins
 
-Static IR drop is judged at the typical corner, with the macro powers and
-the bumps that the Integration notes assume, against 3 % per rail. Under the islands the
-power density reaches about 2.2 to 2.6 W/mm2, and a first estimate at 40 um
-bumps gives 2.4 to 2.8 % before the grid's own drop. The M8 and M9 straps are
-therefore sized for margin from the first grid, and the drop is measured at
-the first full pass. The macro powers are assumptions for abstract views, so
-every IR figure is an estimate.
+Static IR drop is judged at the typical corner, with the bumps that the
+Integration notes assume, against 3 % per rail. The requirements give the
+SRAM macros 4 mW for each fakeram7_64x256 and 2 mW for each other macro at
+1.0 GHz. Their power scales with the clock, so the 1.2 GHz grade takes
+4.8 mW and 2.4 mW, 33.6 mW for the eight macros against 28 mW.
+
+For the 1.0 GHz grade the plan estimated a power density of about 2.2 to
+2.6 W/mm2 under the islands and a drop of 2.4 to 2.8 % at 40 um bumps before
+the grid's own drop, so the M8 and M9 straps were sized for margin from the
+first grid. At 1.2 GHz the switching current of the macros and the logic,
+and with it the static drop, rises by about a fifth on the same grid. The
+grade's drop is measured in its own sign-off. The macro powers are
+assumptions for abstract views, so every IR figure is an estimate.
 
 Manufacturability rules
 -----------------------
@@ -708,14 +782,17 @@ Timing plan
 
    * - Item
      - Value
+   * - Clocks
+     - ``core_clk`` 833 ps (1.0 ns in the 1.0 GHz grade), ``ahb_hclk``
+       4.0 ns
    * - Setup
      - SS, 0.63 V, 100 C, 5 % OCV, 30 ps uncertainty on ``core_clk`` and
        100 ps on ``ahb_hclk``
    * - Hold
      - SS and FF, 8 ps uncertainty
    * - Stream ports
-     - Inputs 400 ps and outputs 450 ps after the clock, registered at the
-       port except ``vio_ready``
+     - Inputs 400 ps and outputs 450 ps after the mean clock arrival,
+       registered at the port except ``vio_ready``
    * - AHB-Lite ports
      - 2.0 ns in and out of ``ahb_hclk``
    * - Shift mode
@@ -726,22 +803,35 @@ Timing plan
      - LVT everywhere, SLVT on critical paths only, at most 25 % of
        instances
 
+The external delays are those of the 1.0 GHz grade, because they belong to
+the engine's wiring and the fabric, not to the block's clock. The margin
+inside the block shrinks by the 167 ps that the period loses. From the mean
+clock arrival a stream input leaves 833 - 400 - 30 = 403 ps for its logic
+(570 ps at 1.0 GHz), and a stream output 833 - 450 - 30 = 353 ps for
+clock-to-output, logic and wire (520 ps). The AHB-Lite ports keep
+4,000 - 2,000 - 100 = 1,900 ps.
+
 The one-cycle insertion loop is the critical path. It is a 16-bit compare of
 the new key against 32 entries, the thermometer position select and a shift
 mux into about 60 bits an entry. The key broadcast is a buffer tree and the
 select is local to each entry, so the loop is about 16 gate levels, about 700
-to 790 ps in LVT at SS. The SRAM read path is about 320 ps of the 1,000 ps
-with a 10 % derate. The SRAMs have a typical view only, so sign-off derates
+to 790 ps in LVT at SS. At 833 ps the loop has 803 ps after the 30 ps
+uncertainty for clock-to-output, logic, wire and setup, and the 5 % late
+derate takes about 40 ps of that. The upper end of the estimate then no
+longer fits in LVT, so the loop's longest paths need SLVT cells, which the
+25 % cap leaves room for.
+
+The SRAM read path is about 320 ps with a 10 % derate, which leaves about
+480 ps of the 803 ps. The SRAMs have a typical view only, so sign-off derates
 them by 10 %, and their inputs and outputs are registered with no logic in
-between. Every path through an SRAM is an estimate. The stream ports leave
-about 520 to 540 ps for logic.
+between. Every path through an SRAM is an estimate.
 
 Size
 ----
 
 The plan allowed 16 or 32 lanes and set ``LANES`` after the first synthesis
-to the legal value nearest 50,000 placed instances. Synthesis gave these
-counts, and ``LANES`` was set to 16 (commit 08732e1):
+to the legal value nearest 50,000 placed instances. Synthesis for 1.0 GHz
+gave these counts, and ``LANES`` was set to 16 (commit 08732e1):
 
 .. list-table::
    :header-rows: 1
@@ -757,13 +847,15 @@ counts, and ``LANES`` was set to 16 (commit 08732e1):
      - 14,718
      - 17,663
    * - Placed instances, with taps and repair buffers
-     - not yet placed
+     - 60,100 (run l16-1)
      - 70,723 to 75,091 (runs rtl-1 to rtl-6)
 
 The placements at 32 lanes, of netlists of 61,905 to 67,189 cells, are
 recorded in the runs records. They came before the clock tree and hold
-buffers, so 32 lanes was well above the 50,000 the block is sized for. The row time is 2,048/``LANES`` cycles, 128 at
-16 lanes.
+buffers, so 32 lanes was well above the 50,000 the block is sized for. The
+row time is 2,048/``LANES`` cycles, 128 at 16 lanes, which is 106.6 ns at
+833 ps (128 ns at 1.0 GHz). The 1.2 GHz grade keeps 16 lanes, and its
+synthesis for 833 ps gives its own counts.
 
 Scan and test
 -------------
@@ -809,13 +901,23 @@ compares every record with the reference model. Its runs are:
    * - ``resets``
      - Each reset alone in mid-traffic, during an apply and a snapshot, and
        an access in the first cycle after each, with short runs of three and
-       four pixels that end inside a word
+       four pixels that end inside a word. With ``+errors=1`` it then runs
+       the ERROR checks: every mapped access at every size, each error
+       class at sizes 0 to 2, all 1,024 word offsets, transfers placed in
+       the second ERROR cycle, a fabric reset in either cycle and ``ID``,
+       with every register read back after each erroring write
    * - ``config_midframe``
      - Applies during frames and right after rule writes, and a frame opened
        by a rejected word while the next configuration waits, whose only
        figure and end of frame then follow back to back
    * - ``one_row_figures``
      - 16 figures one row tall in every row
+
+A protocol checker in every run follows each AHB-Lite data phase from the
+pins. It must end OKAY with no wait state, or in the two-cycle ERROR with
+``ahb_hrdata`` at 0, and ERROR must come exactly for the offsets that the
+Interface document lists. The master honours ``ahb_hreadyout`` and can hold,
+place or cancel its next transfer behind an ERROR.
 
 Every run with ``vio_ready`` held high checks each word's first-record
 latency against the 11 cycles of the requirements. The runs at 16 lanes on
@@ -932,6 +1034,14 @@ a complete group, taken as the mean of its twelve cells' centres.
 placer's moves stay inside the 25 um. The rows stop 2.16 um from every
 macro, so no spare lies in a macro's halo.
 
+Once a change uses spares, their groups are no longer complete, and the rule
+is taken per master. Every design cell must then lie within 25 um of an
+unused cell of each of the nine masters, so that a later change still finds
+each gate it needs nearby, from one group or several. The two inverters,
+NAND2s and NOR2s of a group count as one master each, since either serves a
+change. The spare check applies this form whenever the change's usage list
+names a spare.
+
 The 25 um comes from the delay of a spare in a path at SS. A metal change
 that puts a spare into a path makes the old driver run a wire to the spare
 and the spare a wire back to the loads. The kit's signal wire has
@@ -965,11 +1075,14 @@ LVT cells at SS, two NAND2xp5 inputs as the load, no OCV) gave:
      - 142 ps
 
 The wire's own RC delay is small (2.6 ps at 25 um). The cost is the small
-gates charging the wire. At 25 um even the weakest pair fits within the
-block's worst setup slack at SS, +134.8 ps (run ``release-2``), and at 50 um
-it does not. The spare BUFx4 is there for a longer wire, which it drives
-with a slew of 47 ps at 50 um where a NAND2xp5 gives 185 ps. Every change is
-still timed on its own layout.
+gates charging the wire. In the 1.0 GHz grade even the weakest pair at 25 um
+fits within the worst setup slack at SS, +134.8 ps (run ``release-2``), and
+at 50 um it does not. These delays do not depend on the clock, but the
+1.2 GHz grade closes with less slack, so a change on one of its paths near
+the worst slack takes the group's BUFx4 or a nearer spare. The spare BUFx4
+is there for a longer wire, which it drives with a slew of 47 ps at 50 um
+where a NAND2xp5 gives 185 ps. Every change is still timed on its own
+layout.
 
 Ties, outputs and the spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -996,10 +1109,15 @@ counts it in both measures. It forms no related pair, because its data
 inputs are tied and its output is open, so it can widen the arrival spread
 but cannot set the pair figure.
 
-Spare flops are kept out of the scan chains. The chains and their order
-file are fixed at release 1.0, and a spare holds no function to test. A
-spare that a change uses can be put into the nearest chain by the same
-metal change.
+A leaf whose registers keep less than 12.5 ps of hold slack at either corner
+takes no spare flop. The spare's pin and wire delay the leaf's registers by
+a picosecond or two, which comes off the hold slack of the paths into them.
+The ECO stage stops when setup fails, or when the worst hold at either corner
+falls by more than 1 ps.
+
+Spare flops are kept out of the scan chains. The chains are stitched before
+the spares are placed, and a spare holds no function to test. A spare that
+a change uses can be put into the nearest chain by the same metal change.
 
 Spares, taps, fillers and decoupling cells are the only cells that carry no
 function of the design. Taps tie the wells to the rails, fillers keep the
@@ -1065,7 +1183,9 @@ The fill does not cover these:
 Counts
 ~~~~~~
 
-The release 1.1 layout (run ``eco-1``) holds these:
+The release 1.1 layout of the 1.0 GHz grade (run ``eco-1``) holds these.
+The 1.2 GHz grade places its groups by the same rules on its own layout, so
+its counts differ.
 
 .. list-table::
    :header-rows: 1
@@ -1094,316 +1214,57 @@ The release 1.1 layout (run ``eco-1``) holds these:
    * - Plain fillers
      - 53,456, 1,104.8 um2
 
-Release 1.2: ERROR response in metal
-------------------------------------
+Metal changes of the 1.0 GHz grade
+-----------------------------------
 
-Release 1.2 makes the register slave answer unmapped offsets and writes to
-read-only registers with the AHB-Lite ERROR response, and puts the metal
-revision 0x01 into ``ID[15:8]``, as the Interface document's Registers
-section describes. The change is made in metal alone, on the release 1.1
-layout, with the spare cells that release 1.1 placed.
+Release 1.2 added the ERROR response and the metal revision to the 1.0 GHz
+grade in metal alone, on the release 1.1 layout, with 26 of its spare cells.
+The 1.2 GHz grade takes the same function from its RTL, which synthesis
+treats like any other logic, and the flow has no metal stage.
 
-The change fits in spares because it is small and sits where release 1.1
-put its late-change groups. It needs two registers and about two dozen
-two-input gates, and the register slave's read select already decodes most
-of the address. Groups g037, g038 and g039 stand beside that decode, with
-g041 and g042 19 um east, and together hold 55 spare gates and flops,
-three of the flops on ``ahb_hclk`` leaves. The
-longest new wires, to the output buffers by the AHB pins, have more than
-1.6 ns of slack at SS, so distance costs nothing that matters here.
-
-Sources and base layout
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The RTL freeze of d99c558 stays in force: ``rtl/``, ``tb/`` and ``model/``
-hold the release 1.1 sources, from which the unchanged flow rebuilds the
-release 1.1 layout, the base of the change. The change's RTL, model and
-testbench edits are patches in ``eco/ahb_error``, which ``make change-src``
-applies to a copy in ``build/eco/src``. The design description
-``eco/ahb_error/design.json`` names that copy, so sign-off's bench, coverage,
-mutants and ``rtl`` checks, the testbench runs and the reset simulation all
-judge the changed design. The copy is synthesized on its own
-(``make change-synth``) for sign-off's ``equiv`` check and for the placement
-and equivalence steps of CI.
-
-A committed netlist could also carry the base, but netlists are not
-committed in this project, and a netlist kept beside RTL that no longer
-produces it would leave two sources for one design. Keeping the frozen RTL
-and patching a copy follows the ECO rule of the requirements, and the base
-stays a product of committed sources and the flow. ``make base-check``
-compares the rebuilt ``6_final.def`` with the SHA-256 that
-``eco/ahb_error/base.sha256`` records from the release-3 build of release 1.1
-(751dc66c...effcc); ``make signoff`` runs it before the change.
-
-Logic
-~~~~~
-
-The new function is three pieces. The first flags an erroring transfer in
-its address phase, with the fabric reset folded in, because the spare flop
-has no reset pin::
-
-    error_request = ahb_hresetn & accept & (ahb_hwrite ? !writable : !mapped)
-    error_first  <= error_request
-    error_second <= ahb_hresetn & error_first
-    ahb_hreadyout = !error_first
-    ahb_hresp     = error_first | error_second
-
-The second adds ``ahb_hresetn & accept & !ahb_hwrite & (offset == ID)`` to
-the next value of ``ahb_hrdata[8]``. The third is nothing: the release 1.1
-data-phase decode already ignores a write to a read-only or unmapped offset,
-so an erroring write changes no register without new gates.
-
-The gates were worked out from the 1.1 netlist. A simulation of its
-combinational logic over every word offset found the decodes that the read
-select and the data-phase decode already hold, and the change reuses them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - Net
-     - Function (``a`` is ``ahb_haddr[11:2]``)
-     - Driver
-   * - ``_027195_``
-     - ``a[9:8] == 0``
-     - NOR2 by the AHB pins
-   * - ``_027238_``, ``_027239_``, ``_027197_``
-     - ``a[7:4] == 0``, ``!= 1``, ``!= 2``
-     - read select
-   * - ``_027241_``
-     - ``a[7:3] == 1`` (offsets 0x020 to 0x03C)
-     - read select
-   * - ``_033777_``, ``_033789_``
-     - ``a[3:2] == 0``; ``a[9:8] == 0`` and ``a[3:0] == 0``
-     - read select
-   * - ``_033803_``, ``_033799_``, ``_033807_``, ``_033796_``
-     - one-hot decodes of ``CONTROL``, ``STATUS``, ``FRAME_ROWS``,
-       ``PIXEL_SCALE``
-     - read select
-   * - ``_026759_``, ``_026760_``, ``_026761_``
-     - ``!a[0]``, ``!a[1]``, ``!a[3]``
-     - read select
-   * - ``_028638_``
-     - ``!(ahb_hresetn & accept & !ahb_hwrite)``
-     - read data enable
-   * - ``_034922_``, ``net2977``
-     - ``ahb_hresetn & ahb_htrans[1] & ahb_hready & ahb_hwrite``; ``ahb_hsel``
-     - write-phase decode, input buffer
-   * - ``net1936``
-     - ``!ahb_hresetn``
-     - fabric reset tree
-
-With them, ``writable`` is ``a[9:8] == 0 & a[7:3] == 1`` or one of the four
-one-hot decodes, and the read-only offsets are ``ID`` (``_033789_`` and
-``_027238_``) and the upper offsets (``a[9:8] == 0`` with ``a[3:2] == 0`` in
-regions 1 and 2, or ``a[3] == 0`` and ``a[1:0] != 3`` in region 2). The
-change takes 24 gates and two flops from six groups:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 42
-
-   * - Role
-     - Count
-     - Groups
-     - Function
-   * - NAND2xp5 (``nand0``, ``nand1``)
-     - 7
-     - g002, g037, g038, g039, g041
-     - write accept, region and ID selects, read-only, writable, response
-   * - NOR2xp67 (``nor0``, ``nor1``)
-     - 7
-     - g037, g038, g039, g041, g042
-     - writable pairs, region 2 offsets, read error, second-cycle next state,
-       ID read, read data bit 8
-   * - INVx2 (``inv0``)
-     - 4
-     - g002, g037, g038, g039
-     - write accept, upper offsets, error request, read data bit 8
-   * - AOI22xp5, OAI22xp5
-     - 3 and 1
-     - g037, g039, g041
-     - writable, upper offsets, error request; low offsets
-   * - BUFx4
-     - 2
-     - g038, g041
-     - drivers of the long wires to the ``ahb_hreadyout`` and ``ahb_hresp``
-       output buffers
-   * - SDFHx1
-     - 2
-     - g038, g041
-     - ``error_first``, ``error_second``
-
-``eco/ahb_error/spares.csv`` lists every used spare with the net on each of
-its pins, and ``eco/ahb_error/rewire.csv`` the five design pins that move: the
-two output buffers leave their tie cells, the ``ahb_hrdata[8]`` flop takes
-the new next value, and two scan inputs take the spare flops' outputs. The
-freed TIEHI and TIELO cells keep their places and their nets, which have no
-load left. The stage's report ``7_metal_spares.rpt`` gives each connection's
-length. Most are under 24 um. The longer ones are the write accept (102 um,
-from the AHB pins to group g041), the two region-select inputs that
-``_027195_`` feeds from the AHB pins (94 um and 98 um to its driver, although
-its wire already passes the groups), and the two output drivers (161 um and
-181 um).
-
-The used flops are g038's and g041's, which hang on the ``ahb_hclk`` leaves
-41 and 20 with the registers around them, so no clock pin moves and the
-clock tree keeps its sinks. ``error_first`` drives ``ahb_hreadyout``
-directly from its inverting output.
-
-Scan
-~~~~
-
-Each used flop is stitched into the AHB chain (chain 15) between two flops of
-its own leaf, as the integration notes describe: ``spare_g038_flop`` between
-``u_regs.snapshot_current`` and ``u_regs.u_core_ready_sync.data_out``, and
-``spare_g041_flop`` between ``u_regs.u_divider.state[0]`` and
-``u_regs.u_divider.remainder[8]``. Each SE joins the scan enable net of its
-neighbours (``net229``, ``net212``). Chain 15 grows from 666 to 668 flops and
-keeps its inversion, since two inverting flops are added. The metal stage
-writes the new order as ``7_metal.chains``, which ``make views`` delivers, and
-the scan shift simulation passes on all 16 chains.
-
-Routing and layers
-~~~~~~~~~~~~~~~~~~
-
-A metal change is paid for in masks, so the stage routes new nets and nets
-that lose a pin in M2 to M5 only, and keeps the wires of a design net that
-only gains a load, so that the router adds a branch and leaves its upper
-layers alone. Such a net is held to M2 to M5 as well when its wires already
-lie there. Three routings were tried on the same connections or nearly so:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 32
-
-   * - Routing
-     - Masks
-     - Layers
-   * - Every touched net routed from scratch in M2 to M5
-     - 13
-     - M1 to M7, V1 to V6
-   * - Nets that only gain loads keep their wires
-     - 11
-     - M1 to M6, V1 to V5
-   * - Also the low-offset decode from the local inverted address bits
-       rather than the address nets, whose trunks run on M6 and M7
-     - 9
-     - M1 to M5, V1 to V4
-
-The last is the change. A fourth routing held to M2 to M4 still changed M5
-and V4 on nine nets, where branches join existing M5 wires, so it saved no
-mask. M1 and V1 change wherever a spare pin is joined. After the spares were
-spread for the reach rule below, one kept net took its new branch on M6
-until nets that keep their wires below M6 were held to M2 to M5 too. The
-change adds 26 nets, routes 32 again (those of the two lists, the tie nets
-of the six groups and the freed tie cells' nets) and leaves no router marker
-(run ``metal-2``).
-
-Reach of the unused spares
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Once spares are used, a group is no longer complete, so the reach rule is
-taken per master: every design cell must lie within 25 um (Manhattan,
-centre to centre) of an unused cell of each of the nine masters. A later
-change can then still find each gate it needs nearby, from one group or
-several, and the delay estimate behind the 25 um still holds. The two
-inverters, NAND2s and NOR2s of a group count as one master each, since
-either serves a change. The spare check applies this rule whenever the usage
-list names a spare.
-
-The first assignment took every NAND2, NOR2 and AOI22 of groups g037, g038
-and g039, which stand beside the register slave, and left 141 design cells
-up to 29.24 um from an unused NAND2. Moving the response NAND2, the error
-request AOI22, the read error NOR2 and the ``ahb_hresp`` driver to groups
-g041 and g042, 19 um east, keeps one of each in the cluster. The worst
-distances of run ``metal-2`` are then 23.33 um for NAND2xp5, 23.17 um for
-NOR2xp67, 23.11 um for OAI22xp5, 22.52 um for AOI22xp5, and at most 21.71 um
-for the other masters. Taken per role instead, the same layout would fail:
-the change uses the first inverter and the second NAND2 and NOR2 of several
-neighbouring groups, which leaves 113 to 122 design cells up to 29.35 um
-from an unused ``inv0``, ``nand1`` or ``nor1``, although an unused cell of
-the same master stands within 23.65 um of each.
-
-Verification
-~~~~~~~~~~~~
-
-The testbench patch was written from the Interface document's Registers
-section. A protocol checker in every run follows each data phase from the
-pins: it must end OKAY with no wait state, or in the two-cycle ERROR with
-``ahb_hrdata`` at 0, and ERROR must come exactly for the offsets that the
-error table lists. The master honours ``ahb_hreadyout`` and can hold, place
-or cancel its next transfer behind an ERROR. The ERROR checks cover every
-mapped access at every size, each error class at sizes 0 to 2, all 1,024
-word offsets, transfers in the second ERROR cycle, a fabric reset in either
-cycle and the new ``ID``, and read every register back after each erroring
-write. Sign-off takes at most twelve bench runs, so they run behind the
-``resets`` run (``+errors=1``). The reset simulation's fabric now follows
-``ahb_hreadyout``, since the slave may hold the bus.
-
-The default mutant draw put one mutant into the changed lines, and it was
-caught. Two further draws held to the register file (runs
-``mutants-regs-1`` and ``mutants-regs-2``, with every other module free of
-mutants) put 11 and 7 mutants into the changed lines and caught all of them.
-No draw reached the lines of the ``writable`` case, the ``error_second``
-update and the ``ID`` read value; hand-made faulty copies of each were
-caught by the ERROR checks.
-
-The ``frozen`` check lists no exception. The used spares' cells, places and
-clock pins are those of release 1.1, so none of the kept items changes for
-them, and the check fails an ``except`` name that matches no change.
-
-Timing
-~~~~~~
-
-The stage times the change at SS and FF with extracted wires in the
-functional mode:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Figure (run ``metal-2``)
-     - Before
-     - After
-   * - WNS at SS
-     - +120.4 ps
-     - +120.4 ps
-   * - Worst hold at FF
-     - +9.5 ps
-     - +9.5 ps
-   * - Setup slack to ``ahb_hreadyout``, ``ahb_hresp``
-     - constant
-     - +1,623.0 ps, +1,614.4 ps
-   * - Setup slack to ``error_first``, ``error_second``
-     -
-     - +1,320.1 ps, +1,689.4 ps
-   * - Hold slack to ``error_first``, ``error_second``
-     -
-     - +66.1 ps, +34.1 ps
-   * - Setup and hold slack to ``ahb_hrdata[8]``
-     -
-     - +760.9 ps, +55.6 ps
-
-The new input paths pass at least four gates and the long write-accept wire,
-so hold at FF needs neither a spare buffer nor a detour. Sign-off's figures
-for both modes are in `Status`_.
+A later metal-only change of the 1.0 GHz grade starts from release 1.2
+(commit 205896d, tag ``v1.2``). That commit holds the patches that turn the
+frozen sources into the release 1.2 design, the metal stage that makes the
+change on the rebuilt release 1.1 layout, the lists of used spares and moved
+pins, the base check and the sign-off configuration with its ``[frozen]``
+table. The change's logic, spares, routing and timing are recorded there, in
+this document's section Release 1.2: ERROR response in metal and in the run
+record Metal-only change for release 1.2. A later change adds its own spares
+to release 1.2's usage list, so that the spare check takes the reach per
+master with all of them in use.
 
 Status
 ------
 
-The RTL is frozen at commit d99c558, after the first full pass from synthesis
-to a routed, scan-stitched GDS and a whole sign-off run, which asked for no
-RTL change (``runs/10_signoff_full.rst``). Later changes to the RTL are made
-as ECOs. ``LANES`` is 16, and the reporter's sizes and the record-rate
-condition under `Reporter`_ are those of the frozen RTL. Figures that rest on
-the abstract SRAM views are estimates.
+The RTL of the 1.0 GHz grade was frozen at commit d99c558, after the first
+full pass from synthesis to a routed, scan-stitched GDS and a whole sign-off
+run, which asked for no RTL change (run record Whole sign-off of the routed
+block). Its releases build from their own commits:
 
-Release 1.2 keeps that freeze: its RTL change is the patch in
-``eco/ahb_error``, and the RTL in ``rtl/`` is still d99c558's. The whole
-sign-off of the 1.2 layout (run ``metal-record``) gave SIGNOFF PASS. In both
-modes WNS at SS is +134.5 ps (+133.4 ps at release 1.1) and the worst hold
-+26.1 ps at SS and +8.3 ps at FF, as at release 1.1. The frozen check counted
-no cell added, removed, resized or moved and 58 nets routed again, and the
-``equiv`` and ``rtl`` checks proved all 100 outputs and 14,720 registers equal
-to the resynthesized changed RTL and to the changed RTL.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Release
+     - Commit
+     - Contents
+   * - 1.0
+     - 0f552cc, ``v1.0``
+     - The frozen RTL signed off at 1.0 GHz with its hand-off views
+   * - 1.1
+     - eb80f39, ``v1.1``
+     - Spare groups and decoupling fill placed after routing
+   * - 1.2
+     - 205896d, ``v1.2``
+     - ERROR response and metal revision 0x01, made in metal on the 1.1
+       layout
+
+Release 2.0 is the 1.2 GHz grade. Its ``rtl/``, ``model/`` and ``tb/`` hold
+the frozen sources with release 1.2's change folded in for good, so they
+describe exactly the function of release 1.2. ``LANES`` is 16, and the
+reporter's sizes and the record-rate condition under `Reporter`_ are
+unchanged. The grade is built by the whole flow from synthesis at 833 ps and
+signed off at level ``mrc_1200`` (``signoff/mrc_1200.toml``). Its limits
+differ from those of the 1.0 GHz grade only in the core period, 0.833 ns,
+and in the macro powers for IR. The figures of its layout come from its own
+sign-off run, and those that rest on the abstract SRAM views are estimates.
