@@ -6,7 +6,8 @@ checks every horizontal, vertical and diagonal run of fill and of gap against
 the minimum width and space that you program. You send figures on a 128-bit
 stream, and the block returns a 64-bit record for every run that is too short.
 Rules, pixel scale and counters are reached through a 32-bit AHB-Lite slave.
-The two streams run on ``core_clk`` (1.0 GHz). The slave runs on ``ahb_hclk``
+The two streams run on ``core_clk`` (1.2 GHz in release 2.0, 1.0 GHz in the
+releases before it). The slave runs on ``ahb_hclk``
 (250 MHz), which is asynchronous to the core.
 
 The back end handles ``LANES`` pixels a cycle. ``LANES`` is 16 in this design,
@@ -30,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.2 GHz (1.0 GHz before release 2.0)
    * - ``core_rst_n``
      - in
      - 1
@@ -569,8 +570,10 @@ bits included.
      - Cycles with ``vio_valid`` high and ``vio_ready`` low
 
 The metal revision in ``ID[15:8]`` counts the metal-only revisions of the
-layout. It is 0 in releases 1.0 and 1.1 and 1 from release 1.2, and the
-version in ``ID[31:16]`` does not change with it.
+1.0 GHz layout. It is 0 in releases 1.0 and 1.1 and 1 from release 1.2, and
+the version in ``ID[31:16]`` does not change with it. Release 2.0, the 1.2 GHz
+grade built from new base layers, keeps release 1.2's value, so ``ID`` reads
+the same in both grades and the part's marking tells them apart.
 
 A write to ``FRAME_ROWS`` takes bits [12:0] and clamps them to 1 to 4,096, so
 0 is stored as 1. The seven counters at 0x080 to 0x098 are 32 bits wide, wrap,
