@@ -152,3 +152,22 @@ checks-selftest:
 	  '^skew: earliest sink [0-9.]+ ps at sram ' '^FAIL  sink arrival spread +[0-9.]+ ps') \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Timing by path class on the routed database
+TIMING_DATABASE ?= $(FLOW_DIR)/6_final.odb
+TIMING_SDC ?= constraints/mrc_func.sdc
+TIMING_DIR ?= $(CHECKS_DIR)/timing
+TIMING_REPORT = $(TIMING_DIR)/timing_report.txt
+TIMING_LOG = $(TIMING_DIR)/timing_report.log
+
+.PHONY: timing-report
+timing-report:
+	@mkdir -p $(TIMING_DIR)
+	@echo "timing-report: $(TIMING_DATABASE) with $(TIMING_SDC), log in $(TIMING_LOG)"
+	@test -f $(TIMING_DATABASE) || { echo "timing-report: $(TIMING_DATABASE) is missing"; exit 1; }
+	@PLATFORM_DIR=$(CHECKS_PLATFORM) TIMING_DATABASE=$(TIMING_DATABASE) TIMING_SDC=$(TIMING_SDC) \
+	  TIMING_REPORT=$(TIMING_REPORT) laypnr -exit scripts/timing_report.tcl > $(TIMING_LOG) 2>&1; \
+	result=$$?; \
+	grep '^timing-report: ' $(TIMING_LOG) || tail -n 5 $(TIMING_LOG); \
+	if [ $$result -ne 0 ]; then echo "timing-report: exit $$result"; exit 1; fi; \
+	grep -q '^timing-report: report in ' $(TIMING_LOG) || { echo "timing-report: no report written"; exit 1; }
