@@ -344,9 +344,15 @@ proc path_summary {path_end} {
   if {![get_property $end_pin is_port]} {
     dict unset cells [get_full_name [get_cells -of_objects $end_pin]]
   }
+  set slvt 0
+  foreach name [dict keys $cells] {
+    if {[string match *_ASAP7_75t_SL [get_property [get_cells $name] ref_name]]} {
+      incr slvt
+    }
+  }
   return [list [get_property $path_end slack] [point_name [get_property [lindex $points 0] pin]] \
     [get_full_name $end_pin] [dict size $cells] [get_property [lindex $points 0] arrival] \
-    [get_property [lindex $points end] arrival]]
+    [get_property [lindex $points end] arrival] $slvt]
 }
 
 # Find the worst path of every class, and check that the classes cover every end point
@@ -473,7 +479,8 @@ puts $report [format "Clocks       core_clk %.0f ps, ahb_hclk %.0f ps" $period \
 puts $report "Slacks in ps. Setup is at SS and hold at SS and FF, on extracted wires with the constraints'"
 puts $report "derates and uncertainty. A path belongs to the first class in the table that it matches,"
 puts $report "and paths to SI pins are scan links whatever unit they are in."
-puts $report "Cells count the launching register or input buffer and every gate up to the end point."
+puts $report "Cells count the launching register or input buffer and every gate up to the end point,
+with the SLVT cells among them."
 puts $report "The SRAM views are typical only, so figures on SRAM paths are estimates."
 puts $report ""
 puts $report [format "%-34s %9s %9s %9s" class "setup ss" "hold ss" "hold ff"]
@@ -496,8 +503,8 @@ foreach {analysis delay scene} $analyses {
       puts $report [format "  %-34s no check, cut by the constraints" $title]
       continue
     }
-    lassign [dict get $worst $analysis $class] slack start end_name cells
-    puts $report [format "  %-34s %8.1f ps, %3d cells" $title $slack $cells]
+    lassign [dict get $worst $analysis $class] slack start end_name cells start_arrival end_arrival slvt
+    puts $report [format "  %-34s %8.1f ps, %3d cells, %2d SLVT" $title $slack $cells $slvt]
     puts $report "      from $start"
     puts $report "      to   $end_name"
   }
