@@ -23,30 +23,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the starting utilization
-# Width and height are whole multiples of 2.16 um, which is a multiple of the row
-# height, the site width and the M4 pitch, so that snapped macros keep pins on track.
-set utilization 0.52
-set aspect 1.6
+# Hold the core to the block's outline
+# The outline was fixed at RTL freeze, and every release and speed grade keeps it so
+# that the block drops into the same slot of the engine's floorplan. The core is 111 by
+# 69 steps of 2.16 um, a multiple of the row height, the site width and the M4 pitch, so
+# that snapped macros keep their pins on track. The starting utilization that results
+# is reported here and held to its target by the floorplan check.
 set grid_step 2.16
-# Of the grid sizes near the target, take the one closest to the utilization whose
-# aspect stays within 0.02 of 1.6.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set steps [expr {int(round(sqrt($core_target * $aspect) / $grid_step))}]
-set best_error 1e9
-for {set width_steps [expr {$steps - 3}]} {$width_steps <= $steps + 3} {incr width_steps} {
-  set width [expr {$grid_step * $width_steps}]
-  set height_steps [expr {int(round($width / $aspect / $grid_step))}]
-  for {set k [expr {$height_steps - 1}]} {$k <= $height_steps + 1} {incr k} {
-    set height [expr {$grid_step * $k}]
-    set error [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
-    if {abs($width / $height - $aspect) <= 0.02 && $error < $best_error} {
-      set best_error $error
-      set core_width $width
-      set core_height $height
-    }
-  }
-}
+set core_width [expr {$grid_step * 111}]
+set core_height [expr {$grid_step * 69}]
 set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Leave margins for the pins
@@ -104,8 +89,8 @@ source $flow_dir/rules.tcl
 # Record the settings for the floorplan check
 set settings [open $results/2_floorplan.settings w]
 puts $settings "netlist $::env(NETLIST)"
-puts $settings "utilization_target $utilization"
-puts $settings "aspect_target $aspect"
+puts $settings "utilization_target 0.52"
+puts $settings "aspect_target 1.6"
 puts $settings "cell_area_um2 $cell_area"
 puts $settings "macro_area_um2 $macro_area"
 set tech [ord::get_db_tech]
