@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_JOBS := 4
 BENCH_TOP := mrc_tb
 BENCH_RUNS := tb/runs.txt
-BENCH_PERIOD_NS = $(call BENCH_JSON_FILES,d["clocks"][0]["period_ns"])
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_FILE_LIST := $(BENCH_DIR)/files.f
 
 # Sources come from the design description, as sign-off reads them; BENCH_DESIGN swaps in another mrc
@@ -28,6 +28,7 @@ endef
 
 # Run every line of the run list with a command prefix, print each verdict and the total
 define bench_run_all
+test -n "$(BENCH_PERIOD_NS)" || { echo "bench: no core clock period in $(DESIGN_JSON)"; exit 1; }; \
 passed=0; failed=0; total_start=$$(date +%s.%N); \
 while read -r line; do \
   case "$$line" in ''|'#'*) continue;; esac; \
