@@ -211,3 +211,99 @@ and each changed the design.
        end-of-frame word, and ``fig_ready`` stays low after a core reset
        until a configuration is applied.
      - ``discard``, ``resets``
+
+1.2 GHz speed grade
+-------------------
+
+The plan of the 1.2 GHz grade (``core_clk`` at 833 ps, everything else held)
+was reviewed in the same way, with cases worked at 833 ps against the
+Specification, the Interface document, the Integration notes and the kit's
+SS and FF views. The last column names the sign-off check or the path class
+of ``make timing-report`` that must cover each finding. Figures for paths
+through an SRAM rest on its abstract view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 35 9 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan script still sizes the core from the synthesized cell
+       area at 52 %, while the outline goal holds the die to 37,300 to
+       37,500 um2. By the script's own rule only 8,108 to 8,325 um2 of cells
+       give the 239.76 x 149.04 um core, and run l16-1 had 8,277 um2. A
+       synthesis for 833 ps with 48 um2 (0.6 %) more gets a 239.76 x
+       151.2 um core and a 37,959 um2 die, and one with 170 um2 less a
+       37,101 um2 die. The goal fails either way.
+     - serious
+     - The grade's core is fixed at 239.76 x 149.04 um, and the script
+       reports the starting utilization that results. The floorplan check's
+       52 ± 1 % then holds for 7,834 to 8,549 um2 of cells. A netlist outside
+       that range needs area recovery, not another outline.
+     - Sign-off goals check (``die_area_um2``), and the floorplan check's
+       starting utilization
+   * - G2
+     - The Timing plan sets the loop's 700 to 790 ps of LVT logic against
+       803 ps less 40 ps of derate, but the 803 ps must also hold
+       clock-to-output and setup (about 60 and 30 ps for SDFHx1 at SS).
+       That leaves about 675 ps for logic and wire, so even the low end of
+       the estimate misses in LVT, by about 25 ps, and the upper end by about
+       115 ps. The whole loop needs SLVT, not only its longest paths.
+     - moderate
+     - Budget restated as about 675 ps for logic and wire. The kit's SLVT
+       cells are about a fifth faster at SS, so the loop takes about 565 to
+       635 ps and keeps about 40 to 110 ps. The whole loop in SLVT is about
+       7,000 cells, about 12 % of the 60,100 placed instances, within the
+       25 % cap.
+     - Sign-off slack check, the insertion-loop class of ``make
+       timing-report``, and the SLVT share check
+   * - G3
+     - The 25 um spare reach rests on the 1.0 GHz worst slack of +134.8 ps,
+       which takes the 101 ps of a spare NAND2xp5 pair at 25 um. At 833 ps
+       the same paths keep 134.8 - 167 = -32 ps before resynthesis, and the
+       loop keeps about 40 to 110 ps in SLVT (G2). A fix in the loop through
+       a spare 25 um away adds 101 ps, or 84 ps through the group's BUFx4, so
+       at 40 ps of slack it misses by 44 ps at best. The reach rule promises
+       no nearer spare.
+     - moderate
+     - The Specification gives the grade's worst setup slack for each path
+       class. For each class under 84 ps it states either a shorter reach
+       in the tiles that hold the class or that a change there needs new
+       base layers.
+     - Worst setup by class in ``make timing-report`` against 84 and
+       101 ps, and the spare check
+   * - G4
+     - The 403 ps for ``vio_ready`` are counted to the registers, but one
+       endpoint is the output register's clock gate. Its clock pin runs
+       ahead of those registers by the gate and its leaf buffer (about 49 ps
+       for ICGx1 and 50 ps for the buffer at SS), and its enable needs about
+       43 ps of setup. About 250 ps remain for the pin buffer, the wire from
+       the pin at the south-east corner and one gate.
+     - minor
+     - Budget restated. The path fits, with about 100 ps of buffer, wire and
+       gate.
+     - Stream-port and clock-gate enable classes of ``make timing-report``,
+       and the sign-off slack check
+
+These were also checked at 833 ps and found sound. A stream input keeps about
+280 ps and an output about 190 ps after derate, setup or clock-to-output and
+the pin buffer, with the port register up to 50 ps off the mean arrival. The
+SRAM read path takes about 280 to 320 ps of the 803 ps, with 218 ps of
+clock-to-output derated to 240 ps (estimate). The macro inputs need about
+30 ps of delay cells at FF for their 50 ps of hold, which cost about 60 ps at
+SS, so the input path takes about 280 of 833 ps even with the macro clocked
+66 ps ahead (estimate). A clock-gate enable decided from registered state has
+about 590 ps for logic and wire after the gate's setup and its lead on the
+registers. The crossing bound of 833 ps still settles the data a full period
+before the receiver acts on the synchronized request, the reset bound covers
+only the wires to the synchronizer, and the core's ready flag stays low for
+32 cycles (26.7 ns), which the fabric's two-flop synchronizer sees. Hold at FF
+and the scan shift at 100 MHz do not depend on the core period. Static IR
+drop scales with the clock by at most a fifth, so the 1.0 GHz grade's 1.59 %
+on VDD and 1.57 % on VSS become at most 1.91 % and 1.88 % against 3 %
+(estimates). The first-record latency (4 of 11 cycles) and the row time
+(128 cycles, 106.6 ns) are counted in cycles.

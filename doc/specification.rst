@@ -1077,12 +1077,32 @@ LVT cells at SS, two NAND2xp5 inputs as the load, no OCV) gave:
 The wire's own RC delay is small (2.6 ps at 25 um). The cost is the small
 gates charging the wire. In the 1.0 GHz grade even the weakest pair at 25 um
 fits within the worst setup slack at SS, +134.8 ps (run ``release-2``), and
-at 50 um it does not. These delays do not depend on the clock, but the
-1.2 GHz grade closes with less slack, so a change on one of its paths near
-the worst slack takes the group's BUFx4 or a nearer spare. The spare BUFx4
-is there for a longer wire, which it drives with a slew of 47 ps at 50 um
-where a NAND2xp5 gives 185 ps. Every change is still timed on its own
-layout.
+at 50 um it does not. The spare BUFx4 is there for a longer wire, which it
+drives with a slew of 47 ps at 50 um where a NAND2xp5 gives 185 ps.
+
+These delays do not depend on the clock, and the 1.2 GHz grade closes with
+far less slack. In its routed layout (run ``grade-record``, timing report by
+path class) six classes keep less than the 101 ps of a NAND2xp5 pair at
+25 um, and four less than the 84 ps of the BUFx4 path:
+
+============================================ ==================
+Path class                                   Worst setup at SS
+============================================ ==================
+edge-insertion loop in the merge             32.0 ps
+rest of the core                             54.2 ps
+figure inputs to registers                   60.4 ps
+``vio_ready`` to registers                   77.9 ps
+reporter queue                               86.2 ps
+clock-gate enables                           93.0 ps
+registers to violation outputs               113.1 ps
+============================================ ==================
+
+A metal change of the 1.2 GHz grade on a path of these classes must
+therefore use a spare nearer than the reach, and the change's own timing on
+its routed layout decides whether one is near enough. Where none is, the
+change needs new base layers. Changes in the register slave, the crossings
+and the SRAM paths, which keep 388 ps or more, take a spare at full reach.
+Every change is timed on its own layout.
 
 Ties, outputs and the spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
