@@ -243,7 +243,9 @@ through an SRAM rest on its abstract view and are estimates.
      - The grade's core is fixed at 239.76 x 149.04 um, and the script
        reports the starting utilization that results. The floorplan check's
        52 ± 1 % then holds for 7,834 to 8,549 um2 of cells. A netlist outside
-       that range needs area recovery, not another outline.
+       that range needs area recovery, not another outline. The floorplan
+       script now holds the core to this outline, and the grade's netlist
+       has 8,161.7 um2 (51.92 %, run ``grade-record``).
      - Sign-off goals check (``die_area_um2``), and the floorplan check's
        starting utilization
    * - G2
@@ -258,7 +260,9 @@ through an SRAM rest on its abstract view and are estimates.
        cells are about a fifth faster at SS, so the loop takes about 565 to
        635 ps and keeps about 40 to 110 ps. The whole loop in SLVT is about
        7,000 cells, about 12 % of the 60,100 placed instances, within the
-       25 % cap.
+       25 % cap. Repair swaps cells to SLVT by slack, and the loop's worst
+       path met with 4 of its 23 cells in SLVT (32.0 ps in the flow,
+       38.4 ps at sign-off, SLVT share 4.19 %, run ``grade-record``).
      - Sign-off slack check, the insertion-loop class of ``make
        timing-report``, and the SLVT share check
    * - G3
@@ -271,9 +275,9 @@ through an SRAM rest on its abstract view and are estimates.
        no nearer spare.
      - moderate
      - The Specification gives the grade's worst setup slack for each path
-       class. For each class under 84 ps it states either a shorter reach
-       in the tiles that hold the class or that a change there needs new
-       base layers.
+       class, and states that a change on a class under 101 ps must use a
+       spare nearer than the reach, shown by the change's own timing, or
+       new base layers.
      - Worst setup by class in ``make timing-report`` against 84 and
        101 ps, and the spare check
    * - G4
