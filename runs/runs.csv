@@ -42,3 +42,8 @@ mutants-regs-1,2026-12-21,patched RTL with mutants drawn in the register file al
 mutants-regs-2,2026-12-21,patched RTL with mutants drawn in the register file alone (seed 2),signoff mutants,,,,,,,,,27_metal_change.rst
 metal-record,2026-12-21,build of 5e8c4bc (release 1.1 base with the metal change of metal-2),signoff pass and every project check (recorded),134.5,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,28_release_1_2.rst
 release-4,2026-12-21,clean checkout of 205896d at 16 lanes (release 1.1 rebuilt with the 1.2 metal change),signoff pass and release pass,134.5,0.0,8.3,0,0 (80 of 400 windows),20549,57.5,64153,28_release_1_2.rst
+grade-1,2026-12-21,synthesis at 833 ps of release 1.2's RTL folded into the sources (51599 cells),route,32.2,0.0,11.0,0,0,,,61161,29_speed_grade.rst
+grade-eco,2026-12-21,routed database of grade-1 with the spare groups,eco stage stopped (FF hold 11.0 to 9.5 ps),32.2,0.0,9.5,0,0 router markers,,,,29_speed_grade.rst
+grade-2,2026-12-21,routed database of grade-1 with spare flops off leaves under 12.5 ps of hold,final and signoff timing groups,38.4,0.0,6.8,0,0 router markers,,,62529,29_speed_grade.rst
+grade-3,2026-12-21,grade-2 with the SRAM inputs mended to 15 ps at their flops,final and signoff slack,38.4,0.0,9.1,0,0 router markers,,,62614,29_speed_grade.rst
+grade-record,2026-12-21,build of cce5caf (grade-3's layout),signoff pass and every project check (recorded),38.4,0.0,9.1,0,0 (80 of 400 windows),20350,57.3,62614,30_release_2_0.rst
