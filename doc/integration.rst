@@ -174,8 +174,11 @@ of it in the SRAM macros (run ``metal-record``).
 
 The 1.2 GHz grade has the same grid and is analysed on the same bumps and
 corner with its own macro powers. Its switching current, and with it the
-drop, rises with the clock, while leakage does not. Its drop and power
-estimate come from its own sign-off run, on the same ``workload`` activity.
+drop, rises with the clock, while leakage does not. Its worst drop is 1.91 %
+on VDD and 1.89 % on VSS, again at two SRAM macros, and its power estimate is
+72.9 mW at TT on the same ``workload`` run, 61.3 mW of it in the SRAM macros
+(run ``grade-record``). A row then costs about the same energy in both grades,
+7.77 nJ, in 106.6 ns instead of 128 ns.
 
 Decoupling fill
 ~~~~~~~~~~~~~~~
@@ -239,8 +242,22 @@ measured from the clock port with no driver on it, at a clock transition of
 
 The shortest ``core_clk`` paths reach the SRAM clock pins, which the tree
 clocks about 30 ps before the earliest flop to ease the macros' input hold.
-The 1.2 GHz grade builds its tree again on its own layout in the same way,
-and its timing models give its latencies, measured as above.
+The 1.2 GHz grade builds its tree again on its own layout in the same way.
+Its timing models give, measured as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock tree path at the port
+     - SS
+     - FF
+   * - ``core_clk``
+     - 212.0 to 278.9 ps
+     - 132.6 to 175.1 ps
+   * - ``ahb_hclk``
+     - 144.8 to 160.4 ps
+     - 89.6 to 105.2 ps
 
 Each reset acts on its own domain only, and either can be pulsed alone while
 the other domain runs. A core reset alone clears the core pipeline, its
@@ -286,7 +303,33 @@ The time left inside the block shrinks with the period. At 833 ps a
 stream input leaves 833 - 400 - 30 = 403 ps from the mean clock arrival for
 its logic, and a stream output 833 - 450 - 30 = 353 ps for clock-to-output,
 logic and wire, against 570 ps and 520 ps at 1.0 GHz. The AHB-Lite ports
-keep 1,900 ps in both grades.
+keep 1,900 ps in both grades. The routed 1.2 GHz layout (run
+``grade-record``, timing report by path class) meets them with this much to
+spare at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - 1.0 GHz grade (``metal-record``)
+     - 1.2 GHz grade
+   * - Figure inputs, worst ``fig_data[127]``
+     - +137.1 ps
+     - +60.4 ps
+   * - ``vio_ready``
+     - +140.2 ps
+     - +77.9 ps
+   * - Stream outputs
+     - +228.9 ps (``vio_valid``)
+     - +113.1 ps (``fig_ready``)
+   * - AHB-Lite ports
+     - +1,053.9 ps
+     - +1,013.6 ps
+
+The stream port registers of the 1.2 GHz grade are clocked within 10.2 ps of
+the mean arrival, and its longest clock-to-pin delay of a stream output is
+223.6 ps.
 
 Every port is registered in the block, except ``vio_ready``. It drives the
 output register's load and the read pointers of the record queues directly,
@@ -306,8 +349,10 @@ sign-off gives 8.3 ps at FF and 26.1 ps at SS in both modes, so about 2 to
 cells on the figure inputs up to 5 ps faster than the flow's (see the run
 record Hold margin for the processor's flat timing). Time the processor
 flat, with each copy's netlist and parasitics, before you rely on the timing
-models for hold. The 1.2 GHz grade's hold at each corner comes from its own
-sign-off run.
+models for hold. In the 1.2 GHz grade sign-off gives 9.1 ps at FF and 25.5 ps
+at SS in both modes (run ``grade-record``), so about 3 to 5 ps remain at FF in
+a flat timing. Its routing stage also brings the SRAM inputs to 15 ps at
+their flops, because sign-off reads them about 4 ps shorter than the flow.
 
 Scan
 ----
@@ -324,8 +369,9 @@ In the 1.0 GHz grade chains 0 to 14 hold 936 or 937 flops each, and chain
 15 holds 666 flops of the slave and, from release 1.2, the two spare flops
 that the ERROR response uses, 668 in all. In the 1.2 GHz grade the two flops
 of the ERROR response are ordinary flops of the slave, and every chain is
-stitched again by placement on the new layout, so its order file gives the
-lengths and the order.
+stitched again by placement on the new layout. The lengths come out the same,
+936 or 937 flops in chains 0 to 14 and 668 in chain 15, but the order is the
+new layout's, so take the order file of the grade's own views.
 
 In shift mode both clock ports run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1, and ``scan_mode`` hands the core reset to the port. Tie
@@ -455,9 +501,11 @@ later change of the 1.0 GHz grade. The current sources have no metal stage.
 Keep the wires short on a path near the worst slack. At SS, a NAND2xp5
 driving 25 um to a spare NAND2xp5, which drives 25 um back to the loads,
 adds about 101 ps (run ``spare-delay``). The 1.0 GHz grade's worst setup
-slack was +134.8 ps (run ``release-2``). The 1.2 GHz grade's period is
-167 ps shorter, so compare the added delay with its own worst slack, and
-take the group's BUFx4 or a nearer spare where it does not fit.
+slack was +134.8 ps (run ``release-2``). The 1.2 GHz grade keeps +38.4 ps,
+on the insertion loop, and six of its path classes keep less than 101 ps (see
+the Specification, section Spare cells and decoupling fill). On those paths
+a change fits only with a spare nearer than the 25 um reach, which its own
+timing must show, or it needs new base layers.
 
 The spare flop is an SDFHx1 with D, SI and SE on the tie net. Its clock is
 already on the leaf of the nearest register, of ``core_clk`` or
