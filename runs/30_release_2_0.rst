@@ -58,3 +58,41 @@ timing report by path class.
 
 Not run here: a flat timing of the processor with this block, and a dynamic
 IR analysis.
+
+Release runs
+------------
+
+Run ``release-5`` ran ``make signoff`` from a clean clone of f888cac, with
+``build/`` a link to an empty folder, and then ``signoff run
+signoff/mrc_1200.toml --release`` on that build::
+
+    make signoff at commit f888cac, LANES=16
+    PASS     synth             41 s
+    PASS     place             23 s
+    PASS     stitch             4 s
+    PASS     cts               41 s
+    PASS     route             49 s
+    PASS     eco               14 s
+    PASS     final              3 s
+    PASS     gds               14 s
+    PASS     views             54 s
+    PASS     lef-check          9 s
+    PASS     sign-off        1355 s, exit 0, SIGNOFF PASS mrc_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS     checks            10 s
+    PASS     routed-check      14 s
+    PASS     scan-shift         8 s
+    PASS     spare-check        6 s
+    PASS     timing-report     13 s
+    PASS     layout         sign-off, routed report and views read one layout
+    signed off: every step passed
+
+    signoff run signoff/mrc_1200.toml --release
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS mrc_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release report says release true with nothing left out. The record check
+found all 19 recorded figures equal to ``grade-record``'s. The clean build's
+``6_route.def``, ``6_final.def``, ``6_final.v``, ``6_final.odb`` and scan order
+are byte for byte those of ``grade-record``; the GDS differs in its structure
+timestamps only. The timing report by path class gave the same figures.
+Release 2.0 is f888cac, tagged ``v2.0``.

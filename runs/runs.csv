@@ -47,3 +47,4 @@ grade-eco,2026-12-21,routed database of grade-1 with the spare groups,eco stage 
 grade-2,2026-12-21,routed database of grade-1 with spare flops off leaves under 12.5 ps of hold,final and signoff timing groups,38.4,0.0,6.8,0,0 router markers,,,62529,29_speed_grade.rst
 grade-3,2026-12-21,grade-2 with the SRAM inputs mended to 15 ps at their flops,final and signoff slack,38.4,0.0,9.1,0,0 router markers,,,62614,29_speed_grade.rst
 grade-record,2026-12-21,build of cce5caf (grade-3's layout),signoff pass and every project check (recorded),38.4,0.0,9.1,0,0 (80 of 400 windows),20350,57.3,62614,30_release_2_0.rst
+release-5,2026-12-21,clean checkout of f888cac at 16 lanes,signoff pass and release pass,38.4,0.0,9.1,0,0 (80 of 400 windows),20350,57.3,62614,30_release_2_0.rst

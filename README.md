@@ -30,22 +30,24 @@ and the decoupling fill are too small to show; the spare map lists them.
 
 ## Status
 
-**Release 2.0 is signed off at 1.2 GHz.** `make signoff SIGNOFF_ARGS=--record`
-at cce5caf (run `grade-record`) gave SIGNOFF PASS at level `mrc_1200` (29
-checks passed; frozen, antenna, levels, faults and record not applicable) with
-every project script passing, and renewed `runs/signoff.csv`. The release runs
-from a clean checkout are recorded in `runs/30_release_2_0.rst`. Every figure
-below is run `grade-record`'s unless the row names another run (runs are listed
-in `runs/runs.csv`). The commits after cce5caf change documents, records and
-the reports of the project's own scripts; the floorplan script's change
-(the core held to the outline) gives the same floorplan byte for byte.
+**Release 2.0 is commit f888cac (tag `v2.0`), and the block is signed off at
+1.2 GHz.** `make signoff` from a clean checkout of f888cac (run `release-5`)
+gave SIGNOFF PASS at level `mrc_1200` (30 checks, the record among them) with
+every project script passing, and `signoff run signoff/mrc_1200.toml
+--release` on that build gave SIGNOFF PASS against the release bars, with
+nothing left out (`runs/30_release_2_0.rst`). Before it, `make signoff
+SIGNOFF_ARGS=--record` at cce5caf (run `grade-record`) recorded the figures in
+`runs/signoff.csv`, and the release build's layout is the same byte for byte.
+Every figure below is run `grade-record`'s unless the row names another run
+(runs are listed in `runs/runs.csv`). The commits after f888cac change
+records and documents only.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
 | 1.0 | 0f552cc (`v1.0`) | the block closed at 1.0 GHz with its hand-off views | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-2`) |
 | 1.1 | eb80f39 (`v1.1`) | 120 spare groups placed by an ECO stage after routing, decoupling cells ahead of plain fillers | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-3`) |
 | 1.2 | 205896d (`v1.2`) | AHB-Lite ERROR response and metal revision 0x01 in `ID[15:8]`, made in metal alone on the 1.1 layout | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-4`) |
-| 2.0 | see `runs/30_release_2_0.rst` | the 1.2 GHz grade: release 1.2's function from new base layers with `core_clk` at 833 ps | `make signoff --record` SIGNOFF PASS (run `grade-record`) |
+| 2.0 | f888cac (`v2.0`) | the 1.2 GHz grade: release 1.2's function from new base layers with `core_clk` at 833 ps, on release 1.2's outline, pins and pin order | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-5`) |
 
 Release 2.0 folds release 1.2's ERROR response into `rtl/`, `model/` and
 `tb/`, so the testbench is the one that release 1.2 checked, and takes it
