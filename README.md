@@ -62,7 +62,13 @@ make signoff             # build/ must start empty
 ```
 
 A later metal-only change of the 1.0 GHz grade starts from tag `v1.2`, whose
-metal stage, usage list and frozen check it extends.
+metal stage, usage list and frozen check it extends. The builds at the tags
+are as they were, but sign-off's lock check compares a checkout with the files
+locked now, which hold release 1.2's testbench in `tb/` and the 1.2 GHz
+limits. At `v1.2` it therefore fails on `tb/mrc_tb.sv`, `tb/reset_x_tb.sv`,
+`tb/runs.txt` and the missing `signoff/mrc_1200.limits.toml` (`signoff lock`
+in a checkout of `v1.2`), so a change that starts there takes those files in
+first.
 
 Figures that rest on the abstract SRAM views (the fakeram Liberty and LEF)
 are estimates, and so are the power and IR-drop figures, which take the
@@ -203,6 +209,9 @@ Nothing is listed in `signoff/pending`. These weaknesses are known:
   on the routed netlist.
 * Placed instances stay about 16 % above the sized 50,000 at the smallest
   legal `LANES`.
+* A sign-off of release 1.2 or earlier at its tag fails the lock check alone,
+  because the locked testbench is now release 1.2's folded one (see above).
+  Those releases' own verdicts stand in their records.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
