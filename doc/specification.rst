@@ -601,11 +601,13 @@ placement gave a core of 239.76 x 149.04 um at 52.24 % and a die of 244.08 x
 
 The 1.2 GHz grade keeps the same outline, so that it drops into the same slot
 of the engine's floorplan, and sign-off's outline goal holds the die area to
-37,300 to 37,500 um2. Because the script still derives the core from the
-netlist, with 10,390 um2 of macros only a standard-cell area of about 8,110
-to 8,325 um2 gives this core. The 16-lane netlist of run l16-1 had 8,277 um2,
-so a synthesis for 833 ps that adds more than about 50 um2 of cells moves the
-core to another step of the grid and fails the goal.
+37,300 to 37,500 um2. The floorplan script therefore holds the core to this
+outline, 111 by 69 steps of 2.16 um, instead of sizing it from the netlist,
+where only 8,110 to 8,325 um2 of standard cells would have given it. A
+netlist of another size moves the starting utilization instead, which the
+floorplan check holds to 52 ± 1 %, that is 7,834 to 8,549 um2 of cells with
+the 10,390 um2 of macros. The grade's netlist has 8,161.7 um2, 51.92 % (run
+``grade-record``).
 
 The floorplan follows the data. The scan array is split by direction, not by
 lane. Each of the vertical, down-right and down-left directions is an island
@@ -741,8 +743,10 @@ For the 1.0 GHz grade the plan estimated a power density of about 2.2 to
 the grid's own drop, so the M8 and M9 straps were sized for margin from the
 first grid. At 1.2 GHz the switching current of the macros and the logic,
 and with it the static drop, rises by about a fifth on the same grid. The
-grade's drop is measured in its own sign-off. The macro powers are
-assumptions for abstract views, so every IR figure is an estimate.
+grade's sign-off measured 1.91 % on VDD and 1.89 % on VSS (run
+``grade-record``), against 1.59 % and 1.57 % in the 1.0 GHz grade. The macro
+powers are assumptions for abstract views, so every IR figure is an
+estimate.
 
 Manufacturability rules
 -----------------------
@@ -819,7 +823,10 @@ to 790 ps in LVT at SS. At 833 ps the loop has 803 ps after the 30 ps
 uncertainty for clock-to-output, logic, wire and setup, and the 5 % late
 derate takes about 40 ps of that. The upper end of the estimate then no
 longer fits in LVT, so the loop's longest paths need SLVT cells, which the
-25 % cap leaves room for.
+25 % cap leaves room for. Timing repair swaps cells to SLVT by slack, and in
+the routed layout the loop's worst path keeps 32.0 ps in the flow and 38.4 ps
+at sign-off with 4 of its 23 cells in SLVT (run ``grade-record``); it is the
+block's worst setup path.
 
 The SRAM read path is about 320 ps with a 10 % derate, which leaves about
 480 ps of the 803 ps. The SRAMs have a typical view only, so sign-off derates
