@@ -312,7 +312,7 @@ spare at SS:
    :widths: 40 30 30
 
    * - Ports
-     - 1.0 GHz grade (``metal-record``)
+     - 1.0 GHz grade (``release-4``)
      - 1.2 GHz grade
    * - Figure inputs, worst ``fig_data[127]``
      - +137.1 ps

@@ -12,7 +12,8 @@ Release 1.2 timed at 833 ps
 
 To see which paths the shorter period would break, the timing report by path
 class (``make timing-report``) ran on release 1.2's routed layout
-(``7_metal.odb`` of run ``metal-record``) with the grade's constraints. Six
+(``7_metal.odb`` of the build of run ``release-4``, which its record found
+byte for byte equal to ``metal-record``'s) with the grade's constraints. Six
 classes missed::
 
     class                               setup ss   hold ss   hold ff

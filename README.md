@@ -23,9 +23,11 @@ the AHB-Lite, clock, reset and scan pins on the west edge. `make
 layout-picture` draws it with `scripts/layout_picture.tcl` from the final DEF
 (`6_final.def`) of run `grade-record`. The floorplan is release 1.2's, and so
 is the structure of the core clock tree: its trunk (355 nets, 99.47 % of its
-wire on M6/M7) and 966 tree cells (934 in release 1.2) give an insertion delay
-at the flops of 246.0 to 318.3 ps at SS, against 247.6 to 319.0 ps in release
-1.2, so the tree does not show a change at this scale. The 113 spare groups
+wire on M6/M7) and 966 tree cells (934 in release 1.2, from the tree
+stages' logs of `grade-record` and `release-4`) give an insertion delay at the
+flops of 246.0 to 318.3 ps at SS, against 247.6 to 319.0 ps in release 1.2
+(timing report by path class on both layouts), so the tree does not show a
+change at this scale. The 113 spare groups
 and the decoupling fill are too small to show; the spare map lists them.
 
 ## Status
@@ -119,15 +121,18 @@ macro and 2.4 mW for the others at 1.2 GHz).
 | Scan chains | 15 of 936 or 937, one of 668 | 15 of 936 or 937, one of 668 |
 
 The port, insertion and clock-to-pin figures come from the timing report by
-path class (`make timing-report`), which also ran on release 1.2's layout.
+path class (`make timing-report`). For release 1.2 it ran on the layout of
+run `release-4`'s build, which that release's record found byte for byte
+equal to `metal-record`'s; the other 1.2 figures are `metal-record`'s.
 Stock-rule markers are counted on the same 80 windows and are not judged.
 The 1.2 layout has 26 spares in use and 120 groups; the 2.0 layout's 113
 groups come from the same tile rule on its own placement.
 
 ### Worst paths by class
 
-Release 1.2's layout timed against the 833 ps constraints missed in six
-classes. The grade's synthesis and timing repair closed them by spending SLVT
+Release 1.2's layout (run `release-4`'s build) timed against the 833 ps
+constraints missed in six classes. The grade's synthesis and timing repair
+closed them by spending SLVT
 on the paths that missed; no RTL change was needed. Worst setup at SS, from
 the timing report by path class (`runs/29_speed_grade.rst`):
 
