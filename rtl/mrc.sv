@@ -1,7 +1,12 @@
 // Mask rule checker channel
 
+// Pixel lanes, 16 unless the build defines another legal count
+`ifndef MRC_LANES
+`define MRC_LANES 16
+`endif
+
 module mrc #(
-  parameter int LANES = 16
+  parameter int LANES = `MRC_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
