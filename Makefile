@@ -1,17 +1,39 @@
 # Dipladenia-MRC build
 
-LANES ?= 16
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-BUILD_DIR := build
+# Levels
+# Both parts build from the same sources and scripts, each in a folder of its own. A
+# level fixes its lane count, core period and outline, so they are not make options.
+LEVELS := mrc_1200 mrc_l32
+LEVEL ?= mrc_1200
+ifeq ($(LEVEL),mrc_1200)
+override LANES := 16
+override CORE_PERIOD_PS := 833
+CORE_STEPS := 111 69
+DESIGN_JSON := design.json
+VIEWS_COMMITTED_DIR := views
+PICTURE_PNG ?= doc/layout_picture.png
+else ifeq ($(LEVEL),mrc_l32)
+override LANES := 32
+override CORE_PERIOD_PS := 1000
+CORE_STEPS := 116 72
+DESIGN_JSON := designs/mrc_l32.json
+VIEWS_COMMITTED_DIR := views/mrc_l32
+PICTURE_PNG ?= doc/layout_picture_l32.png
+else
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+export CORE_PERIOD_PS CORE_STEPS
+
+BUILD_DIR := build/$(LEVEL)
 FLOW_DIR := $(BUILD_DIR)/flow
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
 PLACED_NETLIST := $(FLOW_DIR)/3_place.v
 PLACED_DEF := $(FLOW_DIR)/3_place.def
-SIGNOFF_CONFIG := signoff/mrc_1200.toml
-DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 comma := ,
 space := $(subst ,, )
@@ -31,17 +53,16 @@ endif
 
 # Sign-off on the sources and on the placed design
 signoff-fast:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff/fast
 
 signoff-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD_DIR)/signoff/mutants
 
 early:
 	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is missing, run make place first" >&2; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
 # Draw the routed block for the README
-PICTURE_PNG ?= doc/layout_picture.png
 layout-picture: $(FINAL_ODB)
 	@mkdir -p $(BUILD_DIR)/picture
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(PICTURE_PNG) \
@@ -67,20 +88,54 @@ floorplan-check:
 	@test -f scripts/check_floorplan.py || { echo "floorplan-check: scripts/check_floorplan.py is missing" >&2; exit 1; }
 	python3 scripts/check_floorplan.py --settings $(FLOW_DIR)/2_floorplan.settings --def $(PLACED_DEF)
 
-# Continuous integration: every step runs, and the summary counts them
-TEST_STEPS := model-test xcheck bench signoff-fast signoff-mutants place equiv early floorplan-check \
-  check-floorplan-selftest
+# Design description of each level
+design-check:
+	python3 scripts/level_design.py --lanes $(LANES) --period-ps $(CORE_PERIOD_PS) --output $(DESIGN_JSON) --check
 
+design-update:
+	python3 scripts/level_design.py --lanes $(LANES) --period-ps $(CORE_PERIOD_PS) --output $(DESIGN_JSON)
+
+# Continuous integration: every step runs, and the summary counts them
+# Steps on the sources alone run once; the steps of each level run for both levels side
+# by side, each on half the threads, with its lines marked by its level.
+SOURCE_STEPS := model-test frame-bench
+LEVEL_STEPS := design-check xcheck bench signoff-fast signoff-mutants place equiv early floorplan-check \
+  check-floorplan-selftest
+TEST_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+# $(1): steps
+define test_steps
+passed=0; failed=0; missed=; \
+for step in $(1); do \
+  echo "==== $$step started at $$(date +%T)"; \
+  if $(MAKE) --no-print-directory $$step; then \
+    passed=$$((passed + 1)); echo "==== $$step passed"; \
+  else \
+    failed=$$((failed + 1)); missed="$$missed $$step"; echo "==== $$step FAILED"; \
+  fi; \
+done; \
+if [ -n "$$missed" ]; then echo "failed steps:$$missed"; fi; \
+echo "$$passed passed, $$failed failed"
+endef
+
+test-level:
+	@$(call test_steps,$(LEVEL_STEPS)); test $$failed -eq 0
+
+test: SHELL := /bin/bash
 test:
-	@passed=0; failed=0; missed=; \
-	for step in $(TEST_STEPS); do \
-	  echo "==== $$step started at $$(date +%T)"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "==== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); missed="$$missed $$step"; echo "==== $$step FAILED"; \
-	  fi; \
+	@mkdir -p build
+	@{ $(call test_steps,$(SOURCE_STEPS)); } 2>&1 | tee build/test_sources.log
+	@for level in $(LEVELS); do \
+	  { $(MAKE) --no-print-directory test-level LEVEL=$$level THREADS=$(TEST_THREADS) 2>&1 \
+	      | sed -u "s/^/$$level: /" | tee build/test_$$level.log; } & \
 	done; \
-	if [ -n "$$missed" ]; then echo "failed steps:$$missed"; fi; \
+	wait
+	@passed=0; failed=0; \
+	for log in build/test_sources.log $(foreach level,$(LEVELS),build/test_$(level).log); do \
+	  counts=$$(sed -E 's/^mrc_[a-z0-9]+: //' $$log | grep -E "^[0-9]+ passed, [0-9]+ failed$$" | tail -n 1); \
+	  if [ -z "$$counts" ]; then echo "test: $$log has no count"; failed=$$((failed + 1)); continue; fi; \
+	  passed=$$((passed + $$(echo $$counts | cut -d' ' -f1))); failed=$$((failed + $$(echo $$counts | cut -d' ' -f3))); \
+	  grep -E "failed steps:" $$log || true; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

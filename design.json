@@ -101,5 +101,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "MRC_LANES=16"
+  ]
 }

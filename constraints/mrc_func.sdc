@@ -1,7 +1,9 @@
 # Functional mode constraints
 
 # Clocks
-create_clock -name core_clk -period 833 [get_ports core_clk]
+# The level gives the core period in ps as CORE_PERIOD_PS.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ahb_hclk -period 4000 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 100 [get_clocks ahb_hclk]
@@ -50,7 +52,7 @@ set_output_delay {*}$core_clk_arrival -min 0 $test_outputs
 
 # core_clk: reset
 # core_rst_n asserts asynchronously and is released through the two-flop synchronizer, so it is bounded to one core period.
-set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous to every clock, so it has no hold or removal check.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -74,11 +76,11 @@ set_output_delay {*}$ahb_hclk_arrival -min 0 $ahb_test_output
 # Crossings between core_clk and ahb_hclk
 # The clocks are asynchronous. Core-to-fabric paths end on two-flop synchronizers (acknowledge, core ready) or on
 # snapshot registers that load only while the handshake is idle, so they are bounded to one core period.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # Core-to-fabric paths cross between asynchronous clocks, so they have no hold check.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # Fabric-to-core paths end on two-flop synchronizers (request) or on configuration registers that load only while
 # the request is stable, so they are bounded to one core period.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # Fabric-to-core paths cross between asynchronous clocks, so they have no hold check.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]

@@ -58,11 +58,12 @@ set_output_delay {*}$ahb_hclk_arrival -min 0 $ahb_outputs
 
 # Crossings between core_clk and ahb_hclk
 # The chains never cross domains, and functional crossings keep their synchronizers, so each direction is bounded
-# as in functional mode.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+# as in functional mode, to the level's functional core period in ps (CORE_PERIOD_PS).
+set core_period $::env(CORE_PERIOD_PS)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # Core-to-fabric paths cross between clocks with independent trees, so they have no hold check.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # Fabric-to-core paths are bounded as in functional mode.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # Fabric-to-core paths cross between clocks with independent trees, so they have no hold check.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]

@@ -23,15 +23,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hold the core to the block's outline
-# The outline was fixed at RTL freeze, and every release and speed grade keeps it so
-# that the block drops into the same slot of the engine's floorplan. The core is 111 by
-# 69 steps of 2.16 um, a multiple of the row height, the site width and the M4 pitch, so
-# that snapped macros keep their pins on track. The starting utilization that results
-# is reported here and held to its target by the floorplan check.
+# Hold the core to the level's outline
+# Each part's outline was sized once from its netlist and stays fixed, so that the block
+# drops into the same slot of the engine's floorplan in every release. The core is a
+# whole number of 2.16 um steps (CORE_STEPS, across and up), a multiple of the row
+# height, the site width and the M4 pitch, so that snapped macros keep their pins on
+# track. The starting utilization that results is reported here and held to its target
+# by the floorplan check.
 set grid_step 2.16
-set core_width [expr {$grid_step * 111}]
-set core_height [expr {$grid_step * 69}]
+lassign $::env(CORE_STEPS) steps_across steps_up
+set core_width [expr {$grid_step * $steps_across}]
+set core_height [expr {$grid_step * $steps_up}]
 set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Leave margins for the pins

@@ -4,7 +4,7 @@ design = "design.json"
 
 # Checkpoints of the flow; -D flow=FOLDER judges a copy of them
 [vars]
-flow = "build/flow"
+flow = "build/mrc_1200/flow"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -15,6 +15,7 @@ gds = "$flow/6_final.gds"
 # VDD bumps sit at (10 + 40i, 10 + 40j) um and VSS bumps 20 um further along both axes.
 # Each bump is fed at its centre row on every M9 strap of its net that lies under a
 # 16 um pad, because a single point a bump overstates the drop on the thin M9 straps.
+# The lists are written by scripts/bump_sources.py --core-steps 111 69.
 [power]
 mode = "func"
 sources.VDD = [
@@ -46,28 +47,30 @@ sources.VSS = [
 # Hand-off views, committed and rebuilt by make views from the layout under judgement
 [[rebuilt]]
 committed = "views/mrc.lef"
-built = "build/views/mrc.lef"
+built = "build/mrc_1200/views/mrc.lef"
 
 [[rebuilt]]
 committed = "views/mrc_ss.lib"
-built = "build/views/mrc_ss.lib"
+built = "build/mrc_1200/views/mrc_ss.lib"
 
 [[rebuilt]]
 committed = "views/mrc_ff.lib"
-built = "build/views/mrc_ff.lib"
+built = "build/mrc_1200/views/mrc_ff.lib"
 
 [[rebuilt]]
 committed = "views/mrc_spares.csv"
-built = "build/views/mrc_spares.csv"
+built = "build/mrc_1200/views/mrc_spares.csv"
 
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/mrc_func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mrc_shift.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 # SRAM macros of the kit, simulated by the project's own models
 [[macro]]
