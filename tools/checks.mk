@@ -25,7 +25,7 @@ SKEW_LOG ?= $(CHECKS_DIR)/skew/skew.log
 # A seed passes on exit 0 with BENCH PASS and no error line.
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(CHECKS_MODELS) $(XCHECK_RTL) tb/reset_x_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' +define+MRC_LANES=$(LANES) $(CHECKS_MODELS) $(XCHECK_RTL) tb/reset_x_tb.sv > $(XCHECK_DIR)/files.f
 	@status=0; \
 	for seed in $(XCHECK_SEEDS); do \
 	  log=$(XCHECK_DIR)/seed$$seed.log; \
@@ -159,15 +159,52 @@ TIMING_SDC ?= constraints/mrc_func.sdc
 TIMING_DIR ?= $(CHECKS_DIR)/timing
 TIMING_REPORT = $(TIMING_DIR)/timing_report.txt
 TIMING_LOG = $(TIMING_DIR)/timing_report.log
+TIMING_SCRIPT ?= scripts/timing_report.tcl
 
-.PHONY: timing-report
+.PHONY: timing-report timing-report-selftest
 timing-report:
 	@mkdir -p $(TIMING_DIR)
 	@echo "timing-report: $(TIMING_DATABASE) with $(TIMING_SDC), log in $(TIMING_LOG)"
 	@test -f $(TIMING_DATABASE) || { echo "timing-report: $(TIMING_DATABASE) is missing"; exit 1; }
 	@PLATFORM_DIR=$(CHECKS_PLATFORM) TIMING_DATABASE=$(TIMING_DATABASE) TIMING_SDC=$(TIMING_SDC) \
-	  TIMING_REPORT=$(TIMING_REPORT) laypnr -exit scripts/timing_report.tcl > $(TIMING_LOG) 2>&1; \
+	  TIMING_REPORT=$(TIMING_REPORT) laypnr -exit $(TIMING_SCRIPT) > $(TIMING_LOG) 2>&1; \
 	result=$$?; \
 	grep '^timing-report: ' $(TIMING_LOG) || tail -n 5 $(TIMING_LOG); \
 	if [ $$result -ne 0 ]; then echo "timing-report: exit $$result"; exit 1; fi; \
 	grep -q '^timing-report: report in ' $(TIMING_LOG) || { echo "timing-report: no report written"; exit 1; }
+
+# Self-test of the report on two damaged copies of its class table
+# One copy gives the merge's end points a unit pattern that matches no cell, so the merge
+# class gets no path. The other leaves the reporter queue out of the table, so its end
+# points are in no class. Each copy must stop on exactly that fault.
+TIMING_SELFTEST = $(TIMING_DIR)/selftest
+TIMING_EMPTY_MERGE_FAIL := class .edge-insertion loop in the merge. has no path for setup at SS
+TIMING_NO_REPORT_FAIL := setup at SS end point u_back_end\.u_report\.[^ ]+ is in class report, which the class table lacks
+
+# $(1): damaged copy, $(2): the only FAIL line that it may give
+define timing_selftest_case
+log=$(TIMING_SELFTEST)/$(1).log; \
+echo "timing-report-selftest: running $(1)"; \
+if $(MAKE) --no-print-directory timing-report TIMING_SCRIPT=$(TIMING_SELFTEST)/$(1).tcl \
+    TIMING_DIR=$(TIMING_SELFTEST)/$(1) > $$log 2>&1; then \
+  failed=$$((failed + 1)); echo "FAIL  $(1) passed, see $$log"; \
+elif [ $$(grep -c ': FAIL ' $$log) -eq 1 ] && grep -qE '^timing-report: FAIL $(2)$$' $$log; then \
+  echo "PASS  $(1) stopped on the damage"; grep ': FAIL ' $$log; \
+else \
+  failed=$$((failed + 1)); echo "FAIL  $(1) stopped for another reason, see $$log"; grep ': FAIL ' $$log; \
+fi;
+endef
+
+timing-report-selftest: timing-report
+	@mkdir -p $(TIMING_SELFTEST)
+	@echo "timing-report-selftest: copy with the merge's end pattern matching no cell"
+	@sed 's/string match u_front_end\.u_edge_merge\.\* \$$cell_name/string match no_such_unit.* $$cell_name/' \
+	  $(TIMING_SCRIPT) > $(TIMING_SELFTEST)/empty_merge.tcl
+	@! cmp -s $(TIMING_SCRIPT) $(TIMING_SELFTEST)/empty_merge.tcl
+	@echo "timing-report-selftest: copy with the reporter queue left out of the class table"
+	@sed '/^  report  *"reporter queue"$$/d' $(TIMING_SCRIPT) > $(TIMING_SELFTEST)/no_report.tcl
+	@! cmp -s $(TIMING_SCRIPT) $(TIMING_SELFTEST)/no_report.tcl
+	@failed=0; \
+	$(call timing_selftest_case,empty_merge,$(TIMING_EMPTY_MERGE_FAIL)) \
+	$(call timing_selftest_case,no_report,$(TIMING_NO_REPORT_FAIL)) \
+	test $$failed -eq 0 && echo "timing-report-selftest: the report passes, and each damaged copy stops on its fault"

@@ -3,7 +3,7 @@
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN ?= signoff run
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/mrc_1200
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(LEVEL)
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff/logs
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_BUILD_STEPS ?= synth place stitch cts route eco final gds
@@ -50,7 +50,7 @@ endef
 signoff: SHELL := /bin/bash
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@{ echo "make signoff at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes'), LANES=$(LANES)"; \
+	@{ echo "make signoff at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes'), $(LEVEL), LANES=$(LANES)"; \
 	   echo "started $$(date '+%F %T')"; } > $(SIGNOFF_SUMMARY)
 	@failed=0; built=yes; \
 	for step in $(SIGNOFF_BUILD_STEPS); do \

@@ -1,6 +1,6 @@
 # Testbench runs in Verilator (bench) and in Poppy (sim)
 
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD_DIR)/bench
 BENCH_JOBS := 4
 BENCH_TOP := mrc_tb
 BENCH_RUNS := tb/runs.txt
@@ -57,7 +57,8 @@ $(BENCH_DIR)/logs:
 	mkdir -p $@
 
 bench-build: | $(BENCH_DIR)/logs
-	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) > $(BENCH_FILE_LIST)
+	printf '%s\n' +define+MRC_LANES=$(LANES) $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) \
+	  > $(BENCH_FILE_LIST)
 	verilator --binary --timing -j $(BENCH_JOBS) --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps -Mdir $(BENCH_DIR)/verilator -f $(BENCH_FILE_LIST) \
 	  > $(BENCH_DIR)/logs/verilator-build.log 2>&1 \
@@ -68,6 +69,7 @@ bench: bench-build
 
 # Poppy compiles and runs in one call; its cache keeps the build between runs
 sim: | $(BENCH_DIR)/logs
-	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) > $(BENCH_FILE_LIST)
+	printf '%s\n' +define+MRC_LANES=$(LANES) $(BENCH_MODELS) $(BENCH_DESIGN) $(BENCH_ASSERTIONS) $(BENCH_TB) \
+	  > $(BENCH_FILE_LIST)
 	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --threads 1 --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy-cache --seed $${seed:-1})

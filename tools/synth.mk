@@ -26,15 +26,15 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_RTL) tools/synth.tcl $(SYNTH_SDC) $(LIBERTY); \
-	   echo "LANES=$(LANES) effort=$(SYNTH_EFFORT)"; gatesyn --version; } > $@.new
+	   echo "LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS) effort=$(SYNTH_EFFORT)"; gatesyn --version; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(@D)
 	@rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)/stages
-	@echo "synth: LANES=$(LANES), $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@echo "synth: $(LEVEL), LANES=$(LANES), core period $(CORE_PERIOD_PS) ps, $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
 	@gatesyn tools/synth.tcl \
-	  threads=$(THREADS) lanes=$(LANES) effort=$(SYNTH_EFFORT) \
+	  threads=$(THREADS) lanes=$(LANES) period=$(CORE_PERIOD_PS) effort=$(SYNTH_EFFORT) \
 	  "liberty=$(LIBERTY)" "lef=$(LEF)" "files=$(SYNTH_RTL)" sdc=$(SYNTH_SDC) \
 	  stages=$(SYNTH_DIR)/stages reports=$(SYNTH_DIR) netlist=$@ \
 	  > $(SYNTH_DIR)/synth.log 2>&1 \

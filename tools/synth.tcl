@@ -27,7 +27,12 @@ read_rtl -top mrc -parameter LANES=$setting(lanes) {*}$setting(files)
 link_design
 
 # Read the functional constraints
+# An SDC line that fails is only a warning here, so the core period is checked against the level's.
 read_sdc -read_dir /opt/signoff $setting(sdc)
+set core_period [get_property [get_clocks core_clk] period]
+if {abs($core_period - $setting(period)) > 0.5} {
+  error "core_clk has a period of $core_period ps in $setting(sdc), not the level's $setting(period) ps"
+}
 
 # Keep the instantiated clock gates
 set clock_gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L"]

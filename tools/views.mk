@@ -7,7 +7,7 @@ VIEWS_STAMPS = $(VIEWS_DIR)/stamps
 VIEWS_MODES := func shift
 VIEWS_CORNERS := ss tt ff
 MODEL_CORNERS := ss ff
-COMMITTED_VIEWS := views/mrc.lef $(foreach corner,$(MODEL_CORNERS),views/mrc_$(corner).lib) views/mrc_spares.csv
+COMMITTED_VIEWS := $(addprefix $(VIEWS_COMMITTED_DIR)/,mrc.lef $(foreach corner,$(MODEL_CORNERS),mrc_$(corner).lib) mrc_spares.csv)
 
 VIEWS_DATABASE = $(addprefix $(VIEWS_RESULTS)/6_final.,def odb v gds)
 VIEWS_FILES = $(VIEWS_DIR)/mrc.gds $(VIEWS_DIR)/mrc.v $(VIEWS_DIR)/mrc_scan.chains $(VIEWS_DIR)/mrc.lef \
@@ -138,7 +138,7 @@ $(foreach corner,$(MODEL_CORNERS),$(eval $(call views_model_rules,$(corner))))
 # Copy the small text views into views/, where sign-off compares them with each build
 views-update: $(VIEWS_DIR)/mrc.lef $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/mrc_$(corner).lib) \
   $(VIEWS_DIR)/mrc_spares.csv
-	@mkdir -p views
+	@mkdir -p $(VIEWS_COMMITTED_DIR)
 	@for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$(basename $$view) $$view; echo "views-update: $$view"; done
 
 # The LEF abstract against the final DEF and the specification's pin order
