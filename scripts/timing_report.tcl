@@ -1,7 +1,7 @@
 # Timing by path class
 
 set platform $::env(PLATFORM_DIR)
-set database build/flow/6_final.odb
+set database build/mrc_1200/flow/6_final.odb
 if {[info exists ::env(TIMING_DATABASE)] && $::env(TIMING_DATABASE) ne ""} {
   set database $::env(TIMING_DATABASE)
 }
@@ -9,7 +9,7 @@ set sdc_file constraints/mrc_func.sdc
 if {[info exists ::env(TIMING_SDC)] && $::env(TIMING_SDC) ne ""} {
   set sdc_file $::env(TIMING_SDC)
 }
-set report_file build/checks/timing/timing_report.txt
+set report_file build/mrc_1200/checks/timing/timing_report.txt
 if {[info exists ::env(TIMING_REPORT)] && $::env(TIMING_REPORT) ne ""} {
   set report_file $::env(TIMING_REPORT)
 }
@@ -33,7 +33,7 @@ foreach file [list $database $sdc_file] {
 file mkdir [file dirname $report_file]
 
 # Read the views at both corners, as the flow does
-source [file join [file dirname [info script]] .. flow kit_views.tcl]
+source flow/kit_views.tcl
 read_kit_views $platform {SS FF} {LVT SLVT}
 progress "reading $database"
 read_db $database
@@ -389,6 +389,9 @@ foreach {analysis delay scene} $analyses {
       set name [get_full_name $end_pin]
       set slack [get_property $path_end slack]
       set class [path_class $group $end_pin]
+      if {![dict exists $classes $class]} {
+        stop "[dict get $analysis_titles $analysis] end point $name is in class $class, which the class table lacks"
+      }
       if {![dict exists $worst $analysis $class] || $slack < [lindex [dict get $worst $analysis $class] 0]} {
         dict set worst $analysis $class [path_summary $path_end]
       }
