@@ -53,14 +53,14 @@ endif
 
 # Sign-off on the sources and on the placed design
 signoff-fast:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff/fast
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff/fast
 
 signoff-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD_DIR)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out $(BUILD_DIR)/signoff/mutants
 
 early:
 	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is missing, run make place first" >&2; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
 # Draw the routed block for the README
 layout-picture: $(FINAL_ODB)
@@ -69,6 +69,16 @@ layout-picture: $(FINAL_ODB)
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/picture/picture.log; exit 1; }
 	@echo "layout-picture: $(PICTURE_PNG) from $(LAYOUT_DEF)"
+
+# Map the placement's global-route demand over capacity for the run records
+CONGESTION_GUIDE := $(BUILD_DIR)/pnr/reports/3_route.guide
+CONGESTION_PNG := $(BUILD_DIR)/pnr/reports/3_congestion.png
+
+.PHONY: congestion-map
+congestion-map: $(PLACE_ODB)
+	python3 scripts/congestion_map.py --platform $(FLOW_HOME)/platforms/asap7 --def $(PLACED_DEF) \
+	  --guide $(CONGESTION_GUIDE) --png $(CONGESTION_PNG) > $(CONGESTION_PNG:.png=.txt) 2>&1; \
+	  status=$$?; cat $(CONGESTION_PNG:.png=.txt); exit $$status
 
 # Reference model and its generated cases
 CASE_GENERATOR := tests/cases/gen_cases.py

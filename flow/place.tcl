@@ -94,4 +94,4 @@ write_verilog -remove_cells {TAPCELL*} $results/3_place.v
 # Nets above 500 pins are left out: the clocks get their trees later, and the scan tie
 # gives way to the chains.
 global_route -allow_congestion -verbose -skip_large_fanout_nets 500 \
-  -congestion_report_file $reports/3_congestion.rpt
+  -congestion_report_file $reports/3_congestion.rpt -guide_file $reports/3_route.guide

@@ -79,14 +79,19 @@ if {[info exists ::env(NET_LAYER_COMMAND)] && $::env(NET_LAYER_COMMAND) ne ""} {
   puts "route: [llength $trunk_nets] core clock trunk nets, held to M6 and M7 by the global routes alone"
 }
 
-# Keep a fifth of M2 to M5 for the detailed router
+# Keep a fifth of M2, M3 and M5 and a sixth of M4 for the detailed router
 # The kit's quarter left one to four gcell edges over the derated capacity at the
 # islands' macro pin columns, where the pair's shared write data run the island's height,
 # always with free tracks, while the detailed router closed every trial with no violation.
+# A fifth on M4 still left one edge a track over there, in both parts, where the read
+# data leave their M4 pins beside the write data. A lower share in a strip along the
+# pin edges only moved the overflow to the strip's boundary, so M4 keeps a sixth.
 # M6 and M7 keep nothing back: their reserved tracks are obstructed already, they carry
 # no pin access, and a quarter on top of the obstructions counted the reservation twice,
 # which left 33 gcell edges over capacity at the islands' macro edges.
-set_global_routing_layer_adjustment M2-M5 0.20
+set_global_routing_layer_adjustment M2-M3 0.20
+set_global_routing_layer_adjustment M4 0.166
+set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.0
 
 # Check that the reserved tracks are still obstructed
