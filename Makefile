@@ -108,7 +108,7 @@ design-update:
 # Continuous integration: every step runs, and the summary counts them
 # Steps on the sources alone run once; the steps of each level run for both levels side
 # by side, each on half the threads, with its lines marked by its level.
-SOURCE_STEPS := model-test frame-bench
+SOURCE_STEPS := model-test frame-bench frame-bench-sim frame-bench-port
 LEVEL_STEPS := design-check xcheck bench signoff-fast signoff-mutants place equiv early floorplan-check \
   check-floorplan-selftest
 TEST_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
