@@ -335,8 +335,14 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_nets [get_nets [dict keys $sram_nets]]
+
+# Keep hold repair from sizing the input port buffers
+source [file dirname [info script]]/port_buffers.tcl
+set port_buffers [input_port_buffers]
 set_dont_touch $sram_nets
-repair_timing -hold -hold_margin 5
+set_dont_touch $port_buffers
+repair_timing -hold -hold_margin 5 -setup_margin 60
+unset_dont_touch $port_buffers
 unset_dont_touch $sram_nets
 puts "cts: [llength $sram_nets] nets into the SRAMs left to the routing stage's hold mend"
 

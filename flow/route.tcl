@@ -278,7 +278,11 @@ unset_dont_use {HB*_ASAP7_75t_L}
 # The SRAM inputs get 14 ps here, so that the routed mend below, which puts its cells at
 # the macro pins, finds few of them short.
 mend_sram_hold 14.0
+source $flow_dir/port_buffers.tcl
+set port_buffers [input_port_buffers]
+set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 0 -hold_missed_only
+unset_dont_touch $port_buffers
 detailed_placement
 check_placement -verbose -report_file_name $reports/6_check_placement.rpt
 if {[file exists $reports/6_check_placement.rpt] && [file size $reports/6_check_placement.rpt] > 0} {
@@ -329,7 +333,10 @@ if {$trimmed == 0 && [sta::worst_slack -min] >= $routed_hold_margin} {
   # Sign-off's timer read the SRAM inputs about 4 ps short of this session at FF
   # (6.8 ps where the session read 11), so they are brought to 15 ps at their flops first.
   mend_sram_hold 15.0
+  set port_buffers [input_port_buffers]
+  set_dont_touch $port_buffers
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+  unset_dont_touch $port_buffers
   detailed_placement
   check_placement -verbose -report_file_name $reports/6_check_placement.rpt
   if {[file exists $reports/6_check_placement.rpt] && [file size $reports/6_check_placement.rpt] > 0} {
