@@ -66,7 +66,7 @@ $(STITCH_ODB): $(ROUTE_STAMPS)/stitch.sha256
 	@grep -E "^scan stitch:" $(ROUTE_LOGS)/stitch.log
 
 $(ROUTE_STAMPS)/cts.sha256: $(STITCH_ODB) FORCE
-	$(call pnr_stamp,$@,$(STITCH_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/cts.tcl)
+	$(call pnr_stamp,$@,$(STITCH_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/port_buffers.tcl flow/cts.tcl)
 
 $(CTS_ODB): $(ROUTE_STAMPS)/cts.sha256
 	@rm -f $@
@@ -74,7 +74,7 @@ $(CTS_ODB): $(ROUTE_STAMPS)/cts.sha256
 	@grep -E "^cts:" $(ROUTE_LOGS)/cts.log
 
 $(ROUTE_STAMPS)/route.sha256: $(CTS_ODB) FORCE
-	$(call pnr_stamp,$@,$(CTS_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/route.tcl tools/route.mk)
+	$(call pnr_stamp,$@,$(CTS_ODB) $(ROUTE_SDC) flow/rules.tcl flow/kit_views.tcl flow/corners.tcl flow/port_buffers.tcl flow/route.tcl tools/route.mk)
 
 $(ROUTE_ODB): $(ROUTE_STAMPS)/route.sha256
 	@rm -f $@
