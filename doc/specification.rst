@@ -40,9 +40,9 @@ one word a cycle.
        a frame.
      - Two-deep figure slice
    * - ``mrc_edge_table``
-     - Circular queue of edges in top-row order in the 256x64 SRAM, with one
-       marker entry for each end-of-frame word
-     - Read and write pointers, two look-ahead registers
+     - Circular queue of edges in top-row order in the 256x64 SRAM, with the
+       end-of-frame markers in a queue of their own beside it
+     - Write and read counts, four look-ahead registers, 16 marker places
    * - ``mrc_edge_merge``
      - Active-edge list of 32 entries sorted by a 16-bit key. Retires,
        advances, sorts and inserts once a row, and takes a snapshot.
@@ -143,20 +143,39 @@ Edge-table port
 ~~~~~~~~~~~~~~~
 
 The edge table has a single port. Each figure costs two writes and each edge
-one read, and each end-of-frame marker one write and one read. The worst
-legal row is again 16 one-row figures a row, which needs 32 writes and 32
-reads, so 64 accesses. At 16 lanes the row has 128 cycles, and the port has
-64 to spare.
+one read. The worst legal row is 16 one-row figures a row, which needs 32
+writes and 32 reads, so 64 accesses. At 16 lanes the row has 128 cycles and
+the port has 64 to spare. At 32 lanes the row has 64 cycles, so the budget
+holds only if no entry is read twice and no read waits for the previous
+answer. Four look-ahead registers at the read side therefore hold the next
+edges, and reads are issued ahead into them while they have room. Reads come
+before writes at the port. The figure slice is two deep, so a figure can be
+taken every second cycle while reads go on.
 
-The port was built for the 64-cycle row at 32 lanes, where those 64 accesses
-leave no slack. The budget then holds only if no entry is read twice and no
-read waits for the previous answer. Two look-ahead registers at the read side
-therefore hold the next two edges, and reads are issued ahead into them. The
-figure slice is two deep, so a figure can be taken every second cycle while
-reads go on. At 32 lanes the port, not the merge, sets the front end's pace
-in this row, and the marker's two accesses make the back end wait two cycles
-once a frame where every row of the frame is saturated. Any slack elsewhere
-in the frame lets the run list absorb them.
+End-of-frame markers take no port cycle. A marker waits in a queue of 16
+places beside the memory, kept as the count of entries written before it,
+and it enters the look-ahead when the reads reach that count. It passes
+through the same two registers as an entry that bypasses the memory, so it
+lands in order behind every read in flight, and the port is free for a
+write in that cycle. An entry that arrives while the memory is empty, the
+look-ahead has room and no marker waits goes straight to the look-ahead
+through these registers. The counts of entries written and read wrap at 512,
+twice the depth, so a marker's place is never ambiguous with the memory
+full.
+
+A marker that finds all 16 places taken is written into the memory like an
+edge and costs a write and a read. With 16 markers waiting, the memory holds
+at least 15 whole frames in its 256 entries, so those frames average fewer
+than 18 edges and need fewer than 36 of the 64 port cycles a row, which
+leaves room for the two extra accesses.
+
+The queue keeps the port's budget by construction. Before it, each marker
+took a write and a read, 66 accesses for a saturated one-row frame, but the
+frame-rate bench shows that this did not slow the rows: the reads keep
+priority, so the writes fell behind by two entries a frame until the memory
+ran empty, and from then on part of each frame took the bypass. With the
+bypass closed, the same frames gave 66-cycle rows at frame boundaries on the
+old table and 64-cycle rows with the queue (run ``frame-port``).
 
 Frames
 ~~~~~~
