@@ -48,3 +48,17 @@ grade-2,2026-12-21,routed database of grade-1 with spare flops off leaves under 
 grade-3,2026-12-21,grade-2 with the SRAM inputs mended to 15 ps at their flops,final and signoff slack,38.4,0.0,9.1,0,0 router markers,,,62614,29_speed_grade.rst
 grade-record,2026-12-21,build of cce5caf (grade-3's layout),signoff pass and every project check (recorded),38.4,0.0,9.1,0,0 (80 of 400 windows),20350,57.3,62614,30_release_2_0.rst
 release-5,2026-12-21,clean checkout of f888cac at 16 lanes,signoff pass and release pass,38.4,0.0,9.1,0,0 (80 of 400 windows),20350,57.3,62614,30_release_2_0.rst
+frame-port,2026-12-21,RTL of 2a51bb8 at 32 lanes with the edge table of 85825aa and of 9a6bdc2,frame-rate bench with and without the bypass,,,,,,,,,31_edge_table_markers.rst
+l32-place-1,2026-12-21,synthesis of 9a6bdc2 at 32 lanes and 1000 ps (64635 cells),place,84.6,0.0,13.1,15,not routed,22054,57,72591,32_derivative_floorplan.rst
+l32-route-1,2026-12-21,synthesis of 9a6bdc2 at 32 lanes and 1000 ps (64635 cells),route,84.3,0.0,10.9,0,0,,,75349,32_derivative_floorplan.rst
+l16-route-1,2026-12-21,synthesis of 9a6bdc2 at 16 lanes and 833 ps (54074 cells),route stopped on overflow,,,,1,not routed,,,,33_routing_and_hold.rst
+strip-1,2026-12-21,16 lanes (54074 cells) with a tenth of M4 held back 1.2 um along the state macros' pin edges,route,9.7,0.0,11.1,0,0,,,64204,33_routing_and_hold.rst
+strip-1,2026-12-21,32 lanes (64635 cells) with a tenth of M4 held back 1.2 um along the state macros' pin edges,route stopped on overflow,,,,1,not routed,,,,33_routing_and_hold.rst
+strip-2,2026-12-21,16 lanes (54074 cells) with a tenth of M4 held back 4.32 um along the state macros' pin edges,route stopped on overflow,,,,2,not routed,,,,33_routing_and_hold.rst
+strip-2,2026-12-21,32 lanes (64635 cells) with a tenth of M4 held back 4.32 um along the state macros' pin edges,route stopped on overflow,,,,91,not routed,,,,33_routing_and_hold.rst
+m4-sixth,2026-12-21,16 lanes (54074 cells) with a sixth of M4 held back,route,8.3,0.0,11.1,0,0,,,,33_routing_and_hold.rst
+m4-sixth,2026-12-21,32 lanes (64635 cells) with a sixth of M4 held back,route,84.7,0.0,10.2,0,0,,,,33_routing_and_hold.rst
+hold-margin,2026-12-21,16 lanes with the clock-tree hold repair keeping 60 ps of setup,final (timing report),12.5,0.0,11.1,0,0,,,,33_routing_and_hold.rst
+eco-floor,2026-12-21,16 lanes with the port buffers kept in the clock-tree stage and the ECO guard at the leaf floor,final (timing report),12.9,0.0,11.0,0,0,,,,33_routing_and_hold.rst
+port-buffers,2026-12-21,16 lanes with the port buffers kept in every hold repair,final,40.0,0.0,11.0,0,0,,,64194,33_routing_and_hold.rst
+port-buffers,2026-12-21,32 lanes with the port buffers kept in every hold repair,final,83.5,0.0,10.4,0,0,,,75343,33_routing_and_hold.rst
