@@ -83,9 +83,9 @@ if {[info exists ::env(NET_LAYER_COMMAND)] && $::env(NET_LAYER_COMMAND) ne ""} {
 # The kit's quarter left one to four gcell edges over the derated capacity at the
 # islands' macro pin columns, where the pair's shared write data run the island's height,
 # always with free tracks, while the detailed router closed every trial with no violation.
-# A fifth on M4 still left one edge a track over there, in both parts, where the read
-# data leave their M4 pins beside the write data. A lower share in a strip along the
-# pin edges only moved the overflow to the strip's boundary, so M4 keeps a sixth.
+# A fifth on M4 still left one edge a track over there on the 16-lane part, where the
+# read data leave their M4 pins beside the write data. A lower share in a strip along
+# the pin edges only moved the overflow to the strip's boundary, so M4 keeps a sixth.
 # M6 and M7 keep nothing back: their reserved tracks are obstructed already, they carry
 # no pin access, and a quarter on top of the obstructions counted the reservation twice,
 # which left 33 gcell edges over capacity at the islands' macro edges.
