@@ -311,3 +311,120 @@ drop scales with the clock by at most a fifth, so the 1.0 GHz grade's 1.59 %
 on VDD and 1.57 % on VSS become at most 1.91 % and 1.88 % against 3 %
 (estimates). The first-record latency (4 of 11 cycles) and the row time
 (128 cycles, 106.6 ns) are counted in cycles.
+
+32-lane part
+------------
+
+The plan of the 32-lane part (level ``mrc_l32``, with ``LANES`` at 32,
+``core_clk`` at 1,000 ps and a row every 64 cycles, and release 1.2's
+function, pins and pin order on an outline of its own) was reviewed in the
+same way. Its cases were worked against the requirements, the Specification,
+the RTL, the part's limits and the run records of the 32-lane trial. The
+last column names the test or run that covers each finding, and what it
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 29 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One-row frames of 16 one-row figures each (32 active edges, legal)
+       with the source ahead. Each frame puts 32 edges and its end-of-frame
+       marker through the single edge-table port, 66 port cycles for a
+       64-cycle row. The top bench measures row time only between rows of
+       one frame, so it cannot see a loss.
+     - serious
+     - The case did not occur on the earlier RTL. The reads keep priority,
+       so the writes fall behind by two entries a frame until the table
+       runs empty, and from then on entries take the bypass, which keeps
+       64.00 cycles a row. The marker queue of 16 places (commit 9a6bdc2)
+       was built anyway, so that the port carries saturated frames by
+       itself. It is shared RTL, so the 16-lane grade is rebuilt as
+       release 2.1.
+     - The frame-rate bench at 32 lanes in both simulators (``make
+       frame-bench``, ``make frame-bench-sim``), 64.00 cycles a row in every
+       case. Run ``frame-port``: the table before the queue keeps 64.00, the
+       same table with its bypass closed gives 66-cycle rows at frame
+       boundaries and fails, and the current table with its bypass closed
+       keeps 64.
+   * - D2
+     - ``cells`` is the planned count, and sign-off's size check allows 1.5
+       times it, so a setting of 135,000 would have been a ceiling of
+       202,500.
+     - serious
+     - ``cells`` is 90,000 in the 32-lane limits, a ceiling of 135,000,
+       twice the 32-lane estimate. The 16-lane grade's 100,000 gives a
+       ceiling of 150,000, looser than intended, and stays as released.
+     - Sign-off's size check at ``mrc_l32``, which passes with 64,515
+       cells, buffers and ties aside, against the ceiling of 135,000 (run
+       ``l32-record``)
+   * - D3
+     - The 32-lane outline has no goal in the limits, and a core fixed at
+       the first synthesis tolerates only about 3.9 % of cell-area drift at
+       52 ± 1 %, while the trial netlists moved 3.8 % in a day.
+     - serious
+     - The outline is sized from the netlist after the last RTL change and
+       held fixed by the floorplan script at 116 by 72 steps, as the
+       Specification derives in section Floorplan. A die-area goal follows
+       for later work on the part.
+     - The floorplan check and the utilization check at ``mrc_l32``:
+       starting utilization 52.20 %, core 1.611:1 (runs ``l32-place-1`` and
+       ``l32-record``)
+   * - D4
+     - CI must run the flow through global placement, equivalence of its
+       netlist, ``signoff run --early`` and the floorplan and scan check at
+       every level. A plan that named only the 32-lane bench would leave the
+       part's flow out of CI, and running both levels in series passes 20
+       minutes.
+     - serious
+     - ``make test`` runs the steps on the sources alone once, and the steps
+       of each level for both levels side by side, each on half of CI's 14
+       threads.
+     - CI's own log at the release commit, which records the time
+   * - D5
+     - The locked bench expects the first record exactly 4 cycles after its
+       pixel word, so an extra reporter stage for the 128 flags a word at 32
+       lanes fails every run with ``vio_ready`` high, although 11 cycles are
+       allowed.
+     - serious
+     - No reporter stage is added, and timing is met inside the stages
+     - The locked bench at 32 lanes: ``bench_record_latency_cycles`` 4 and
+       ``bench_row_cycles`` 64 in both simulators and in the sign-off record
+       (run ``l32-record``)
+   * - D6
+     - The plan named three front-end macros (there are two), allowed more
+       than 16 scan chains (the locked benches fix ``scan_in`` and
+       ``scan_out`` at 16 bits), and listed the west pins in another order
+       than release 2.0's.
+     - minor
+     - Two front-end macros, 16 chains, and release 2.0's pin order on both
+       edges
+     - The LEF check of the 32-lane part: 14 items pass, with the south pins
+       from ``fig_data[0]`` to ``vio_ready`` from the west and the west pins
+       from ``scan_in[0]`` to ``ahb_hresp`` from the south (run
+       ``l32-record``)
+   * - D7
+     - The plan read the 32-lane trial's first global route (33 gcell edges
+       over) and hold (-29 ps) as floorplan problems. The run records trace
+       them to reserved tracks counted twice and to constraints read before
+       parasitics, both fixed in the flow. The grid, spares and decoupling
+       fill have changed since.
+     - minor
+     - The first 32-lane global route is judged afresh, M6 at the islands'
+       pin edges first.
+     - Run ``l32-place-1``: 15 gcell edges one track over on M6, all at the
+       islands' pin edges, in the placement's global route, with its
+       congestion map. Run ``l32-route-1``: no overflow and no router
+       violation with M4 keeping a fifth, hold 25.8 ps at SS and 10.9 ps at
+       FF. Run ``m4-sixth``: both parts clean with M4 keeping a sixth, after
+       the 16-lane part left one M4 edge a track over.
+
+The review also checked and found sound the timing at 1,000 ps, the bench's
+figure names (``row_cycles``, ``record_latency_cycles``, ``lanes``), the IR
+drop at 1.0 GHz, the SLVT share, the skew and the scan flush length of about
+1,130 flops a chain.

@@ -6,14 +6,32 @@ checks every horizontal, vertical and diagonal run of fill and of gap against
 the minimum width and space that you program. You send figures on a 128-bit
 stream, and the block returns a 64-bit record for every run that is too short.
 Rules, pixel scale and counters are reached through a 32-bit AHB-Lite slave.
-The two streams run on ``core_clk`` (1.2 GHz in release 2.0, 1.0 GHz in the
-releases before it). The slave runs on ``ahb_hclk``
+The two streams run on ``core_clk``. The slave runs on ``ahb_hclk``
 (250 MHz), which is asynchronous to the core.
 
-The back end handles ``LANES`` pixels a cycle. ``LANES`` is 16 in this design,
-and 32 is the only other legal value. Figures in this document are for 16
-lanes unless they are marked as 32-lane figures, and every rule holds at
-either value.
+The back end handles ``LANES`` pixels a cycle. The parts have the same ports
+and rules, and differ only in ``LANES`` and the core clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - ``LANES``
+     - ``core_clk``
+   * - 1.2 GHz grade (releases 2.0 and 2.1)
+     - 16
+     - 1.2 GHz
+   * - 32-lane part (release 3.0)
+     - 32
+     - 1.0 GHz
+   * - 1.0 GHz grade (releases 1.0 to 1.2)
+     - 16
+     - 1.0 GHz
+
+16 and 32 are the only legal values of ``LANES``. Figures in this document
+are for 16 lanes unless they are marked as 32-lane figures, and every rule
+holds at either value.
 
 Ports
 -----
@@ -31,7 +49,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.2 GHz (1.0 GHz before release 2.0)
+     - Core clock, 1.2 GHz at 16 lanes and 1.0 GHz at 32 lanes (1.0 GHz
+       before release 2.0)
    * - ``core_rst_n``
      - in
      - 1
@@ -374,8 +393,8 @@ Throughput and latency
 ----------------------
 
 Row time is the difference between the stamps of word 0 of two consecutive
-rows. It is exactly 2,048/``LANES`` cycles (128 at 16 lanes) while all of
-these hold:
+rows. It is exactly 2,048/``LANES`` cycles (128 at 16 lanes, 64 at 32 lanes)
+while all of these hold:
 
 * the figure source offers a word whenever ``fig_ready`` is high
 * no row has more than 32 active edges, so no figure is dropped
@@ -450,9 +469,8 @@ bits included.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0001_0110
+     - 0x0001_0110 at 16 lanes, 0x0001_0120 at 32 lanes
      - [31:16] version 0x0001, [15:8] metal revision 0x01, [7:0] ``LANES``
-       (16, or 0x20 at 32 lanes)
    * - 0x004
      - ``CONTROL``
      - RW, W1
@@ -571,9 +589,11 @@ bits included.
 
 The metal revision in ``ID[15:8]`` counts the metal-only revisions of the
 1.0 GHz layout. It is 0 in releases 1.0 and 1.1 and 1 from release 1.2, and
-the version in ``ID[31:16]`` does not change with it. Release 2.0, the 1.2 GHz
-grade built from new base layers, keeps release 1.2's value, so ``ID`` reads
-the same in both grades and the part's marking tells them apart.
+the version in ``ID[31:16]`` does not change with it. Releases 2.0 and 2.1,
+the 1.2 GHz grade built from new base layers, keep release 1.2's value, so
+``ID`` reads the same in both 16-lane grades and the part's marking tells
+them apart. The 32-lane part of release 3.0 carries the same version and
+metal revision, and its ``ID`` differs only in ``LANES``.
 
 A write to ``FRAME_ROWS`` takes bits [12:0] and clamps them to 1 to 4,096, so
 0 is stored as 1. The seven counters at 0x080 to 0x098 are 32 bits wide, wrap,

@@ -6,16 +6,45 @@ processor. It takes the fractured trapezoids of a photomask database, renders
 them into rows of 2,048 pixels and measures every horizontal, vertical and
 diagonal run of fill and gap. A run shorter than the programmed minimum width
 or space leaves the block as a 64-bit violation record. The block is closed
-flat on ASAP7 with eight SRAM macros, and it is sized for about 50,000 placed
-instances.
+flat on ASAP7 with eight SRAM macros.
 
-This document describes release 2.0, the 1.2 GHz speed grade, whose core
-clock has a period of 833 ps at SS, 0.63 V and 100 C with 5 % OCV. It keeps
-the function, outline, pins and pin order of release 1.2, the last release of
-the 1.0 GHz grade, so it drops into the same slot of the engine's floorplan,
-but it is built from new base layers. What you see at the ports and
-registers, with every format and rule that the testbench checks, is in the
-Interface document. This document says how the block is built to meet it.
+This document covers two parts that are built from the same sources and
+scripts. Release 2.1 is the 1.2 GHz speed grade with 16 lanes. It keeps the
+function, outline, pins and pin order of release 2.0 and of release 1.2, the
+last release of the 1.0 GHz grade, so it drops into the same slot of the
+engine's floorplan. It is rebuilt because the edge table, which both parts
+share, changed for the 32-lane part (see `Edge-table port`_). Release 3.0 is
+the 32-lane part at 1.0 GHz, which renders a row in half the cycles. It has
+the same function, pins and pin order on an outline of its own. The make
+variable ``LEVEL`` selects the part, and the level fixes everything that
+differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - Level (``LEVEL``, sign-off configuration)
+     - ``mrc_1200``
+     - ``mrc_l32``
+   * - ``LANES`` (define ``MRC_LANES``)
+     - 16
+     - 32
+   * - ``core_clk`` period at SS, 0.63 V, 100 C with 5 % OCV
+     - 833 ps
+     - 1,000 ps
+   * - Row time
+     - 128 cycles, 106.6 ns
+     - 64 cycles, 64.0 ns
+   * - Outline
+     - Release 1.2's, held for the engine's slot
+     - Its own, sized from its netlist (see `Floorplan`_)
+
+What you see at the ports and registers, with every format and rule that the
+testbench checks, is in the Interface document. This document says how the
+block is built to meet it.
 
 Data path
 ---------
@@ -400,17 +429,17 @@ from the pin drives that register's load and the queues' pops directly,
 because a registered copy would lose one record when backpressure starts and
 repeat one when it ends. Both queues count a pop in their occupancy one cycle
 later, so the pin drives only the read pointers, a few flags and the output
-register's clock gate. That path has 833 - 400 - 30 = 403 ps from the mean
-clock arrival for the pin buffer, this logic and the setup of the registers
+register's clock gate. That path has the stream input budget of the
+`Timing plan`_ for the pin buffer, this logic and the setup of the registers
 it ends on. The stall counter uses a registered copy.
 
 The first record of a word leaves 4 cycles after its stamp (3.3 ns at
-833 ps), as the schedule under `Back end`_ shows, against the 11 cycles that
-the requirements allow. The bound is counted in cycles, so it holds at either
-speed grade.
-With ``vio_ready`` high the first-record queue holds at most one record,
-because at most one word arrives a cycle and a first record leaves every
-cycle, so the latency is 4 at any record rate. Dense records delay the
+833 ps, 4.0 ns at 1,000 ps), as the schedule under `Back end`_ shows, against
+the 11 cycles that the requirements allow. The bound is counted in cycles, so
+it holds in both parts, and the 32-lane part adds no reporter stage for its
+128 flags a word. With ``vio_ready`` high the first-record queue holds at
+most one record, because at most one word arrives a cycle and a first record
+leaves every cycle, so the latency is 4 at any record rate. Dense records delay the
 launch of later words rather than the first records of words already
 stamped. First records that wait through backpressure leave ahead of later
 words' first records, so the bound is stated for ``vio_ready`` held high.
@@ -457,9 +486,10 @@ write changes no register without further logic, and an unmapped offset
 reads 0. ``ahb_hreadyout`` and ``ahb_hresp`` therefore leave
 from flops through one gate, and their timing arcs run from ``ahb_hclk``.
 
-``ID[15:8]`` holds the metal revision 0x01 as a constant, so ``ID`` reads
-0x0001_0110 in release 1.2 and in release 2.0. Software cannot tell the two
-speed grades apart, and the grade is given by the part's marking.
+``ID[15:8]`` holds the metal revision 0x01 as a constant, and ``ID[7:0]``
+holds ``LANES``. Software can therefore tell the 32-lane part from the
+16-lane grades, but not the 1.0 GHz grade from the 1.2 GHz grade, which the
+part's marking tells apart. The Interface document gives each part's value.
 
 Clocks, resets and crossings
 ----------------------------
@@ -472,7 +502,7 @@ Clocks, resets and crossings
      - Frequency
      - Use
    * - ``core_clk``
-     - 1.2 GHz (833 ps)
+     - 1.2 GHz (833 ps) at 16 lanes, 1.0 GHz (1,000 ps) at 32 lanes
      - Everything but the AHB slave and its register file
    * - ``ahb_hclk``
      - 250 MHz
@@ -525,7 +555,7 @@ core then treats a request that is still high as rising. The AHB side waits
 for an acknowledge left over from before its own reset to fall.
 
 The clocks are asynchronous, so no path between them has a hold check, and
-every path from one clock to the other is bounded to one core period, 833 ps,
+every path from one clock to the other is bounded to one core period,
 measured without clock latency, in both modes. Each such path ends on a
 synchronizer's first flop or on a holding register that loads only while the
 data is held stable under a high request or acknowledge. The receiving side
@@ -534,11 +564,11 @@ receiving clock, at least one full period after it was first sampled, and
 the data left its register no later than the request. Bounding the data to
 one core period therefore makes it settle in time for the faster receiver,
 the core, and the fabric with its 4 ns period has far more time than it
-needs. The bound follows the core period, and it was 1,000 ps in the 1.0 GHz
-grade.
+needs. The bound follows the core period, which the constraints read from
+the level (see `Timing plan`_).
 
-The core reset input is bounded from its port to one core period, 833 ps, in
-the same way. It asserts asynchronously and its release passes the two-flop
+The core reset input is bounded from its port to one core period in the
+same way. It asserts asynchronously and its release passes the two-flop
 synchronizer, so only its wire and buffers need a bound, and it has no hold
 or removal check.
 
@@ -578,85 +608,109 @@ Floorplan
 
 The die is a rectangle of aspect 1.6:1 with its long edge south. Its core
 follows from a starting utilization of 52 %, counted as cells and macros over
-the core area, as sign-off counts it.
+the core area, as sign-off counts it. The core's width and height are whole
+multiples of 2.16 um, which is a multiple of the row height, the site width
+and the M4 pitch, so that macros snapped to it keep their pins on track. The
+die adds 2.16 um on each side for the pins.
+
+Outline
+~~~~~~~
+
+Each part's outline was sized once from its netlist, and the floorplan script
+now holds it fixed as a number of 2.16 um steps across and up, which the level
+sets (``CORE_STEPS``). A netlist of another size moves the starting
+utilization instead, and the floorplan check holds that to 52 ± 1 %.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
    * - Item
-     - Size
-     - Area (um2)
-   * - fakeram7_64x256, six
-     - 33.25 x 46.8 um
-     - 9,337
-   * - fakeram_256x64, one
-     - 16.72 x 42.0 um
-     - 702
-   * - fakeram7_256x32, one
-     - 8.36 x 42.0 um
-     - 351
-   * - Standard cells (estimate, about 50,000 instances)
-     -
-     - 6,600
-   * - Cells and macros
-     -
-     - 17,000
-   * - Core at 52 %, on the 2.16 um grid
-     - 228.96 x 142.56 um
-     - 32,640
-   * - Die, with 2.16 um on each side for the pins
-     - 233.28 x 146.88 um
-     -
+     - 16 lanes (release 2.1)
+     - 32 lanes (release 3.0)
+   * - Macros by their LEF sizes: six fakeram7_64x256 (33.25 x 46.8 um),
+       one fakeram_256x64 (16.72 x 42.0 um), one fakeram7_256x32
+       (8.36 x 42.0 um)
+     - 10,390.0 um2
+     - 10,390.0 um2
+   * - Standard cells of the current netlist
+     - 8,388.8 um2
+     - 9,949.2 um2
+   * - Core steps of 2.16 um (``CORE_STEPS``)
+     - 111 by 69
+     - 116 by 72
+   * - Core
+     - 239.76 x 149.04 um, 1.609:1
+     - 250.56 x 155.52 um, 1.611:1
+   * - Die
+     - 244.08 x 153.36 um
+     - 254.88 x 159.84 um
+   * - Starting utilization
+     - 52.55 %
+     - 52.20 %
+   * - Standard cells that keep 52 ± 1 %
+     - 7,834 to 8,549 um2
+     - 9,483 to 10,263 um2
+   * - Run
+     - ``port-buffers``
+     - ``l32-place-1``
 
-The core's width and height are whole multiples of 2.16 um, which is a
-multiple of the row height, the site width and the M4 pitch, so that macros
-snapped to it keep their pins on track. The floorplan script recomputes the
-core from the synthesized cell area, so the sizes in the table are the plan's
-estimates. At 32 lanes the netlist of 67,189 cells gave a core of 250.56 x
-157.68 um at 51.95 % (run rtl-6 in the runs records). At 16 lanes the first
-placement gave a core of 239.76 x 149.04 um at 52.24 % and a die of 244.08 x
-153.36 um (run l16-1), and every release has kept that outline.
+The 32-lane outline was sized from the netlist of the RTL after its last
+change, 64,635 cells with 17,826 flops. Its 20,339.2 um2 of cells and macros
+need 39,114 um2 of core at 52 %, about 250.2 x 156.4 um at 1.6:1. Of the
+grid sizes near that, 116 by 72 steps comes closest to 52 % with an aspect
+within 0.02 of 1.6 (115 by 72 would give 52.65 % and 116 by 73 51.48 %). The
+first 32-lane netlist, 67,189 cells, had given 116 by 73 steps, 250.56 x
+157.68 um (run ``rtl-6``). The fixed outline takes cell-area drift from
+-4.7 % to +3.2 % before the floorplan check fails. The 32-lane limits have no
+die-area goal, so the fixed steps and that check hold the outline.
 
-The 1.2 GHz grade keeps the same outline, so that it drops into the same slot
-of the engine's floorplan, and sign-off's outline goal holds the die area to
-37,300 to 37,500 um2. The floorplan script therefore holds the core to this
-outline, 111 by 69 steps of 2.16 um, instead of sizing it from the netlist,
-where only 8,110 to 8,325 um2 of standard cells would have given it. A
-netlist of another size moves the starting utilization instead, which the
-floorplan check holds to 52 ± 1 %, that is 7,834 to 8,549 um2 of cells with
-the 10,390 um2 of macros. The grade's netlist has 8,161.7 um2, 51.92 % (run
+The 16-lane grade keeps release 1.2's outline, and sign-off's outline goal
+holds its die area to 37,300 to 37,500 um2. Sized from the netlist by the
+same rule, the outline would follow only from 8,108 to 8,325 um2 of cells.
+The current netlist, with the edge table's marker queue, has 8,388.8 um2 and
+would have been given 111 by 70 steps. Held to the outline, it starts at
+52.55 % (run ``port-buffers``), against 51.92 % in release 2.0 (run
 ``grade-record``).
 
-The floorplan follows the data. The scan array is split by direction, not by
-lane. Each of the vertical, down-right and down-left directions is an island
-of its two 64x256 macros, stacked, pins facing west, with that direction's
-lane slices in a channel at their pin edge. The macro buses (about 1,100 pins
-an island) stay inside the island, and the diagonal links between
-neighbouring lanes are local. Only the pixel word, the source stall and the
-flags cross between islands. The three islands stand side by side along the
-north edge, west to east in the order vertical, down-right, down-left. The
-horizontal logic, the reporter and the stream logic lie in the band below
-them, so no macro sits on the crowded south edge.
+Along the data flow
+~~~~~~~~~~~~~~~~~~~
 
-The front end sits in a west column. The edge-table macro stands at the north
-end of the column against the west edge, and the run-list macro at the
-column's east side, facing the expander across the vertical island's channel.
-Both are mirrored (MY), so their pins face east, and the merge logic lies
-between them. Macros are placed only in R0 or MY so that their M4 pins keep
-their direction. Every macro has a halo of 2.16 um, and the rows between the
-two front-end macros are at least 14 um wide, because narrower rows beside a
-macro get no tap cells. The column is therefore 16.72 + 19.44 + 8.36, about
-44.6 um wide.
+The floorplan follows the data from the figure pins to the violation pins,
+and both parts use the same script with the same placement rules.
+
+The figure stream enters at the west end of the south edge. The front end
+(figure input, edge table, merge and span builder) sits in a west column
+above those pins. The edge-table macro stands at the north end of the column
+against the west edge, and the run-list macro on the column's east side,
+where it faces the expander across the vertical island's channel. Both are
+mirrored (MY), so their pins face east, and the merge logic lies between
+them. The rows between the two front-end macros are at least 14 um wide,
+because narrower rows beside a macro get no tap cells, so the column is
+16.72 + 19.44 + 8.36 = 44.55 um wide.
+
+The scan array is split by direction, not by lane. Each of the vertical,
+down-right and down-left directions is an island of its two 64x256 macros,
+stacked, pins facing west, with that direction's lane slices in a channel at
+their pin edge. The macro buses (about 1,100 pins an island) stay inside the
+island, and the diagonal links between neighbouring lanes are local. Only the
+pixel word, the source stall and the flags cross between islands. The three
+islands stand side by side along the north edge, west to east in the order
+vertical, down-right, down-left, so the pixel word runs east from the
+expander. The horizontal logic, the reporter and the stream logic lie in the
+band below them, and the violation pins follow the figure pins on the south
+edge, to their east, so no macro sits on the crowded south edge. Macros are
+placed only in R0 or MY so that their M4 pins keep their direction, and every
+macro has a halo of 2.16 um.
 
 ::
 
-    north                                            228.96 um
+    north
    +---+--+---+--------+------+--------+------+--------+------+
    |ET |  |RL | chan-  |  V0  | chan-  |  D0  | chan-  |  A0  |
    |   |  |   | nel V  |------| nel D  |------| nel A  |------|
    +---+  +---+        |  V1  |        |  D1  |        |  A1  |
-   | merge,   +--------+------+--------+------+--------+------+ 142.56 um
+   | merge,   +--------+------+--------+------+--------+------+
    | span,    |  expand, horizontal runs, reporter, stream logic |
    | regs     |                                                  |
    +----------+--------------------------------------------------+
@@ -666,43 +720,75 @@ macro get no tap cells. The column is therefore 16.72 + 19.44 + 8.36, about
 Island channel
 ~~~~~~~~~~~~~~
 
-The channel is sized by what it holds, here at 32 lanes, where the lane
-logic is twice as large as at 16. It holds about 1,000 padded scan flops
-(about 400 um2), hold buffers on the 528 macro inputs of the island (the
-macros need about 50 ps of hold against about 35 ps of clock-to-output at the
-fast corner) and the lane logic, so at least 660 um2 before routing. Because
-word ``w`` lives in macro ``w mod 2``, every lane also needs 16 wires to the
-far macro, so about 512 wires run along the channel past the near macro's
-pins. At 16 lanes the macro buses keep their 256 bits, so the same wires
-run past the near macro.
+The channel is sized by what it holds at 32 lanes, where the lane logic is
+twice as large as at 16. It holds about 1,000 padded scan flops (about
+400 um2), hold buffers on the 528 macro inputs of the island (the macros need
+about 50 ps of hold against about 35 ps of clock-to-output at the fast
+corner) and the lane logic, so at least 660 um2 before routing. Because word
+``w`` lives in macro ``w mod 2``, every lane also needs 16 wires to the far
+macro, so about 512 wires run along the channel past the near macro's pins.
+At 16 lanes the macro buses keep their 256 bits, so the same wires run past
+the near macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Channel width
      - 10 um
      - 20 um
+     - 35.37 um (32 lanes)
    * - Area along 93.6 um of island
      - 936 um2
      - 1,872 um2
+     - 3,311 um2
    * - Cell content over area
      - 70 %
      - 35 %
+     - 20 %
    * - Vertical tracks (M3 36 nm, M5 48 nm, M7 64 nm less a quarter)
      - 278 + 208 + 117 = 603
      - M5 and M7 alone, 416 + 234 = 650
+     - M5 and M7 alone, 736 + 414 = 1,150
    * - 512 wires over those tracks
      - 85 %
      - 79 %, with M3 left to the cells
+     - 45 %, with M3 left to the cells
 
 The channel must therefore be at least 20 um wide. The islands share what the
 west column and the six macros leave of the core width, and the floorplan
-script stops when a channel would be narrower than 20 um. With the estimated
-core that is (228.96 - 44.55 - 3 x 33.25) / 3, about 28.2 um, so an island is
-about 61.4 um wide. An island is 95.04 um tall (two macros, each on a 47.52 um
-slot of the 2.16 um grid), which leaves a band of about 47.5 um below the
-islands for the stream logic.
+script stops when a channel would be narrower than 20 um. At 32 lanes that is
+(250.56 - 44.55 - 3 x 33.25) / 3 = 35.42 um, which the script rounds down to
+the 0.054 um site grid, 35.37 um, so an island is 68.62 um wide. At 16 lanes
+the same sum gives 31.81 um. An island is 95.04 um tall (two macros, each on
+a 47.52 um slot of the 2.16 um grid), which leaves a band of 60.48 um below
+the islands at 32 lanes and 54.00 um at 16 lanes for the stream logic.
+
+First 32-lane layout
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check of the first 32-lane placement (run ``l32-place-1``)
+measures the channels at 35.38, 35.33 and 35.38 um. The placement put 1,264
+to 1,441 um2 of cells into each channel, 38 to 43 % of its free area, which
+is about twice the content estimated above and still far below the 70 % that
+ruled out a 10 um channel. The band below the islands is 42 % full.
+
+The congestion map of that placement (``make congestion-map``, the global
+route's demand over the derated capacity of each 0.57 um gcell) shows where
+the routing is tight. On M5 to M7 the demand sits in a column a few
+micrometres wide at each island's west pin edge, where the read and write
+bits of both macros enter and leave, and the rest of each channel is light.
+The front-end column is dense on M2 to M4. The placement's global route left
+15 gcell edges one track over on M6, all at the islands' pin edges (x = 81.5
+to 82.1, 150.5 to 151.1 and 218.9 to 219.5 um, against the macros' west
+edges at 82.08, 150.66 and 219.29 um), and every one of them had free tracks.
+The first routing (run ``l32-route-1``), with M4 keeping a fifth of its
+tracks back, ended with no overflow and no router violation. Routing now
+keeps a sixth of M4 back, because the 16-lane part with the marker queue
+left one M4 gcell edge a track over where the read data leave the state
+macros' pins, and both parts route clean with it (run ``m4-sixth``). The
+channel's width is therefore not what limits the 32-lane part, and the pin
+edge is where a later change to the islands must be judged first.
 
 Pins
 ~~~~
@@ -755,7 +841,8 @@ Static IR drop is judged at the typical corner, with the bumps that the
 Integration notes assume, against 3 % per rail. The requirements give the
 SRAM macros 4 mW for each fakeram7_64x256 and 2 mW for each other macro at
 1.0 GHz. Their power scales with the clock, so the 1.2 GHz grade takes
-4.8 mW and 2.4 mW, 33.6 mW for the eight macros against 28 mW.
+4.8 mW and 2.4 mW, 33.6 mW for the eight macros against 28 mW. The 32-lane
+part runs at 1.0 GHz and takes the requirements' figures.
 
 For the 1.0 GHz grade the plan estimated a power density of about 2.2 to
 2.6 W/mm2 under the islands and a drop of 2.4 to 2.8 % at 40 um bumps before
@@ -763,9 +850,11 @@ the grid's own drop, so the M8 and M9 straps were sized for margin from the
 first grid. At 1.2 GHz the switching current of the macros and the logic,
 and with it the static drop, rises by about a fifth on the same grid. The
 grade's sign-off measured 1.91 % on VDD and 1.89 % on VSS (run
-``grade-record``), against 1.59 % and 1.57 % in the 1.0 GHz grade. The macro
-powers are assumptions for abstract views, so every IR figure is an
-estimate.
+``grade-record``), against 1.59 % and 1.57 % in the 1.0 GHz grade. The
+32-lane part at 1.0 GHz measured 1.59 % on VDD and 1.58 % on VSS, worst at
+the run-list macro, with 67.5 mW on the workload at the typical corner (run
+``l32-record``). The macro powers are assumptions for abstract views, so
+every IR and power figure is an estimate.
 
 Manufacturability rules
 -----------------------
@@ -806,8 +895,10 @@ Timing plan
    * - Item
      - Value
    * - Clocks
-     - ``core_clk`` 833 ps (1.0 ns in the 1.0 GHz grade), ``ahb_hclk``
-       4.0 ns
+     - ``core_clk`` 833 ps at 16 lanes and 1,000 ps at 32 lanes,
+       ``ahb_hclk`` 4.0 ns. The constraints read the core period from
+       ``CORE_PERIOD_PS``, which the flow exports and each sign-off mode
+       sets.
    * - Setup
      - SS, 0.63 V, 100 C, 5 % OCV, 30 ps uncertainty on ``core_clk`` and
        100 ps on ``ahb_hclk``
@@ -818,6 +909,8 @@ Timing plan
        registered at the port except ``vio_ready``
    * - AHB-Lite ports
      - 2.0 ns in and out of ``ahb_hclk``
+   * - Core reset input and both crossings
+     - One core period, without clock latency, and no hold check
    * - Shift mode
      - 100 MHz on both clocks, ports 4 ns in and out
    * - Clock skew
@@ -826,31 +919,60 @@ Timing plan
      - LVT everywhere, SLVT on critical paths only, at most 25 % of
        instances
 
-The external delays are those of the 1.0 GHz grade, because they belong to
-the engine's wiring and the fabric, not to the block's clock. The margin
-inside the block shrinks by the 167 ps that the period loses. From the mean
-clock arrival a stream input leaves 833 - 400 - 30 = 403 ps for its logic
-(570 ps at 1.0 GHz), and a stream output 833 - 450 - 30 = 353 ps for
-clock-to-output, logic and wire (520 ps). The AHB-Lite ports keep
-4,000 - 2,000 - 100 = 1,900 ps.
+The external delays are the same at both periods, because they belong to
+the engine's wiring and the fabric, not to the block's clock. They count
+from the mean clock arrival at the port registers, so the budget inside the
+block is the period less the external delay and the uncertainty. The reset
+and crossing bounds are one core period for the reasons given under
+`Clocks, resets and crossings`_, so they follow the period too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - 833 ps (16 lanes)
+     - 1,000 ps (32 lanes)
+   * - Stream input logic, period - 400 - 30
+     - 403 ps
+     - 570 ps
+   * - Stream output clock-to-output, logic and wire, period - 450 - 30
+     - 353 ps
+     - 520 ps
+   * - AHB-Lite ports, 4,000 - 2,000 - 100
+     - 1,900 ps
+     - 1,900 ps
+   * - Core reset input and crossings
+     - 833 ps
+     - 1,000 ps
+   * - Insertion loop, period - 30
+     - 803 ps
+     - 970 ps
 
 The one-cycle insertion loop is the critical path. It is a 16-bit compare of
 the new key against 32 entries, the thermometer position select and a shift
 mux into about 60 bits an entry. The key broadcast is a buffer tree and the
 select is local to each entry, so the loop is about 16 gate levels, about 700
-to 790 ps in LVT at SS. At 833 ps the loop has 803 ps after the 30 ps
-uncertainty for clock-to-output, logic, wire and setup, and the 5 % late
-derate takes about 40 ps of that. The upper end of the estimate then no
-longer fits in LVT, so the loop's longest paths need SLVT cells, which the
-25 % cap leaves room for. Timing repair swaps cells to SLVT by slack, and in
-the routed layout the loop's worst path keeps 32.0 ps in the flow and 38.4 ps
-at sign-off with 4 of its 23 cells in SLVT (run ``grade-record``); it is the
-block's worst setup path.
+to 790 ps in LVT at SS. Less about 60 ps of clock-to-output, 30 ps of setup
+(SDFHx1 at SS) and the 5 % late derate, about 675 ps remain for logic and wire
+at 833 ps and about 835 ps at 1,000 ps. The estimate therefore fits in LVT
+only at 1,000 ps. At 833 ps timing repair swaps cells to SLVT by slack, which
+the 25 % cap leaves room for.
+
+The loop is the worst setup class at both lane counts in the timing report
+by path class. At 16 lanes its worst path keeps 39.8 ps with none of its 21
+cells in SLVT, and the layout keeps +40.0 ps at the routing stage (run
+``port-buffers``). Release 2.0's loop kept 32.0 ps with 4 of 23 in SLVT
+(run ``grade-record``). At 32 lanes the layout keeps +83.5 ps at the routing
+stage (run ``port-buffers``), and its sign-off (run ``l32-record``) gives the
+loop 83.3 ps in the timing report, with 3 of its 23 cells in SLVT, and
+90.6 ps in the sign-off command's own timing.
 
 The SRAM read path is about 320 ps with a 10 % derate, which leaves about
-480 ps of the 803 ps. The SRAMs have a typical view only, so sign-off derates
-them by 10 %, and their inputs and outputs are registered with no logic in
-between. Every path through an SRAM is an estimate.
+480 ps of the 803 ps and 650 ps of the 970 ps. The SRAMs have a typical view
+only, so sign-off derates them by 10 %, and their inputs and outputs are
+registered with no logic in between. Every path through an SRAM is an
+estimate.
 
 Size
 ----
@@ -878,10 +1000,37 @@ gave these counts, and ``LANES`` was set to 16 (commit 08732e1):
 
 The placements at 32 lanes, of netlists of 61,905 to 67,189 cells, are
 recorded in the runs records. They came before the clock tree and hold
-buffers, so 32 lanes was well above the 50,000 the block is sized for. The
-row time is 2,048/``LANES`` cycles, 128 at 16 lanes, which is 106.6 ns at
-833 ps (128 ns at 1.0 GHz). The 1.2 GHz grade keeps 16 lanes, and its
-synthesis for 833 ps gives its own counts.
+buffers, so 32 lanes was well above the 50,000 the block was sized for, and
+it became a part of its own with its own outline. The current sources give
+these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Count
+     - 16 lanes at 833 ps (release 2.1)
+     - 32 lanes at 1,000 ps (release 3.0)
+   * - Synthesized cells
+     - 54,074
+     - 64,635
+   * - Flops
+     - 14,881
+     - 17,826
+   * - Placed instances, with taps and repair buffers
+     - 61,011
+     - 72,591 (run ``l32-place-1``)
+   * - Routed instances, with the clock tree and hold cells
+     - 64,194
+     - 75,343
+   * - Planned cells in sign-off's size check, and its ceiling of 1.5 times
+     - 100,000 and 150,000
+     - 90,000 and 135,000
+
+The figures without a run name are those of run ``port-buffers``. The 32-lane
+ceiling is twice its estimate of about 67,000 cells, because synthesis
+settings alone move the count by half. The 16-lane grade's planned figure
+is looser than that and stays as released.
 
 Scan and test
 -------------
@@ -891,7 +1040,29 @@ AHB domain. They are balanced, stitched by placement, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test
 enable. The two flops of the core's reset synchronizer are the only flops
 outside the chains. The RTL ties ``scan_out`` low, and the flow swaps in scan
-flops and stitches the chains.
+flops and stitches the chains. The locked testbenches fix ``scan_in`` and
+``scan_out`` at 16 bits, so the 32-lane part keeps 16 chains with longer core
+chains (run ``port-buffers``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - 16 lanes
+     - 32 lanes
+   * - 0 to 14, ``core_clk``
+     - 947 or 948 flops
+     - 1,143 or 1,144 flops
+   * - 15, ``ahb_hclk``
+     - 668 flops
+     - 668 flops
+   * - Scan flops in all
+     - 14,879
+     - 17,824
+
+The scan shift simulation passes through all 16 chains at 32 lanes (run
+``l32-record``).
 
 The self-checking testbench is written from the Interface document and
 compares every record with the reference model. Its runs are:
@@ -971,9 +1142,46 @@ commit c5b0b47 gave:
        condition
      - 4
 
+At 32 lanes (level ``mrc_l32``, 1,000 ps) the same runs on the current RTL
+gave the same results in both simulators:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - Rows measured
+     - Row time (cycles a row)
+     - Worst first-record latency
+   * - ``workload``
+     - 135
+     - 64.00
+     - 4
+   * - ``one_row_figures``
+     - 82
+     - 64.00
+     - 4
+   * - ``dense_records``
+     - 97
+     - 71.92, worst 64 in the rows that the testbench finds within the
+       condition
+     - 4
+
 Every other run with ``vio_ready`` held high also gave a worst latency of 4
 cycles. ``dense_records`` holds rows outside the record-rate condition on
-purpose, and those rows take longer. The layout results are recorded in the
+purpose, and those rows take longer.
+
+The top testbench measures row time only between rows of one frame. The
+frame-rate bench (``make frame-bench``, and ``make frame-bench-sim`` in the
+simulator) measures it across frame boundaries at 32 lanes. It runs
+back-to-back frames of 16 one-row figures in every row, in one-row, four-row
+and eight-row frames, from an empty and from a full core. It reads the row
+starts from the record stamps at the ports, checks every record against the
+reference model, and fails on any interval other than 64 cycles. On the
+current RTL every case keeps 64.00 cycles a row. ``make frame-bench-port``
+runs it on the edge table before the marker queue, with and without that
+table's bypass, and on the current table without it (run ``frame-port``, see
+`Edge-table port`_). The layout results are recorded in the
 runs records, and the findings that each run covers are listed in the Design
 review.
 
@@ -1130,6 +1338,12 @@ change needs new base layers. Changes in the register slave, the crossings
 and the SRAM paths, which keep 388 ps or more, take a spare at full reach.
 Every change is timed on its own layout.
 
+The same rule holds for the 32-lane part. In its signed-off layout (run
+``l32-record``) the insertion loop keeps 83.3 ps, less than the BUFx4 path,
+and the rest of the core 89.1 ps, less than a NAND2xp5 pair. Every other
+class keeps 102.4 ps or more. The table above is release 2.0's, and release
+2.1 is judged on its own timing report.
+
 Ties, outputs and the spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1230,8 +1444,8 @@ Counts
 ~~~~~~
 
 The release 1.1 layout of the 1.0 GHz grade (run ``eco-1``) holds these.
-The 1.2 GHz grade places its groups by the same rules on its own layout, so
-its counts differ.
+The 1.2 GHz grade and the 32-lane part place their groups by the same rules
+on their own layouts, so their counts differ.
 
 .. list-table::
    :header-rows: 1
@@ -1314,3 +1528,14 @@ signed off at level ``mrc_1200`` (``signoff/mrc_1200.toml``). Its limits
 differ from those of the 1.0 GHz grade only in the core period, 0.833 ns,
 and in the macro powers for IR. The figures of its layout come from its own
 sign-off run, and those that rest on the abstract SRAM views are estimates.
+
+Release 2.1 rebuilds the grade from the same level with the edge table's
+marker queue (commit 9a6bdc2), because that change is in RTL that both parts
+share. Release 3.0 is the 32-lane part, built from the same sources with
+``MRC_LANES`` at 32 and signed off at level ``mrc_l32``
+(``signoff/mrc_l32.toml``). Its limits differ from the grade's in the core
+period, 1.0 ns, a row-time goal of 64 cycles, the macro powers for IR at
+1.0 GHz, the planned cell count under `Size`_ and the missing die-area goal
+under `Outline`_. Its sign-off with the record gave SIGNOFF PASS in 29
+checks, and every project script passed (run ``l32-record``). Release 2.1's
+sign-off is still to run.
