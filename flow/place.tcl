@@ -27,14 +27,16 @@ report_design_area
 # inputs under case analysis, so the test controls get theirs by hand, kept from
 # repair, which takes a buffer on a constant net away. The scan inputs stay open until
 # stitching, which buffers them there.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-foreach port_name {scan_en scan_mode} {
-  set port [$block findBTerm $port_name]
+proc buffer_port {port} {
   set box [[lindex [$port getBPins] 0] getBBox]
   set location [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] -location $location \
-    -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port]
-  set_dont_touch $buffer
+  set name [regsub -all {[][]} [$port getName] _]
+  return [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] -location $location \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port]
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach port_name {scan_en scan_mode} {
+  set_dont_touch [buffer_port [$block findBTerm $port_name]]
 }
 
 # Buffer long nets and the scan enable, then repair setup
@@ -47,6 +49,36 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
+
+# Buffer again each port whose buffer repair took out
+# Setup repair removed the buffer of fig_data[127] on the 16-lane part, and every
+# switching port must meet a buffer. The clock ports are left to the trees and the scan
+# ports to stitching.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set rebuffered {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] in {POWER GROUND} || [regexp {^scan_(in|out)} [$port getName]]
+      || [$port getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    buffer_port $port
+    lappend rebuffered [$port getName]
+  }
+}
+puts "place: [llength $rebuffered] ports buffered again after repair $rebuffered"
 
 # Legalize
 detailed_placement
