@@ -78,5 +78,37 @@ stage's log and the timing report by path class::
 The timing models then met the flat port slacks within 1.97 ps (16 lanes)
 and 0.85 ps (32 lanes) at SS.
 
-Not examined: why the figure slice's subtree comes 30 ps after the ports'
-reference register at FF on this build and not on release 2.0's.
+A port that lost its buffer
+---------------------------
+
+The first sign-off of the 16-lane layout (run ``grade21-record-1``) failed
+one item::
+
+    FAIL  electrical   12 of 13 items passed, 563 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: fig_data[127]
+
+Setup repair in the placement stage had taken out the buffer that
+``buffer_ports`` put on ``fig_data[127]``, the top bit of the opcode, whose
+path to the figure slice's ready flop is the longest of the figure inputs.
+Part of the +40.0 ps of run ``port-buffers`` came from that missing buffer.
+The placement stage now puts a buffer at the pin of every switching port
+that has lost its own after repair, leaving the clock ports to the trees and
+the scan ports to stitching. On the 32-lane part no port had lost its
+buffer, and its placement came out byte for byte the same, so its sign-off
+record stands. On the 16-lane part (run ``port-rebuffer``) only
+``fig_data[127]`` was buffered again::
+
+    place: 1 ports buffered again after repair {fig_data[127]}
+    route: ss wns 15.5 ps, tns 0.0 ps, worst hold 25.0 ps
+    route: ff wns 187.1 ps, tns 0.0 ps, worst hold 11.1 ps
+
+The worst path is that input again, now with a BUFx4 and an HB1xp67 of hold
+repair between the pin and its port buffer (56 ps at SS), because the kept
+port buffer leaves repair no place but the port net, which the setup path
+shares. The timing models meet the flat port slacks within 0.82 ps at SS.
+
+Not done: a hold mend that delays only the figure slice's registers, as the
+routing stage does for the SRAM inputs, which would give the opcode path its
+56 ps back. It changes the 32-lane part as well, which had just been signed
+off. Not examined: why the figure slice's subtree comes 30 ps after the
+ports' reference register at FF on this build and not on release 2.0's.

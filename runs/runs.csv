@@ -62,3 +62,5 @@ hold-margin,2026-12-21,16 lanes with the clock-tree hold repair keeping 60 ps of
 eco-floor,2026-12-21,16 lanes with the port buffers kept in the clock-tree stage and the ECO guard at the leaf floor,final (timing report),12.9,0.0,11.0,0,0,,,,33_routing_and_hold.rst
 port-buffers,2026-12-21,16 lanes with the port buffers kept in every hold repair,final,40.0,0.0,11.0,0,0,,,64194,33_routing_and_hold.rst
 port-buffers,2026-12-21,32 lanes with the port buffers kept in every hold repair,final,83.5,0.0,10.4,0,0,,,75343,33_routing_and_hold.rst
+grade21-record-1,2026-12-21,make signoff --record of the 16-lane grade at e4a5abb (port-buffers layout),signoff fail (electrical: fig_data[127] without a port buffer),40.0,0.0,11.0,0,0,,,,33_routing_and_hold.rst
+port-rebuffer,2026-12-21,16 lanes with the placement buffering again the ports whose buffer repair took out,final and views,15.5,0.0,11.1,0,0,,,,33_routing_and_hold.rst
