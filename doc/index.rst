@@ -2,8 +2,9 @@ Dipladenia-MRC
 ==============
 
 Dipladenia-MRC is one channel of the photomask mask rule checker, written in
-SystemVerilog and closed on ASAP7 at 1.2 GHz (release 2.0; releases 1.0 to 1.2
-are the 1.0 GHz grade). Its documents are:
+SystemVerilog and closed on ASAP7 in two parts: the 16-lane grade at 1.2 GHz
+(releases 2.0 and 2.1; releases 1.0 to 1.2 are the 1.0 GHz grade) and the
+32-lane part at 1.0 GHz (release 3.0). Its documents are:
 
 * `Specification <specification.rst>`_, the block's design, floorplan and
   clocking

@@ -652,7 +652,7 @@ utilization instead, and the floorplan check holds that to 52 ± 1 %.
      - 7,834 to 8,549 um2
      - 9,483 to 10,263 um2
    * - Run
-     - ``port-buffers``
+     - ``grade21-record``
      - ``l32-place-1``
 
 The 32-lane outline was sized from the netlist of the RTL after its last
@@ -670,7 +670,7 @@ holds its die area to 37,300 to 37,500 um2. Sized from the netlist by the
 same rule, the outline would follow only from 8,108 to 8,325 um2 of cells.
 The current netlist, with the edge table's marker queue, has 8,388.8 um2 and
 would have been given 111 by 70 steps. Held to the outline, it starts at
-52.55 % (run ``port-buffers``), against 51.92 % in release 2.0 (run
+52.55 % (run ``grade21-record``), against 51.92 % in release 2.0 (run
 ``grade-record``).
 
 Along the data flow
@@ -849,12 +849,14 @@ For the 1.0 GHz grade the plan estimated a power density of about 2.2 to
 the grid's own drop, so the M8 and M9 straps were sized for margin from the
 first grid. At 1.2 GHz the switching current of the macros and the logic,
 and with it the static drop, rises by about a fifth on the same grid. The
-grade's sign-off measured 1.91 % on VDD and 1.89 % on VSS (run
-``grade-record``), against 1.59 % and 1.57 % in the 1.0 GHz grade. The
-32-lane part at 1.0 GHz measured 1.59 % on VDD and 1.58 % on VSS, worst at
-the run-list macro, with 67.5 mW on the workload at the typical corner (run
-``l32-record``). The macro powers are assumptions for abstract views, so
-every IR and power figure is an estimate.
+sign-off of release 2.1 measured 1.91 % on VDD and 1.89 % on VSS, with
+72.7 mW on the workload at the typical corner (run ``grade21-record``). That
+is the drop of release 2.0 (run ``grade-record``), against 1.59 % and 1.57 %
+in the 1.0 GHz grade. The 32-lane part at 1.0 GHz measured 1.59 % on VDD
+and 1.58 % on VSS, worst at the run-list macro, with 67.5 mW on the
+workload at the typical corner (run ``l32-record``). The macro powers are
+assumptions for abstract views, so every IR and power figure is an
+estimate.
 
 Manufacturability rules
 -----------------------
@@ -957,16 +959,24 @@ to 790 ps in LVT at SS. Less about 60 ps of clock-to-output, 30 ps of setup
 (SDFHx1 at SS) and the 5 % late derate, about 675 ps remain for logic and wire
 at 833 ps and about 835 ps at 1,000 ps. The estimate therefore fits in LVT
 only at 1,000 ps. At 833 ps timing repair swaps cells to SLVT by slack, which
-the 25 % cap leaves room for.
+the 25 % cap leaves room for. The signed-off layouts have 0.88 % of their
+60,420 instances in SLVT at 16 lanes (run ``grade21-record``) and 0.54 % of
+72,196 at 32 lanes (run ``l32-record``).
 
-The loop is the worst setup class at both lane counts in the timing report
-by path class. At 16 lanes its worst path keeps 39.8 ps with none of its 21
-cells in SLVT, and the layout keeps +40.0 ps at the routing stage (run
-``port-buffers``). Release 2.0's loop kept 32.0 ps with 4 of 23 in SLVT
-(run ``grade-record``). At 32 lanes the layout keeps +83.5 ps at the routing
-stage (run ``port-buffers``), and its sign-off (run ``l32-record``) gives the
-loop 83.3 ps in the timing report, with 3 of its 23 cells in SLVT, and
-90.6 ps in the sign-off command's own timing.
+In the timing report by path class the loop keeps 60.6 ps at 16 lanes,
+with none of its 21 cells in SLVT, and release 2.0's loop kept 32.0 ps with
+4 of 23 in SLVT (run ``grade-record``). The worst class of release 2.1 is
+the figure inputs instead, where ``fig_data[127]`` keeps 15.4 ps in the
+timing report and 16.5 ps in the sign-off command's own timing (run
+``grade21-record``). Placement puts back the port buffer that setup repair
+took out, so hold repair adds its delay cell on the port net, which the
+setup path shares (run record Routing and hold repair on both parts,
+section A port that lost its buffer).
+
+At 32 lanes the loop is the worst class. The layout keeps +83.5 ps at the
+routing stage (run ``port-buffers``), and its sign-off (run ``l32-record``)
+gives the loop 83.3 ps in the timing report, with 3 of its 23 cells in
+SLVT, and 90.6 ps in the sign-off command's own timing.
 
 The SRAM read path is about 320 ps with a 10 % derate, which leaves about
 480 ps of the 803 ps and 650 ps of the 970 ps. The SRAMs have a typical view
@@ -1018,19 +1028,20 @@ these counts:
      - 14,881
      - 17,826
    * - Placed instances, with taps and repair buffers
-     - 61,011
+     - 61,012
      - 72,591 (run ``l32-place-1``)
    * - Routed instances, with the clock tree and hold cells
-     - 64,194
+     - 63,421
      - 75,343
    * - Planned cells in sign-off's size check, and its ceiling of 1.5 times
      - 100,000 and 150,000
      - 90,000 and 135,000
 
-The figures without a run name are those of run ``port-buffers``. The 32-lane
-ceiling is twice its estimate of about 67,000 cells, because synthesis
-settings alone move the count by half. The 16-lane grade's planned figure
-is looser than that and stays as released.
+The figures without a run name are those of the layouts that runs
+``grade21-record`` and ``l32-record`` signed off. The 32-lane ceiling is
+twice its estimate of about 67,000 cells, because synthesis settings alone
+move the count by half. The 16-lane grade's planned figure is looser than
+that and stays as released.
 
 Scan and test
 -------------
@@ -1042,7 +1053,7 @@ enable. The two flops of the core's reset synchronizer are the only flops
 outside the chains. The RTL ties ``scan_out`` low, and the flow swaps in scan
 flops and stitches the chains. The locked testbenches fix ``scan_in`` and
 ``scan_out`` at 16 bits, so the 32-lane part keeps 16 chains with longer core
-chains (run ``port-buffers``):
+chains (runs ``grade21-record`` and ``l32-record``):
 
 .. list-table::
    :header-rows: 1
@@ -1061,8 +1072,8 @@ chains (run ``port-buffers``):
      - 14,879
      - 17,824
 
-The scan shift simulation passes through all 16 chains at 32 lanes (run
-``l32-record``).
+The scan shift simulation passes through all 16 chains in both parts (runs
+``grade21-record`` and ``l32-record``).
 
 The self-checking testbench is written from the Interface document and
 compares every record with the reference model. Its runs are:
@@ -1315,34 +1326,35 @@ at 50 um it does not. The spare BUFx4 is there for a longer wire, which it
 drives with a slew of 47 ps at 50 um where a NAND2xp5 gives 185 ps.
 
 These delays do not depend on the clock, and the 1.2 GHz grade closes with
-far less slack. In its routed layout (run ``grade-record``, timing report by
-path class) six classes keep less than the 101 ps of a NAND2xp5 pair at
-25 um, and four less than the 84 ps of the BUFx4 path:
+far less slack. In the signed-off layout of release 2.1 (run
+``grade21-record``, timing report by path class) eight classes keep less
+than the 101 ps of a NAND2xp5 pair at 25 um, and seven less than the 84 ps
+of the BUFx4 path:
 
 ============================================ ==================
 Path class                                   Worst setup at SS
 ============================================ ==================
-edge-insertion loop in the merge             32.0 ps
-rest of the core                             54.2 ps
-figure inputs to registers                   60.4 ps
-``vio_ready`` to registers                   77.9 ps
-reporter queue                               86.2 ps
-clock-gate enables                           93.0 ps
-registers to violation outputs               113.1 ps
+figure inputs to registers                   15.4 ps
+rest of the core                             33.1 ps
+clock-gate enables                           54.7 ps
+edge-insertion loop in the merge             60.6 ps
+registers to violation outputs               69.7 ps
+``vio_ready`` to registers                   71.2 ps
+scan links and ports                         83.9 ps
+reporter queue                               90.0 ps
 ============================================ ==================
 
 A metal change of the 1.2 GHz grade on a path of these classes must
 therefore use a spare nearer than the reach, and the change's own timing on
 its routed layout decides whether one is near enough. Where none is, the
 change needs new base layers. Changes in the register slave, the crossings
-and the SRAM paths, which keep 388 ps or more, take a spare at full reach.
+and the SRAM paths, which keep 353.5 ps or more, take a spare at full reach.
 Every change is timed on its own layout.
 
 The same rule holds for the 32-lane part. In its signed-off layout (run
 ``l32-record``) the insertion loop keeps 83.3 ps, less than the BUFx4 path,
 and the rest of the core 89.1 ps, less than a NAND2xp5 pair. Every other
-class keeps 102.4 ps or more. The table above is release 2.0's, and release
-2.1 is judged on its own timing report.
+class keeps 102.4 ps or more.
 
 Ties, outputs and the spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1536,6 +1548,7 @@ share. Release 3.0 is the 32-lane part, built from the same sources with
 (``signoff/mrc_l32.toml``). Its limits differ from the grade's in the core
 period, 1.0 ns, a row-time goal of 64 cycles, the macro powers for IR at
 1.0 GHz, the planned cell count under `Size`_ and the missing die-area goal
-under `Outline`_. Its sign-off with the record gave SIGNOFF PASS in 29
-checks, and every project script passed (run ``l32-record``). Release 2.1's
-sign-off is still to run.
+under `Outline`_. The sign-offs with the record gave SIGNOFF PASS in 29
+checks for both releases, with every project script passing, release 2.1 at
+commit 70c30e2 (run ``grade21-record``) and release 3.0 at commit 9a975de
+(run ``l32-record``).

@@ -64,3 +64,5 @@ port-buffers,2026-12-21,16 lanes with the port buffers kept in every hold repair
 port-buffers,2026-12-21,32 lanes with the port buffers kept in every hold repair,final,83.5,0.0,10.4,0,0,,,75343,33_routing_and_hold.rst
 grade21-record-1,2026-12-21,make signoff --record of the 16-lane grade at e4a5abb (port-buffers layout),signoff fail (electrical: fig_data[127] without a port buffer),40.0,0.0,11.0,0,0,,,,33_routing_and_hold.rst
 port-rebuffer,2026-12-21,16 lanes with the placement buffering again the ports whose buffer repair took out,final and views,15.5,0.0,11.1,0,0,,,,33_routing_and_hold.rst
+l32-record,2026-12-21,build of 9a975de at 32 lanes (port-buffers layout),signoff pass and every project check (recorded),90.6,0.0,8.7,0,0 (84 of 416 windows),22490,58.1,72188,34_releases_2_1_and_3_0.rst
+grade21-record,2026-12-21,build of 70c30e2 at 16 lanes (port-rebuffer layout),signoff pass and every project check (recorded),16.5,0.0,7.6,0,0 (80 of 400 windows),20601,58.0,60412,34_releases_2_1_and_3_0.rst
