@@ -4,8 +4,8 @@
 # A port's buffer feeds both its port registers and its setup paths. Hold repair sized
 # the figure inputs' buffers to HB1xp67 delay cells (80 ps at SS) for the gated figure
 # slice, whose clock at FF comes 30 ps after the ports' reference register, so the
-# stages keep these buffers as they are while hold is repaired, and repair delays only
-# the loads that miss.
+# stages keep these buffers as they are while hold is repaired. Repair may still put its
+# delay on the port net ahead of a kept buffer, where the setup paths share it.
 proc input_port_buffers {} {
   set buffers {}
   foreach term [[ord::get_db_block] getBTerms] {
