@@ -385,7 +385,8 @@ showed.
      - ``make test`` runs the steps on the sources alone once, and the steps
        of each level for both levels side by side, each on half of CI's 14
        threads.
-     - CI's own log at the release commit, which records the time
+     - CI's own log at the release commit 0d5ce85: 24 steps, all passing,
+       in 17 minutes 39 seconds beside a sign-off run
    * - D5
      - The locked bench expects the first record exactly 4 cycles after its
        pixel word, so an extra reporter stage for the 128 flags a word at 32

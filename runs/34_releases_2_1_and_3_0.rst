@@ -67,5 +67,71 @@ The 32-lane layout did not change after 9a975de: the placement fix left its
 placement byte for byte the same, and a comment change of the routing stage
 rebuilt its routed database to the same content (f5626811786492f8).
 
+
+Release runs
+------------
+
+Run ``release-6`` built both parts from a clean clone of 0d5ce85, with
+``build/`` a link to an empty folder, by ``make signoff LEVEL=mrc_l32`` and
+then ``make signoff LEVEL=mrc_1200``, and ran ``signoff run
+signoff/LEVEL.toml --release`` on each build. The clone had no copy of the
+locked files beside it for the first run, so sign-off's lock check was not
+applicable there, and the lock was put beside it for the other three runs
+(``signoff lock`` passed).
+
+::
+
+    make signoff at commit 0d5ce85, mrc_l32, LANES=32
+    PASS     synth             49 s
+    PASS     place             34 s
+    PASS     stitch             6 s
+    PASS     cts               60 s
+    PASS     route             83 s
+    PASS     eco               20 s
+    PASS     final              3 s
+    PASS     gds               19 s
+    PASS     views             86 s
+    PASS     lef-check          9 s
+    PASS     sign-off        1579 s, exit 0, SIGNOFF PASS mrc_l32: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS     layout         sign-off, routed report and views read one layout
+    signed off: every step passed
+
+The build's ``6_final.def``, ``6_final.v``, ``6_final.odb``, ``6_route.def``
+and scan order equal those of run ``l32-record`` byte for byte (the GDS
+differs in its timestamps), and sign-off's record check found its figures
+within 2 % of ``runs/signoff.csv``.
+
+::
+
+    make signoff at commit 0d5ce85, mrc_1200, LANES=16
+    PASS     synth             35 s
+    PASS     place             20 s
+    PASS     stitch             4 s
+    PASS     cts               40 s
+    PASS     route             47 s
+    PASS     eco               10 s
+    PASS     final              3 s
+    PASS     gds               10 s
+    PASS     views             44 s
+    PASS     lef-check          7 s
+    PASS     sign-off        1136 s, exit 0, SIGNOFF PASS mrc_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS     layout         sign-off, routed report and views read one layout
+    signed off: every step passed
+
+Its layout equals run ``grade21-record``'s byte for byte in the same files,
+and the record check passed 19 of 19 items. The lock check passed.
+
+Both ``--release`` runs then passed, with the lock beside the clone::
+
+    SIGNOFF PASS mrc_l32: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mrc_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Each report gives the verdict PASS with ``release`` true and no check left
+out, and each record check passed 19 of 19 items.
+
+CI ran at 0d5ce85 in a clean clone with an empty home, beside the first
+release sign-off: ``.ci/run`` gave 24 passed, 0 failed in 17 minutes 39
+seconds.
+
 Not run here: a flat timing of the processor with either part, and a dynamic
 IR analysis.

@@ -66,3 +66,5 @@ grade21-record-1,2026-12-21,make signoff --record of the 16-lane grade at e4a5ab
 port-rebuffer,2026-12-21,16 lanes with the placement buffering again the ports whose buffer repair took out,final and views,15.5,0.0,11.1,0,0,,,,33_routing_and_hold.rst
 l32-record,2026-12-21,build of 9a975de at 32 lanes (port-buffers layout),signoff pass and every project check (recorded),90.6,0.0,8.7,0,0 (84 of 416 windows),22490,58.1,72188,34_releases_2_1_and_3_0.rst
 grade21-record,2026-12-21,build of 70c30e2 at 16 lanes (port-rebuffer layout),signoff pass and every project check (recorded),16.5,0.0,7.6,0,0 (80 of 400 windows),20601,58.0,60412,34_releases_2_1_and_3_0.rst
+release-6,2026-12-21,clean clone of 0d5ce85 at 32 lanes,signoff pass and release pass,90.6,0.0,8.7,0,0 (84 of 416 windows),22490,58.1,72188,34_releases_2_1_and_3_0.rst
+release-6,2026-12-21,clean clone of 0d5ce85 at 16 lanes,signoff pass and release pass,16.5,0.0,7.6,0,0 (80 of 400 windows),20601,58.0,60412,34_releases_2_1_and_3_0.rst

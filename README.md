@@ -31,19 +31,22 @@ demand stands at the islands' pin edges.
 
 ## Status
 
-**Release 2.1 (the 1.2 GHz grade, 16 lanes) and release 3.0 (the 32-lane part
-at 1.0 GHz) are both signed off at their records, and the release runs from a
-clean checkout are open.** Run `l32-record` (`make signoff LEVEL=mrc_l32
-SIGNOFF_ARGS=--record` at 9a975de) gave SIGNOFF PASS at level `mrc_l32` (29
-checks) with every project script passing, and run `grade21-record` (`make
-signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--record` at 70c30e2) gave SIGNOFF PASS
-at level `mrc_1200` (29 checks) with every project script passing. Both wrote
-their figures into `runs/signoff.csv`. Every figure below is one of these two
-runs' unless the row names another (runs are listed in `runs/runs.csv`), and
-the head builds both layouts byte for byte as they did: the commits after
-70c30e2 change records and documents only. The whole `make signoff` of both
-levels from a clean checkout and the `--release` runs follow at the release
-commit.
+**Releases 2.1 (the 1.2 GHz grade, 16 lanes) and 3.0 (the 32-lane part at
+1.0 GHz) are commit 0d5ce85, and both parts are signed off.** Run `release-6`
+built both from a clean clone of 0d5ce85: `make signoff LEVEL=mrc_l32` gave
+SIGNOFF PASS at level `mrc_l32` (29 checks; the lock, not beside the clone yet, was not applicable) and `make signoff LEVEL=mrc_1200`
+SIGNOFF PASS at level `mrc_1200` (30 checks), each with every project script
+passing, and `signoff run signoff/LEVEL.toml --release` on those builds gave
+SIGNOFF PASS at both levels against the release bars, with nothing left out
+(`runs/34_releases_2_1_and_3_0.rst`). Before them, run `l32-record` (`make
+signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--record` at 9a975de) and run
+`grade21-record` (`make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--record` at
+70c30e2) recorded the figures in `runs/signoff.csv`, and the release builds'
+layouts are the same byte for byte. Every figure below is one of the two
+recording runs' unless the row names another (runs are listed in
+`runs/runs.csv`). The commits after 0d5ce85 change records, documents and
+one comment of a flow script, after which both parts rebuilt to the same
+layouts.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
@@ -51,8 +54,8 @@ commit.
 | 1.1 | eb80f39 | 120 spare groups placed by an ECO stage after routing, decoupling cells ahead of plain fillers | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-3`) |
 | 1.2 | 205896d | AHB-Lite ERROR response and metal revision 0x01 in `ID[15:8]`, made in metal alone on the 1.1 layout | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-4`) |
 | 2.0 | f888cac | the 1.2 GHz grade: release 1.2's function from new base layers with `core_clk` at 833 ps, on release 1.2's outline, pins and pin order | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-5`) |
-| 2.1 | 70c30e2 (layout) | the 1.2 GHz grade rebuilt with the edge table's marker queue, on the same outline, pins and pin order (the LEF abstract is byte for byte 2.0's) | `make signoff --record` SIGNOFF PASS (run `grade21-record`); release runs open |
-| 3.0 | 9a975de (layout) | the 32-lane part at 1.0 GHz on an outline of its own, with the same function, pin edges and pin order | `make signoff --record` SIGNOFF PASS (run `l32-record`); release runs open |
+| 2.1 | 0d5ce85 | the 1.2 GHz grade rebuilt with the edge table's marker queue, on the same outline, pins and pin order (the LEF abstract is byte for byte 2.0's) | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-6`) |
+| 3.0 | 0d5ce85 | the 32-lane part at 1.0 GHz on an outline of its own, with the same function, pin edges and pin order | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-6`) |
 
 A fresh clone holds no tags, so each build command names its commit. Releases
 1.0 to 1.2 build with the 1.0 GHz configuration of their own commit, and 2.0
@@ -63,7 +66,7 @@ git checkout 205896d     # release 1.2; eb80f39 for 1.1, 0f552cc for 1.0
 make signoff             # build/ must start empty
 git checkout f888cac     # release 2.0
 make signoff
-git checkout 2ae0ef9     # releases 2.1 and 3.0 as recorded
+git checkout 0d5ce85     # releases 2.1 and 3.0
 make signoff LEVEL=mrc_1200
 make signoff LEVEL=mrc_l32
 ```
@@ -282,7 +285,7 @@ placed netlist with the RTL, the early sign-off of the placed design and the
 floorplan check with its self-test. Every step runs even after a failure,
 and the last line counts them (`N passed, N failed`). The continuous
 integration calls `.ci/run`, which installs what is missing and runs `make
-test THREADS=14`; at e4a5abb it ran 24 steps in 16 minutes 41 seconds, all passing.
+test THREADS=14`; at the release commit 0d5ce85 it ran 24 steps in 17 minutes 39 seconds, all passing, beside a sign-off run of `release-6`.
 
 Every other target takes `LEVEL` (default `mrc_1200`) and builds in
 `build/LEVEL`: `make bench` runs the testbench in Verilator and `make sim` in
