@@ -337,6 +337,8 @@ foreach inst [$block getInsts] {
 set sram_nets [get_nets [dict keys $sram_nets]]
 
 # Keep hold repair from sizing the input port buffers
+# Repair also aims to leave 60 ps of setup on the paths it delays. Alone, that kept the
+# figure inputs at 12.5 ps on the 16-lane part, and its share since was not measured.
 source [file dirname [info script]]/port_buffers.tcl
 set port_buffers [input_port_buffers]
 set_dont_touch $sram_nets

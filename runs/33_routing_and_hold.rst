@@ -54,11 +54,15 @@ Three runs followed the cause::
     run               change                                          16 lanes at SS   on the figure inputs
     hold-margin       clock-tree hold repair aims to keep 60 ps setup  +12.5 ps         port buffer sized to HB1xp67 (80 ps)
     eco-floor         port buffers kept in the clock-tree stage       +12.9 ps         sized again in the routing stage
-    port-buffers      port buffers kept in every hold repair          +40.0 ps         +53.1 ps, loads delayed alone
+    port-buffers      port buffers kept in every hold repair          +40.0 ps         +53.1 ps at fig_data[126]
 
-With the buffers kept as placement left them, repair delays only the loads
-that miss hold, and the insertion loop is the worst class again, as in
-release 2.0. The 32-lane part's layout did not change with the first two
+With the buffers kept as placement left them, no port buffer became a delay
+cell, and the insertion loop was the worst class again, as in release 2.0.
+The next section shows that part of this gain came from fig_data[127],
+which had lost its port buffer altogether, and that repair can still put its
+delay on the port net ahead of a kept buffer. The clock-tree stage's aim of
+60 ps of setup in hold repair, from run ``hold-margin``, stayed in the flow;
+what it adds to the later runs was not measured on its own. The 32-lane part's layout did not change with the first two
 steps (its clock-tree database came out byte for byte the same) and kept
 +83.5 ps at the routing stage with the third.
 

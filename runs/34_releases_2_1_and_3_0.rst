@@ -56,7 +56,8 @@ Check                          2.1 (``grade21-record``)       3.0 (``l32-record`
 ============================== ============================== ==============================
 starting utilization, aspect   52.55 %, 1.609:1               52.20 %, 1.611:1
 SLVT share                     0.88 % of 60,420 instances     0.54 % of 72,196 instances
-skew, pairs and spread         56.9 ps, 67.5 ps               58.2 ps, 66.7 ps
+skew, pairs (setup, hold)      56.9, 58.3 ps                  58.2, 58.3 ps
+skew, spread                   67.5 ps                        66.7 ps
 clock trunk on M6/M7           372 nets, 99.44 %              382 nets, 99.44 %
 scan shift                     16 of 16 chains                16 of 16 chains
 spare groups, reach, share     116, 19.97 um, 2.30 %          134, 20.06 um, 2.23 %

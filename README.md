@@ -97,7 +97,7 @@ others).
 | AHB-Lite port budgets | 2.0 ns in and out | +1,019.1 ps | +1,172.6 ps |
 | Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.55 %, 1.609:1 on release 1.2's outline | 52.20 %, 1.611:1 on its own outline |
 | SLVT share | at most 25 % | 0.88 % of instances | 0.54 % of instances |
-| Core skew | within 80 ps | 56.9 ps between related sinks, 67.5 ps spread | 58.2 ps between related sinks, 66.7 ps spread |
+| Core skew | within 80 ps | 56.9 ps (setup pairs) and 58.3 ps (hold pairs) between related sinks, 67.5 ps spread | 58.2 ps and 58.3 ps between related sinks, 66.7 ps spread |
 | Static IR drop (estimate) | 3 % a rail | 1.91 % VDD, 1.89 % VSS | 1.59 % VDD, 1.58 % VSS |
 | Clock trunk on M6/M7, padding, reserved tracks | all held | 99.44 % of trunk wire on M6/M7, the rest pin access; no padding or reserved-track violation | 99.44 %, the rest pin access; no padding or reserved-track violation |
 | Scan | 16 chains, shift through each | 15 core chains of 947 or 948 flops and one AHB chain of 668, all 16 shift | 15 core chains of 1,143 or 1,144 and one of 668, all 16 shift |
@@ -121,7 +121,7 @@ same runs.
 | Worst setup by port interface at SS: figure inputs, `vio_ready`, stream outputs, AHB-Lite | +60.4, +77.9, +113.1, +1,013.6 ps | +15.4, +71.2, +69.7, +1,019.1 ps | +138.9, +151.6, +171.1, +1,172.6 ps |
 | Worst class at SS in the timing report | insertion loop, +32.0 ps | figure inputs, +15.4 ps | insertion loop, +83.3 ps |
 | Clock insertion at the flops, SS (earliest, mean, latest) | 246.0, 281.5, 318.3 ps | 237.2, 270.1, 304.8 ps | 248.9, 283.4, 319.3 ps |
-| Core skew, pairs and spread | 56.5 ps, 67.5 ps | 56.9 ps, 67.5 ps | 58.2 ps, 66.7 ps |
+| Core skew: setup pairs, hold pairs, spread | 56.5, 58.5, 67.5 ps | 56.9, 58.3, 67.5 ps | 58.2, 58.3, 66.7 ps |
 | SLVT share | 4.19 % | 0.88 % | 0.54 % |
 | Synthesized cells (sign-off's count) | 51,591 | 54,066 | 64,627 |
 | Placed standard cells, spares included | 58,213 | 60,412 (59,020 design, 1,392 spare) | 72,188 (70,580 design, 1,608 spare) |
