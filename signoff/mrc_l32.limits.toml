@@ -90,3 +90,9 @@ max = 64
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 11
+
+# The 32-lane part's outline from release 3.0: a later change drops into the same place
+[[goal]]
+figure = "die_area_um2"
+min = 40600
+max = 40900
