@@ -35,16 +35,22 @@ else \
 fi
 endef
 
-# Name the layout that a consumer reads, with a hash of its final files
+# Name the layout that a consumer reads, by what repeats between builds of it
+# The GDS carries the time at which it was written, so it is hashed with its dates cleared;
+# the DEF, netlist and database repeat byte for byte.
 # $(1): consumer, $(2): layout folder, $(3): shell variable that keeps the hash
 define signoff_database
-files="$(2)/6_final.def $(2)/6_final.odb $(2)/6_final.v $(2)/6_final.gds"; \
-if ls $$files > /dev/null 2>&1; then \
-  $(3)=$$(sha256sum $$files | awk '{print $$1}' | sha256sum | cut -c1-16); \
+files="$(2)/6_final.def $(2)/6_final.v $(2)/6_final.odb"; \
+if ls $$files $(2)/6_final.gds > /dev/null 2>&1 \
+    && gds_hash=$$(python3 scripts/gds_content_hash.py $(2)/6_final.gds | cut -c1-16); then \
+  hashes=$$(sha256sum $$files | awk '{ print substr($$1, 1, 16) }' | tr '\n' ' '); \
+  $(3)=$$(echo "$$hashes $$gds_hash" | sha256sum | cut -c1-16); \
+  set -- $$hashes; \
+  detail="def $$1, v $$2, odb $$3, gds without dates $$gds_hash"; \
 else \
-  $(3)=missing; \
+  $(3)=missing; detail="files missing or unreadable"; \
 fi; \
-printf 'LAYOUT   %-14s %s, 6_final.{def,odb,v,gds} content %s\n' "$(1)" $(2) $$$(3) | tee -a $(SIGNOFF_SUMMARY)
+printf 'LAYOUT   %-14s %s, %s, content %s\n' "$(1)" $(2) "$$detail" $$$(3) | tee -a $(SIGNOFF_SUMMARY)
 endef
 
 signoff: SHELL := /bin/bash
