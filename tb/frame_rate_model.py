@@ -1,12 +1,12 @@
 """Records of the frame-rate bench from the reference model."""
 
+import argparse
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 import mrc_model as mrc  # noqa: E402
 
-LANES = 32
 FIGURES_PER_ROW = 16
 FIGURE_PITCH = 128
 RULE_WIDTH = 3
@@ -23,7 +23,10 @@ def figure_left(index):
 
 
 def main():
-    model = mrc.MrcModel(lanes=LANES)
+    parser = argparse.ArgumentParser(description="Check the frame-rate bench's records against the model")
+    parser.add_argument("--lanes", type=int, choices=(16, 32), default=32)
+    lanes = parser.parse_args().lanes
+    model = mrc.MrcModel(lanes=lanes)
     assert model.write(mrc.RULE_WIDTH[0], RULE_WIDTH) == mrc.OKAY
     expected = []
     frame = 0
@@ -38,10 +41,10 @@ def main():
                     model.figure(mrc.trapezoid_word(row, row, 16 * left, 16 * (left + width)))
                     column = left + width - 1
                     # row, column, direction, kind, length, frame; ending row and word
-                    expected.append((row, column, 0, 0, width, frame, row, (column + 1) // LANES))
+                    expected.append((row, column, 0, 0, width, frame, row, (column + 1) // lanes))
             model.figure(mrc.eof_word())
             frame += 1
-    got = [(r.row, r.col, r.dir, r.kind, r.length, r.frame) + tuple(mrc.ending_word(r, LANES))
+    got = [(r.row, r.col, r.dir, r.kind, r.length, r.frame) + tuple(mrc.ending_word(r, lanes))
            for r in model.records]
     counters = model.counters()
     if counters["dropped"] or counters["rejected"]:
@@ -54,7 +57,8 @@ def main():
     if len(got) != len(expected):
         print("frame_rate_model: the model gave {} records, the bench expects {}".format(len(got), len(expected)))
         return 1
-    print("frame_rate_model: the model gives the bench's {} records of {} frames, in order".format(len(got), frame))
+    print("frame_rate_model: the model gives the bench's {} records of {} frames at {} lanes, in order"
+          .format(len(got), frame, lanes))
     return 0
 
 

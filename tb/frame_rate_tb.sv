@@ -1,4 +1,4 @@
-// Frame-rate bench at 32 lanes
+// Frame-rate bench
 
 `timescale 1ns / 1ps
 
@@ -22,10 +22,8 @@ module frame_rate_tb;
   localparam logic [31:0] CONTROL_APPLY = 32'h02;
   localparam logic [31:0] CONTROL_SNAPSHOT = 32'h04;
 
-  localparam int LANES = 32;
-  localparam int ROW_LIMIT = 2048 / LANES;
   localparam int FIGURES_PER_ROW = 16;
-  localparam int FIGURE_PITCH = 128;            // pixels, so figure i ends its run in word 4 i
+  localparam int FIGURE_PITCH = 128;            // pixels, so figure i ends its run in word 4 i at 32 lanes
   localparam int RULE_WIDTH = 3;                // database units; at PIXEL_SCALE 0x100 the threshold is 3
   localparam int FIRST_RECORD_OFFSET = 4;
   localparam int RECORD_TIMEOUT = 20000;
@@ -93,6 +91,8 @@ module frame_rate_tb;
   // Settings and verdict
 
   real core_period_ns = 1.0;
+  int lanes = 32;
+  int row_limit = 64;
   longint watchdog_ns = 2000000;
   int warmup = 4;
   int show = 8;
@@ -291,17 +291,17 @@ module frame_rate_tb;
           inner_sum += interval;
           if (interval > inner_worst) inner_worst = interval;
         end
-        if (interval > ROW_LIMIT) begin
+        if (interval > row_limit) begin
           interval_over++;
           if (first_over_row < 0) first_over_row = rows_started - 1;
           if (shown < show) begin
             note($sformatf("case %s: frame %0d row %0d started %0d cycles after the row before (limit %0d)%s",
-                           case_names[running_case], frame, row, interval, ROW_LIMIT,
+                           case_names[running_case], frame, row, interval, row_limit,
                            boundary ? ", at a frame boundary" : ""));
             shown++;
           end
         end
-        if (interval < ROW_LIMIT) interval_under++;
+        if (interval < row_limit) interval_under++;
       end
     end
     previous_start = start;
@@ -325,7 +325,7 @@ module frame_rate_tb;
     // The record the rules give for the next figure in stream order
     width = figure_width(expect_frame, expect_row, expect_index);
     column = figure_left(expect_index) + width - 1;
-    word = (column + 1) / LANES;
+    word = (column + 1) / lanes;
     expected = '0;
     expected[63:52] = 12'(expect_row);
     expected[51:40] = 12'(column);
@@ -520,19 +520,19 @@ module frame_rate_tb;
     result_inner_worst[index] = inner_worst;
     result_done[index] = 1'b1;
     $display("ROW INTERVALS case %s (%0d-row frames): %0d intervals judged after %0d warm-up rows: mean %.2f, worst %0d, over %0d: %0d; at frame boundaries (%0d) mean %.2f worst %0d; inside frames (%0d) mean %.2f worst %0d; worst in warm-up %0d; intervals:count%s",
-             case_names[index], case_rows[index], interval_count, warmup, mean, interval_worst, ROW_LIMIT,
+             case_names[index], case_rows[index], interval_count, warmup, mean, interval_worst, row_limit,
              interval_over, boundary_count, result_boundary_mean[index], boundary_worst, inner_count,
              result_inner_mean[index], inner_worst, warmup_worst, spread);
     if (interval_count == 0) begin
       error($sformatf("case %s: no row interval measured after the warm-up", case_names[index]));
     end else if (interval_over > 0) begin
       error($sformatf("row interval over %0d cycles: case %s, %0d of %0d intervals, worst %0d, mean %.2f, first at row %0d of the case",
-                      ROW_LIMIT, case_names[index], interval_over, interval_count, interval_worst, mean,
+                      row_limit, case_names[index], interval_over, interval_count, interval_worst, mean,
                       first_over_row));
     end
     if (interval_under > 0) begin
       error($sformatf("case %s: %0d rows started less than %0d cycles after the row before", case_names[index],
-                      interval_under, ROW_LIMIT));
+                      interval_under, row_limit));
     end
   endfunction
 
@@ -618,6 +618,12 @@ module frame_rate_tb;
     longint frames_total;
     int selected;
 
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes != 16 && lanes != 32) begin
+      error($sformatf("+lanes=%0d, the part has 16 or 32", lanes));
+      finish_run();
+    end
+    row_limit = 2048 / lanes;
     void'($value$plusargs("cases=%s", case_list));
     void'($value$plusargs("frames_a=%d", case_frames[0]));
     void'($value$plusargs("frames_b4=%d", case_frames[1]));
@@ -632,7 +638,7 @@ module frame_rate_tb;
     selected = 0;
     for (int i = 0; i < CASES; i++) selected += case_selected[i];
     note($sformatf("frame-rate bench: cases %s, core clock %.3f ns, row limit %0d cycles, %0d warm-up rows a case",
-                   case_list, core_period_ns, ROW_LIMIT, warmup));
+                   case_list, core_period_ns, row_limit, warmup));
     if (selected == 0) begin
       error({"no known case in +cases=", case_list});
       finish_run();
@@ -640,9 +646,9 @@ module frame_rate_tb;
 
     power_up();
     ahb_read(ADDR_ID, id);
-    if (id !== (32'h0001_0100 | 32'(LANES))) begin
+    if (id !== (32'h0001_0100 | 32'(lanes))) begin
       error($sformatf("ID reads 0x%08h, expected 0x%08h: build the block with MRC_LANES=%0d", id,
-                      32'h0001_0100 | 32'(LANES), LANES));
+                      32'h0001_0100 | 32'(lanes), lanes));
       finish_run();
     end
 
@@ -676,7 +682,7 @@ module frame_rate_tb;
     for (int i = 0; i < CASES; i++) begin
       if (!result_done[i]) continue;
       $display("SUMMARY case %s: mean %.2f worst %0d cycles a row over %0d intervals, %0d over %0d; frame boundaries mean %.2f worst %0d",
-               case_names[i], result_mean[i], result_worst[i], result_count[i], result_over[i], ROW_LIMIT,
+               case_names[i], result_mean[i], result_worst[i], result_count[i], result_over[i], row_limit,
                result_boundary_mean[i], result_boundary_worst[i]);
     end
     note($sformatf("%0d figure words and %0d end-of-frame words taken, %0d records checked",
