@@ -93,6 +93,26 @@ model-test:
 	  && test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" \
 	  || { echo "model-test: regenerated cases differ from the committed ones" >&2; exit 1; }
 
+# Unit benches at the level's lane count
+# The front end has no lane parameter, and the register file's shows only in ID.
+UNIT_DIR := $(BUILD_DIR)/unit
+UNIT_BACK_END_BENCHES := expand report scan_array back_end
+
+.PHONY: unit-bench
+unit-bench:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	UNIT_BUILD_DIR=$(UNIT_DIR) sh tb/unit/front_end/run.sh all || failed=$$((failed + 1)); \
+	for bench in $(UNIT_BACK_END_BENCHES); do \
+	  UNIT_BUILD_DIR=$(UNIT_DIR) sh tb/unit/back_end/run.sh $$bench $(LANES) > $(UNIT_DIR)/$$bench.log 2>&1 \
+	    && echo "PASS $$bench at $(LANES) lanes" || { echo "FAIL $$bench at $(LANES) lanes, see $(UNIT_DIR)/$$bench.log"; \
+	    failed=$$((failed + 1)); }; \
+	done; \
+	LANES=$(LANES) BUILD_DIR=$(UNIT_DIR)/regs sh tb/unit/regs/run.sh > $(UNIT_DIR)/regs.log 2>&1 \
+	  && echo "PASS regs at $(LANES) lanes" || { echo "FAIL regs at $(LANES) lanes, see $(UNIT_DIR)/regs.log"; \
+	  failed=$$((failed + 1)); }; \
+	echo "unit-bench: $$failed failed"; test $$failed -eq 0
+
 # Floorplan and scan targets on the placed design
 floorplan-check:
 	@test -f scripts/check_floorplan.py || { echo "floorplan-check: scripts/check_floorplan.py is missing" >&2; exit 1; }
@@ -108,9 +128,9 @@ design-update:
 # Continuous integration: every step runs, and the summary counts them
 # Steps on the sources alone run once; the steps of each level run for both levels side
 # by side, each on half the threads, with its lines marked by its level.
-SOURCE_STEPS := model-test frame-bench frame-bench-sim frame-bench-port
-LEVEL_STEPS := design-check xcheck bench signoff-fast signoff-mutants place equiv early floorplan-check \
-  check-floorplan-selftest
+SOURCE_STEPS := model-test frame-bench-port
+LEVEL_STEPS := design-check xcheck bench frame-bench frame-bench-sim signoff-fast signoff-mutants place equiv early \
+  floorplan-check check-floorplan-selftest
 TEST_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # $(1): steps
