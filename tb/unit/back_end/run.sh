@@ -7,7 +7,7 @@ test="$1"
 lanes="${2:-32}"
 seed="${3:-1}"
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-out="$root/build/back_end/${test}_$lanes"
+out="${UNIT_BUILD_DIR:-$root/build}/back_end/${test}_$lanes"
 mkdir -p "$out"
 
 # Collect the models and the back-end sources

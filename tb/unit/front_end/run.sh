@@ -14,7 +14,7 @@ if [ "$test" = all ]; then
   done
   exit $failed
 fi
-out="$root/build/front_end/$test"
+out="${UNIT_BUILD_DIR:-$root/build}/front_end/$test"
 mkdir -p "$out"
 
 # Collect the models and the front-end sources that exist so far

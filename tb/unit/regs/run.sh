@@ -1,16 +1,17 @@
 #!/bin/sh
 # Build and run the register file unit testbench with the simulator (Verilator)
-# Arguments: core clock half periods in ps. The default runs the nominal 1.0 GHz core and a
+# Arguments: core clock half periods in ps; LANES (default 32) sets the lane count that ID reports. The default runs the nominal 1.0 GHz core and a
 # core slower than the fabric, which exposes handshake faults that a fast core hides.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 halves=${*:-"499 2503"}
+lanes=${LANES:-32}
 for half in $halves; do
-  out=${BUILD_DIR:-$root/build/regs}/core_half_$half
+  out=${BUILD_DIR:-$root/build/regs}/lanes_${lanes}_core_half_$half
   mkdir -p "$out"
-  echo "building in $out, core half period $half ps"
+  echo "building in $out, $lanes lanes, core half period $half ps"
   verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --no-sched-zero-delay \
-    --top-module tb_regs -GCORE_HALF="$half" --Mdir "$out/obj" -o tb_regs \
+    --top-module tb_regs -GLANES="$lanes" -GCORE_HALF="$half" --Mdir "$out/obj" -o tb_regs \
     "$root/tb/models/ICGx1_ASAP7_75t_L.sv" \
     "$root/tb/models/INVx1_ASAP7_75t_L.sv" \
     "$root/tb/models/AO22x1_ASAP7_75t_L.sv" \

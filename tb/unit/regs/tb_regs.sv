@@ -1,6 +1,7 @@
 // Register file and crossing unit testbench
 
 module tb_regs #(
+  parameter int LANES = 32,
   parameter int CORE_HALF = 499
 );
 
@@ -83,7 +84,7 @@ module tb_regs #(
   );
 
   mrc_regs #(
-    .LANES(32)
+    .LANES(LANES)
   ) u_regs (
     .clk             (ahb_hclk),
     .rst_n           (ahb_hresetn),
@@ -548,7 +549,7 @@ module tb_regs #(
     logic [31:0] value;
     $display("[%0t] test: reset values and decode", $time);
     ahb_read(ID, value);
-    check_equal(value, 32'h0001_0120, "ID");
+    check_equal(value, 32'h0001_0100 | 32'(LANES), "ID");
     ahb_read(CONTROL, value);
     check_equal(value, 32'h0, "CONTROL after reset");
     ahb_read(STATUS, value);
@@ -566,7 +567,7 @@ module tb_regs #(
     ahb_write(ID, 32'hFFFF_FFFF);
     check_error("write to ID");
     ahb_read(ID, value);
-    check_equal(value, 32'h0001_0120, "ID after a write");
+    check_equal(value, 32'h0001_0100 | 32'(LANES), "ID after a write");
     check(transfer_response[0] === 1'b0 && transfer_waits[0] == 0, "ID read: OKAY with no wait");
     for (int i = 0; i < 7; i++) begin
       ahb_read(COUNTER + 12'(4 * i), value);
