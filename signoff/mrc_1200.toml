@@ -132,3 +132,18 @@ scheme = "qualified"
 from = ["u_core_control.snap_data"]
 to = ["u_regs.ahb_hrdata", "u_regs.snapshot_busy", "u_regs.snapshot_counters", "u_regs.sticky_dropped", "u_regs.sticky_rejected"]
 reason = "the snapshot is held while the acknowledge is high, and the fabric loads it on the synchronized acknowledge"
+
+# Faults that the project's own checks must catch
+# Each was seen to pass the release 2.1 testbench and to fail the check named here.
+[[fault]]
+name = "frame_gap_16"
+patch = "tests/faults/frame_gap_16.patch"
+command = "make frame-bench LEVEL=mrc_1200"
+says = "row interval over 128 cycles"
+
+[[fault]]
+name = "swapped_scan_flops"
+build = "python3 scripts/swap_scan_flops.py --chains build/mrc_1200/views/mrc_scan.chains --chain 6"
+command = "make scan-shift LEVEL=mrc_1200"
+says = "flop order differs from the chain file"
+needs = ["build/mrc_1200/flow/6_final.v", "build/mrc_1200/views/mrc_scan.chains"]
