@@ -92,8 +92,36 @@ module mrc_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  // Single slave on the bus, so HREADY is its own HREADYOUT
-  assign ahb_hready = ahb_hreadyout;
+  // Second slave on the bus, which stretches its data phase by the wait states it is given
+  // It shares the address, control and write-data pins; only its select is its own.
+  localparam logic [31:0] OTHER_WRITE_DATA = 32'hFFFF_FFFF;
+  localparam logic [31:0] OTHER_READ_DATA = 32'h5A5A_C3C3;
+  logic         other_hsel = 1'b0;
+  int           other_wait_request = 0;
+  logic         other_data_phase = 1'b0;
+  int           other_waits_left = 0;
+  logic         other_hreadyout;
+  logic         bus_hresp;
+  logic [31:0]  bus_hrdata;
+
+  // Follow which slave owns the data phase
+  always @(posedge ahb_hclk) begin
+    if (ahb_hresetn !== 1'b1) begin
+      other_data_phase <= 1'b0;
+      other_waits_left <= 0;
+    end else if (ahb_hready === 1'b1) begin
+      other_data_phase <= other_hsel && ahb_htrans[1];
+      other_waits_left <= other_wait_request;
+    end else if (other_waits_left > 0) begin
+      other_waits_left <= other_waits_left - 1;
+    end
+  end
+
+  // Multiplex the responses back to the master and to both slaves' HREADY
+  assign other_hreadyout = !(other_data_phase && other_waits_left > 0);
+  assign ahb_hready = other_data_phase ? other_hreadyout : ahb_hreadyout;
+  assign bus_hresp = other_data_phase ? 1'b0 : ahb_hresp;
+  assign bus_hrdata = other_data_phase ? OTHER_READ_DATA : ahb_hrdata;
 
   mrc dut (
     .core_clk      (core_clk),
@@ -702,6 +730,7 @@ module mrc_tb;
   localparam int SCRIPT_DEPTH = 64;
   localparam int ITEM_TRANSFER = 0;
   localparam int ITEM_RESET = 1;
+  localparam int ITEM_OTHER = 2;
 
   // What a transfer does when the one before it answers ERROR
   localparam int CANCEL_NONE = 0;
@@ -715,6 +744,7 @@ module mrc_tb;
   localparam int RESULT_CUT = 3;
   localparam int RESULT_NOT_TAKEN = 4;
   localparam int RESULT_RESET = 5;
+  localparam int RESULT_OTHER = 6;
 
   typedef struct {
     int kind;
@@ -727,6 +757,7 @@ module mrc_tb;
     int gap;
     int cancel;
     int cycles;
+    int lead;
   } bus_item_t;
 
   bus_item_t script [SCRIPT_DEPTH];
@@ -765,7 +796,7 @@ module mrc_tb;
       return SCRIPT_DEPTH - 1;
     end
     script[script_length] = '{kind: ITEM_TRANSFER, select: 1'b1, trans: 2'b10, address: address, write: write,
-                              size: size, data: data, gap: gap, cancel: cancel, cycles: 0};
+                              size: size, data: data, gap: gap, cancel: cancel, cycles: 0, lead: 0};
     script_length++;
     return script_length - 1;
   endfunction
@@ -781,28 +812,44 @@ module mrc_tb;
 
   task automatic ahb_no_transfer();
     ahb_hsel <= 1'b0;
+    other_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
   endtask
 
   task automatic drive_item(input int index);
-    ahb_hsel <= script[index].select;
+    ahb_hsel <= script[index].select && script[index].kind != ITEM_OTHER;
+    other_hsel <= script[index].select && script[index].kind == ITEM_OTHER;
+    other_wait_request <= (script[index].kind == ITEM_OTHER) ? script[index].cycles : 0;
     ahb_htrans <= script[index].trans;
     ahb_haddr <= script[index].address;
     ahb_hwrite <= script[index].write;
     ahb_hsize <= script[index].size;
   endtask
 
+  // How a data phase that the bus has ended counts: the other slave's, or by its response
+  function automatic int ended_result(int index, logic response);
+    if (script[index].kind == ITEM_OTHER) return RESULT_OTHER;
+    return (response === 1'b1) ? RESULT_ERROR : RESULT_OKAY;
+  endfunction
+
   // Assert ahb_hresetn between edges for the item's edge count, and end the data phase it meets
+  // The item's transfer is held on the bus for its lead edges before the reset, and a data
+  // phase that ends during the lead makes the item meaningless.
   task automatic script_reset_item(input int index, inout int data_item);
-    ahb_hresetn <= 1'b0;
     drive_item(index);
+    for (int edges = 0; edges < script[index].lead; edges++) begin
+      @(posedge ahb_hclk);
+      if (ahb_hready === 1'b1) error($sformatf("bus script item %0d: the bus became ready before the reset", index));
+      @(negedge ahb_hclk);
+    end
+    ahb_hresetn <= 1'b0;
     for (int edges = 0; edges < script[index].cycles; edges++) begin
       @(posedge ahb_hclk);
       if (edges == 0 && data_item >= 0) begin
-        script_data[data_item] = ahb_hrdata;
-        if (ahb_hreadyout !== 1'b1) script_result[data_item] = RESULT_CUT;
-        else script_result[data_item] = (ahb_hresp === 1'b1) ? RESULT_ERROR : RESULT_OKAY;
+        script_data[data_item] = bus_hrdata;
+        if (ahb_hready !== 1'b1) script_result[data_item] = RESULT_CUT;
+        else script_result[data_item] = ended_result(data_item, bus_hresp);
       end
       @(negedge ahb_hclk);
     end
@@ -871,14 +918,14 @@ module mrc_tb;
       end
 
       @(posedge ahb_hclk);
-      ready = ahb_hreadyout;
-      response = ahb_hresp;
-      read_data = ahb_hrdata;
+      ready = ahb_hready;
+      response = bus_hresp;
+      read_data = bus_hrdata;
 
       // Return at the edge that ends the last data phase, as a single transfer always has
       if (ready === 1'b1 && address_item < 0 && next >= script_length) begin
         if (data_item >= 0) begin
-          script_result[data_item] = (response === 1'b1) ? RESULT_ERROR : RESULT_OKAY;
+          script_result[data_item] = ended_result(data_item, response);
           script_data[data_item] = read_data;
         end
         break;
@@ -887,7 +934,7 @@ module mrc_tb;
       @(negedge ahb_hclk);
       if (ready === 1'b1) begin
         if (data_item >= 0) begin
-          script_result[data_item] = (response === 1'b1) ? RESULT_ERROR : RESULT_OKAY;
+          script_result[data_item] = ended_result(data_item, response);
           script_data[data_item] = read_data;
         end
         data_item = -1;
@@ -960,6 +1007,7 @@ module mrc_tb;
       RESULT_CANCELLED: return "cancelled";
       RESULT_CUT: return "cut by reset";
       RESULT_NOT_TAKEN: return "not taken";
+      RESULT_OTHER: return "the other slave's";
       default: return "reset";
     endcase
   endfunction
@@ -2275,6 +2323,597 @@ module mrc_tb;
     if (value[9:8] !== 2'b00) error($sformatf("STATUS 0x%08h after writing 1 to bit 8", value));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // AHB-Lite expectations from the register table, apart from the protocol checker
+
+  localparam int ACCESS_RO = 0;
+  localparam int ACCESS_RW = 1;
+  localparam int ACCESS_CONTROL = 2;
+  localparam int ACCESS_STATUS = 3;
+
+  // Register table: access, reset value, and the bits that a word write stores or clears
+  function automatic bit table_row(input logic [11:0] address, output int access, output logic [31:0] reset_value,
+                                   output logic [31:0] written);
+    access = ACCESS_RW;
+    reset_value = 32'h0;
+    written = 32'h0000_FFFF;
+    case ({address[11:2], 2'b00})
+      12'h000: begin
+        access = ACCESS_RO;
+        reset_value = 32'h0001_0100 | 32'(lanes);
+        written = 32'h0;
+      end
+      12'h004: begin
+        access = ACCESS_CONTROL;
+        written = 32'h0000_0011;
+      end
+      12'h008: begin
+        access = ACCESS_STATUS;
+        reset_value = 32'h0000_0008;
+        written = 32'h0000_0300;
+      end
+      12'h00C: begin
+        reset_value = 32'h0000_1000;
+        written = 32'h0000_1FFF;
+      end
+      12'h010: reset_value = 32'h0000_0100;
+      12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C: ;
+      12'h040, 12'h044, 12'h048, 12'h04C,
+      12'h080, 12'h084, 12'h088, 12'h08C, 12'h090, 12'h094, 12'h098: begin
+        access = ACCESS_RO;
+        written = 32'h0;
+      end
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // Error response table: every unmapped offset, and writes to read-only registers, at any size
+  function automatic bit table_error(input logic [11:0] address, input bit write);
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    if (!table_row(address, access, reset_value, written)) return 1'b1;
+    return write && access == ACCESS_RO;
+  endfunction
+
+  // Register image, with a mask of the bits whose value the bench knows
+  logic [31:0] lite_value [64];
+  logic [31:0] lite_known [64];
+  bit lite_model_on = 1'b0;
+  longint lite_compared = 0;
+
+  function automatic void lite_forget(logic [11:0] offset, logic [31:0] bits);
+    lite_known[offset[7:2]] &= ~bits;
+  endfunction
+
+  function automatic void lite_know(logic [11:0] offset, logic [31:0] bits, logic [31:0] value);
+    lite_value[offset[7:2]] = (lite_value[offset[7:2]] & ~bits) | (value & bits);
+    lite_known[offset[7:2]] |= bits;
+  endfunction
+
+  // Values after a fabric reset; STATUS bit 4 follows the core and stays unknown
+  function automatic void lite_reset_model();
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    for (int word = 0; word < 64; word++) begin
+      lite_value[word] = 32'h0;
+      lite_known[word] = 32'h0;
+      if (table_row(12'(4 * word), access, reset_value, written)) begin
+        lite_value[word] = reset_value;
+        lite_known[word] = 32'hFFFF_FFFF;
+      end
+    end
+    lite_forget(ADDR_STATUS, 32'h0000_0010);
+  endfunction
+
+  // Apply a write that ended OKAY
+  // Handshakes and the divider end at times the bench does not follow, so the bits they move
+  // are forgotten until a task has polled for the end and states the outcome.
+  function automatic void lite_write_model(logic [11:0] address, logic [2:0] size, logic [31:0] data);
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    int word;
+    if (!table_row(address, access, reset_value, written) || access == ACCESS_RO || size != 3'b010) return;
+    word = int'(address[7:2]);
+    case (access)
+      ACCESS_CONTROL: begin
+        lite_value[word] = (lite_value[word] & ~written) | (data & written);
+        lite_forget(ADDR_CONTROL, data & 32'h0000_000E);
+        if (data[1]) lite_forget(ADDR_STATUS, 32'h0000_0001);
+        if (data[2]) begin
+          lite_forget(ADDR_STATUS, 32'h0000_0306);
+          for (int i = 0; i < 7; i++) lite_forget(ADDR_ACCEPTED + 12'(4 * i), 32'hFFFF_FFFF);
+        end
+      end
+      ACCESS_STATUS: lite_value[word] &= ~(data & written);
+      default: begin
+        if (word == int'(ADDR_FRAME_ROWS[7:2])) begin
+          lite_value[word] = (data[12:0] == 13'd0) ? 32'd1 : (data[12:0] > 13'd4096) ? 32'd4096 : 32'(data[12:0]);
+        end else begin
+          lite_value[word] = data & written;
+          lite_forget(ADDR_STATUS, 32'h0000_0008);
+          for (int i = 0; i < 4; i++) lite_forget(ADDR_THRESHOLD_H + 12'(4 * i), 32'hFFFF_FFFF);
+        end
+      end
+    endcase
+  endfunction
+
+  // Thresholds from the image's rules and scale, once the divider is seen idle
+  function automatic void lite_thresholds_known();
+    longint scale;
+    scale = longint'(lite_value[ADDR_PIXEL_SCALE[7:2]][15:0]);
+    for (int direction = 0; direction < 4; direction++) begin
+      lite_know(ADDR_THRESHOLD_H + 12'(4 * direction), 32'hFFFF_FFFF,
+                {17'd0, threshold_of(longint'(lite_value[12 + direction][15:0]), scale, direction >= 2), 1'b0,
+                 threshold_of(longint'(lite_value[8 + direction][15:0]), scale, direction >= 2)});
+    end
+    lite_know(ADDR_STATUS, 32'h0000_0008, 32'h0000_0008);
+  endfunction
+
+  function automatic void lite_counters_known(logic [31:0] counts [7]);
+    for (int i = 0; i < 7; i++) lite_know(ADDR_ACCEPTED + 12'(4 * i), 32'hFFFF_FFFF, counts[i]);
+  endfunction
+
+  function automatic void lite_check_read(logic [11:0] address, logic [2:0] size, logic [31:0] data);
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    logic [31:0] known;
+    if (!lite_model_on || !table_row(address, access, reset_value, written)) return;
+    known = lite_known[address[7:2]];
+    if (known != 32'h0) lite_compared++;
+    if ($isunknown(data) || ((data ^ lite_value[address[7:2]]) & known) != 32'h0) begin
+      error($sformatf("AHB-Lite: %s at size %0d returned 0x%08h, expected 0x%08h in bits 0x%08h",
+                      transfer_name(address, 1'b0), size, data, lite_value[address[7:2]] & known, known));
+    end
+  endfunction
+
+  // Monitor of every data phase of ours
+  // It takes an address phase when ahb_hready is high, expects the response that the table
+  // gives in each cycle of the data phase, and then follows the pins.
+  bit lite_reset_seen = 1'b0;
+  bit lite_data_phase = 1'b0;
+  bit lite_expect_error = 1'b0;
+  int lite_cycle = 0;
+  logic [11:0] lite_address = '0;
+  bit lite_write = 1'b0;
+  logic [2:0] lite_size = '0;
+  longint lite_taken = 0;
+  longint lite_okay = 0;
+  longint lite_errors = 0;
+  longint lite_cut = 0;
+
+  function automatic string lite_name();
+    return $sformatf("AHB-Lite: %s at size %0d", transfer_name(lite_address, lite_write), lite_size);
+  endfunction
+
+  always @(posedge ahb_hclk) begin
+    if (lite_reset_seen && lite_data_phase) begin
+      if (!lite_expect_error) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          error($sformatf("%s: hreadyout %b hresp %b, expected OKAY in one cycle", lite_name(), ahb_hreadyout,
+                          ahb_hresp));
+        end
+      end else begin
+        if (ahb_hrdata !== 32'h0) error($sformatf("%s: hrdata 0x%08h in ERROR cycle %0d", lite_name(), ahb_hrdata,
+                                                  lite_cycle + 1));
+        if (lite_cycle == 0 && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)) begin
+          error($sformatf("%s: hreadyout %b hresp %b in the first cycle, expected ERROR", lite_name(), ahb_hreadyout,
+                          ahb_hresp));
+        end
+        if (lite_cycle > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)) begin
+          error($sformatf("%s: hreadyout %b hresp %b in cycle %0d, expected the second ERROR cycle", lite_name(),
+                          ahb_hreadyout, ahb_hresp, lite_cycle + 1));
+        end
+      end
+
+      // End the data phase where the pins end it; only an expected OKAY moves the image
+      if (ahb_hreadyout === 1'b1) begin
+        lite_data_phase = 1'b0;
+        if (ahb_hresp === 1'b1) begin
+          lite_errors++;
+        end else begin
+          lite_okay++;
+          if (!lite_expect_error && lite_write) lite_write_model(lite_address, lite_size, ahb_hwdata);
+          if (!lite_expect_error && !lite_write) lite_check_read(lite_address, lite_size, ahb_hrdata);
+        end
+      end else begin
+        lite_cycle++;
+      end
+    end else if (lite_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      error($sformatf("AHB-Lite: hreadyout %b hresp %b while no transfer of ours is in its data phase",
+                      ahb_hreadyout, ahb_hresp));
+    end
+
+    if (ahb_hresetn !== 1'b1) begin
+      if (lite_data_phase) lite_cut++;
+      lite_reset_seen = 1'b1;
+      lite_data_phase = 1'b0;
+      lite_reset_model();
+    end else if (lite_reset_seen && ahb_hready === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1) begin
+      lite_taken++;
+      lite_data_phase = 1'b1;
+      lite_address = ahb_haddr;
+      lite_write = ahb_hwrite;
+      lite_size = ahb_hsize;
+      lite_expect_error = table_error(ahb_haddr, ahb_hwrite);
+      lite_cycle = 0;
+    end
+  end
+
+  // Scripts with the table's expectations
+  logic [31:0] lite_random_state = 32'h1;
+  int lite_expected [SCRIPT_DEPTH];
+
+  function automatic int lite_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                       input logic [2:0] size, input int gap, input int cancel);
+    int index;
+    index = script_transfer(address, write, data, size, gap, cancel);
+    lite_expected[index] = table_error(address, write) ? RESULT_ERROR : RESULT_OKAY;
+    return index;
+  endfunction
+
+  // A transfer to the other slave, which holds ahb_hready low for its wait states
+  function automatic int lite_other(input bit write, input int waits, input int gap);
+    int index;
+    index = script_transfer(12'h0FC, write, OTHER_WRITE_DATA, 3'b010, gap, CANCEL_NONE);
+    script[index].kind = ITEM_OTHER;
+    script[index].cycles = waits;
+    lite_expected[index] = RESULT_OTHER;
+    return index;
+  endfunction
+
+  function automatic int lite_not_taken(input logic [11:0] address, input bit write, input logic [1:0] trans);
+    int index;
+    index = script_transfer(address, write, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE);
+    script[index].trans = trans;
+    lite_expected[index] = RESULT_NOT_TAKEN;
+    return index;
+  endfunction
+
+  function automatic string lite_item_name(int index);
+    if (script[index].kind == ITEM_RESET) return "fabric reset";
+    if (script[index].kind == ITEM_OTHER) return script[index].write ? "other slave's write" : "other slave's read";
+    return $sformatf("%s at size %0d", transfer_name(script[index].address, script[index].write), script[index].size);
+  endfunction
+
+  // Run the script; results and wait states here, responses and read data in the monitor
+  task automatic lite_run(input string what);
+    logic [31:0] unused;
+    longint errors_before;
+    int errors_expected;
+    errors_expected = 0;
+    for (int i = 0; i < script_length; i++) if (lite_expected[i] == RESULT_ERROR) errors_expected++;
+    error_transfers_expected += errors_expected;
+    errors_before = lite_errors;
+    bus_request(BUS_SCRIPT, '0, '0, unused);
+
+    // Let the monitor take the edge that ended the script
+    #(AHB_PERIOD_NS / 4.0);
+    for (int i = 0; i < script_length; i++) begin
+      if (script_result[i] != lite_expected[i]) begin
+        error($sformatf("%s, item %0d (%s): %s, expected %s", what, i, lite_item_name(i), result_name(script_result[i]),
+                        result_name(lite_expected[i])));
+      end else if (script[i].kind == ITEM_OTHER && script_result[i] == RESULT_OTHER
+                   && script_waits[i] != script[i].cycles) begin
+        error($sformatf("%s, item %0d: the other slave held ahb_hready low %0d cycles, not %0d", what, i,
+                        script_waits[i], script[i].cycles));
+      end else if (script[i].kind == ITEM_TRANSFER && script_result[i] inside {RESULT_OKAY, RESULT_ERROR}
+                   && script_waits[i] != ((script_result[i] == RESULT_ERROR) ? 1 : 0)) begin
+        error($sformatf("%s, item %0d (%s): %0d wait cycles in an %s response", what, i, lite_item_name(i),
+                        script_waits[i], result_name(script_result[i])));
+      end
+    end
+    if (lite_errors - errors_before != errors_expected) begin
+      error($sformatf("%s: %0d ERROR responses, expected %0d", what, lite_errors - errors_before, errors_expected));
+    end
+    script_length = 0;
+  endtask
+
+  task automatic lite_read(input logic [11:0] address, output logic [31:0] data);
+    script_length = 0;
+    void'(lite_transfer(address, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    lite_run($sformatf("read of 0x%03h", address));
+    data = script_data[0];
+  endtask
+
+  task automatic lite_poll(input logic [11:0] address, input logic [31:0] bits, input logic [31:0] value,
+                           input string what);
+    logic [31:0] data;
+    for (int i = 0; i < POLL_LIMIT; i++) begin
+      lite_read(address, data);
+      if ((data & bits) === (value & bits)) return;
+    end
+    error($sformatf("time-out waiting for %s (0x%03h to read 0x%08h in bits 0x%08h)", what, address, value, bits));
+    finish_run();
+  endtask
+
+  // Read every mapped register at word size; the monitor compares each with the image
+  task automatic lite_readback(input string what);
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    script_length = 0;
+    for (int word = 0; word < 64; word++) begin
+      if (table_row(12'(4 * word), access, reset_value, written)) begin
+        void'(lite_transfer(12'(4 * word), 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+      end
+    end
+    lite_run(what);
+  endtask
+
+  // Start the image from the registers that the filling frame and the settling writes left
+  task automatic lite_start_model();
+    logic [31:0] counts [7];
+    lite_reset_model();
+    lite_know(ADDR_CONTROL, 32'hFFFF_FFFF, CONTROL_ENABLE | CONTROL_DISCARD);
+    lite_know(ADDR_STATUS, 32'hFFFF_FFEF, 32'h0000_030B);
+    lite_know(ADDR_FRAME_ROWS, 32'hFFFF_FFFF, 32'h0000_0123);
+    lite_know(ADDR_PIXEL_SCALE, 32'hFFFF_FFFF, 32'h0000_0180);
+    for (int i = 0; i < 8; i++) lite_know(12'h020 + 12'(4 * i), 32'hFFFF_FFFF, 32'(3 + 2 * i));
+    lite_thresholds_known();
+    counts = '{32'd17, 32'd1, 32'd1, 32'd4, 32'd1, 32'd0, 32'd0};
+    lite_counters_known(counts);
+    lite_model_on = 1'b1;
+    lite_readback("registers before the AHB-Lite sweep");
+  endtask
+
+  // Byte address of a transfer: any byte lane for bytes, either half for halfwords
+  function automatic logic [11:0] lite_address_of(logic [11:0] offset, logic [2:0] size);
+    logic [31:0] draw;
+    draw = next_random(lite_random_state);
+    case (size)
+      3'b000: return {offset[11:2], draw[1:0]};
+      3'b001: return {offset[11:2], draw[1], 1'b0};
+      default: return {offset[11:2], 2'b00};
+    endcase
+  endfunction
+
+  // Write data of the sweep
+  // A word write to a writable register keeps its value and starts no request; any other write
+  // carries ones or a random value, which must change nothing.
+  function automatic logic [31:0] lite_sweep_data(logic [11:0] offset, logic [2:0] size);
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    logic [31:0] draw;
+    draw = next_random(lite_random_state);
+    if (!table_row(offset, access, reset_value, written) || access == ACCESS_RO || size != 3'b010) begin
+      return draw[31] ? 32'hFFFF_FFFF : next_random(lite_random_state);
+    end
+    case (access)
+      ACCESS_CONTROL: return lite_value[offset[7:2]] | 32'hFFFF_FFE0;
+      ACCESS_STATUS: return ~written;
+      default: return lite_value[offset[7:2]] | ~written;
+    endcase
+  endfunction
+
+  // Word writes come last, so that the other sizes meet STATUS bit 3 still known
+  localparam logic [2:0] LITE_WRITE_SIZES [8] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7, 3'd2};
+
+  // Reads at every size, then writes at every size; behind a write to a mapped offset, STATUS and CONTROL
+  function automatic bit lite_add_offset(input logic [11:0] offset);
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    logic [2:0] size;
+    bit mapped;
+    int index;
+    mapped = table_row(offset, access, reset_value, written);
+    for (int step = 0; step < 8; step++) begin
+      index = lite_transfer(lite_address_of(offset, 3'(step)), 1'b0, '0, 3'(step), 0, CANCEL_NONE);
+      if (step[0]) script[index].trans = 2'b11;
+    end
+    for (int step = 0; step < 8; step++) begin
+      size = LITE_WRITE_SIZES[step];
+      index = lite_transfer(lite_address_of(offset, size), 1'b1, lite_sweep_data(offset, size), size, 0, CANCEL_NONE);
+      if (step[0]) script[index].trans = 2'b11;
+      if (mapped) begin
+        void'(lite_transfer(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+        void'(lite_transfer(ADDR_CONTROL, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+      end
+    end
+    return mapped && access == ACCESS_RW && offset != ADDR_FRAME_ROWS;
+  endfunction
+
+  task automatic lite_sweep_batch(input int last_word, input bit divider_started);
+    lite_run($sformatf("AHB-Lite sweep up to 0x%03h", 4 * last_word));
+    if (divider_started) begin
+      lite_poll(ADDR_STATUS, 32'h0000_0008, 32'h0000_0008, "thresholds ready in the sweep");
+      lite_thresholds_known();
+    end
+  endtask
+
+  // Every word offset, read and written at sizes 0 to 7, and every register read back after each quarter
+  task automatic lite_sweep();
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] written;
+    int items;
+    bit divider_started;
+    logic [31:0] counts [7];
+    longint taken_before;
+    longint errors_before;
+    longint compared_before;
+    note("AHB-Lite sweep: every word offset read and written at sizes 0 to 7");
+    taken_before = lite_taken;
+    errors_before = lite_errors;
+    compared_before = lite_compared;
+    lite_start_model();
+    script_length = 0;
+    divider_started = 1'b0;
+    lite_random_state = 32'h3C6E_F372 ^ (32'(seed) * 32'h0003_0001);
+    if (lite_random_state == 0) lite_random_state = 32'h1;
+    for (int word = 0; word < 1024; word++) begin
+      items = table_row(12'(4 * word), access, reset_value, written) ? 32 : 16;
+      if (script_length + items > SCRIPT_DEPTH) begin
+        lite_sweep_batch(word - 1, divider_started);
+        divider_started = 1'b0;
+      end
+      divider_started = lite_add_offset(12'(4 * word));
+
+      // End the batch behind a word write that restarts the divider, so that no other write meets it running
+      if (divider_started) begin
+        lite_sweep_batch(word, divider_started);
+        divider_started = 1'b0;
+      end
+      if (word % 256 == 255) begin
+        lite_sweep_batch(word, divider_started);
+        divider_started = 1'b0;
+        lite_readback($sformatf("registers after the sweep up to 0x%03h", 4 * word));
+      end
+    end
+
+    // A snapshot shows that the core's counts and flags were not cleared
+    script_length = 0;
+    void'(lite_transfer(ADDR_CONTROL, 1'b1, CONTROL_ENABLE | CONTROL_DISCARD | CONTROL_SNAPSHOT, 3'b010, 0,
+                        CANCEL_NONE));
+    lite_run("snapshot after the sweep");
+    lite_poll(ADDR_CONTROL, 32'h0000_000E, 32'h0, "snapshot after the sweep to be acknowledged");
+    lite_poll(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "snapshot after the sweep");
+    lite_know(ADDR_CONTROL, 32'h0000_000E, 32'h0);
+    lite_know(ADDR_STATUS, 32'h0000_0306, 32'h0000_0302);
+    counts = '{32'd17, 32'd1, 32'd1, 32'd4, 32'd1, 32'd0, 32'd0};
+    lite_counters_known(counts);
+    lite_readback("registers after the snapshot that ends the sweep");
+    note($sformatf("AHB-Lite sweep done: %0d transfers taken, %0d ERROR, %0d reads compared with the register image",
+                   lite_taken - taken_before, lite_errors - errors_before, lite_compared - compared_before));
+  endtask
+
+  // Transfers of ours whose address phase waits while a second slave stretches its data phase
+  task automatic lite_stall_checks();
+    int index;
+    longint taken_before;
+    longint cut_before;
+    longint compared_before;
+    logic [31:0] counts [7];
+    note("AHB-Lite: transfers waiting behind a second slave's stretched data phase");
+    taken_before = lite_taken;
+    cut_before = lite_cut;
+    compared_before = lite_compared;
+
+    // Start from a fabric reset, so that every register is known again
+    script_length = 0;
+    index = script_reset(3, 0, 12'h0FC, 1'b0);
+    lite_expected[index] = RESULT_RESET;
+    lite_run("fabric reset before the stalled transfers");
+    lite_readback("registers after the fabric reset");
+
+    // A rejected word and an empty frame give the core counts to snapshot
+    send_figure({4'h2, 124'h0}, -1);
+    send_figure({4'h1, 124'h0}, -1);
+    figure_idle(0);
+    repeat (1500) @(posedge core_clk);
+
+    // Writes and reads held for one and for several cycles, with BUSY and IDLE among them
+    script_length = 0;
+    void'(lite_other(1'b1, 1, 0));
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0ABC, 3'b010, 0, CANCEL_NONE));
+    void'(lite_other(1'b0, 3, 0));
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(lite_other(1'b1, 2, 0));
+    void'(lite_not_taken(ADDR_FRAME_ROWS, 1'b1, 2'b01));
+    void'(lite_not_taken(12'h0FC, 1'b0, 2'b00));
+    void'(lite_transfer(ADDR_ID, 1'b0, '0, 3'b110, 0, CANCEL_NONE));
+    void'(lite_other(1'b0, 4, 0));
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b011, 0, CANCEL_NONE));
+    lite_run("transfers behind a stretched data phase");
+
+    // Erroring transfers held, then the next transfer placed in the second cycle or turned to IDLE in the first
+    script_length = 0;
+    void'(lite_other(1'b1, 1, 0));
+    void'(lite_transfer(12'h0FC, 1'b0, '0, 3'b101, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0123, 3'b010, 1, CANCEL_NONE));
+    void'(lite_other(1'b0, 4, 0));
+    void'(lite_transfer(ADDR_ID, 1'b1, 32'hFFFF_FFFF, 3'b010, 0, CANCEL_NONE));
+    index = lite_transfer(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0FFF, 3'b010, 0, CANCEL_IN_CYCLE);
+    lite_expected[index] = RESULT_CANCELLED;
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_ACCEPTED, 1'b1, 32'hFFFF_FFFF, 3'b110, 0, CANCEL_NONE));
+    void'(lite_other(1'b1, 2, 1));
+    void'(lite_not_taken(12'h0FC, 1'b1, 2'b01));
+    void'(lite_transfer(12'h800, 1'b0, '0, 3'b111, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    lite_run("erroring transfers behind a stretched data phase");
+
+    // A snapshot with clear written while held must make one handshake, which returns the counts before the clear
+    script_length = 0;
+    void'(lite_other(1'b1, 3, 0));
+    void'(lite_transfer(ADDR_CONTROL, 1'b1, CONTROL_SNAPSHOT | CONTROL_CLEAR, 3'b010, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_CONTROL, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    lite_run("snapshot with clear behind a stretched data phase");
+    lite_poll(ADDR_CONTROL, 32'h0000_000E, 32'h0, "snapshot with clear to be acknowledged");
+    lite_poll(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "snapshot with clear");
+    lite_know(ADDR_CONTROL, 32'h0000_000E, 32'h0);
+    lite_know(ADDR_STATUS, 32'h0000_0306, 32'h0000_0102);
+    counts = '{32'd0, 32'd1, 32'd0, 32'd4, 32'd1, 32'd0, 32'd0};
+    lite_counters_known(counts);
+    lite_readback("counts from the snapshot with clear");
+
+    // Sticky bit 8 written while held: 0 clears nothing, BUSY is not taken, 1 clears it
+    script_length = 0;
+    void'(lite_other(1'b1, 2, 0));
+    void'(lite_transfer(ADDR_STATUS, 1'b1, 32'h0000_0000, 3'b010, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(lite_other(1'b1, 1, 0));
+    void'(lite_not_taken(ADDR_STATUS, 1'b1, 2'b01));
+    void'(lite_transfer(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(lite_other(1'b1, 5, 0));
+    void'(lite_transfer(ADDR_STATUS, 1'b1, 32'h0000_0100, 3'b010, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    lite_run("sticky bit written behind a stretched data phase");
+
+    // A snapshot alone, held, shows the counts and flags that the clear restarted
+    script_length = 0;
+    void'(lite_other(1'b0, 1, 0));
+    void'(lite_transfer(ADDR_CONTROL, 1'b1, CONTROL_SNAPSHOT, 3'b010, 0, CANCEL_NONE));
+    lite_run("snapshot behind a stretched data phase");
+    lite_poll(ADDR_CONTROL, 32'h0000_000E, 32'h0, "snapshot to be acknowledged");
+    lite_poll(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "snapshot");
+    lite_know(ADDR_CONTROL, 32'h0000_000E, 32'h0);
+    lite_know(ADDR_STATUS, 32'h0000_0306, 32'h0000_0002);
+    counts = '{32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    lite_counters_known(counts);
+    lite_readback("counts after the clear");
+
+    // Fabric reset while a transfer of ours is held in its address phase: it gets no response
+    script_length = 0;
+    index = lite_other(1'b1, 3, 0);
+    lite_expected[index] = RESULT_CUT;
+    index = script_reset(2, 0, 12'h0FC, 1'b0);
+    script[index].lead = 1;
+    lite_expected[index] = RESULT_RESET;
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b1, 32'h0000_0042, 3'b010, 0, CANCEL_NONE));
+    index = lite_other(1'b0, 6, 0);
+    lite_expected[index] = RESULT_CUT;
+    index = script_reset(3, 0, ADDR_FRAME_ROWS, 1'b1);
+    script[index].lead = 4;
+    lite_expected[index] = RESULT_RESET;
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    lite_run("fabric reset during a held address phase");
+
+    // Fabric reset in the first ERROR cycle of a transfer that was held
+    script_length = 0;
+    void'(lite_other(1'b0, 2, 0));
+    index = lite_transfer(12'h0FC, 1'b1, 32'hFFFF_FFFF, 3'b100, 0, CANCEL_NONE);
+    lite_expected[index] = RESULT_CUT;
+    index = script_reset(2, 0, ADDR_STATUS, 1'b0);
+    lite_expected[index] = RESULT_RESET;
+    void'(lite_transfer(ADDR_STATUS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    void'(lite_transfer(ADDR_FRAME_ROWS, 1'b0, '0, 3'b010, 0, CANCEL_NONE));
+    lite_run("fabric reset in the first ERROR cycle of a held transfer");
+    lite_readback("registers after the fabric resets");
+
+    if (lite_cut - cut_before != 1) error($sformatf("AHB-Lite: %0d responses cut by fabric resets, expected 1",
+                                                     lite_cut - cut_before));
+    note($sformatf("AHB-Lite: %0d transfers taken around stretched data phases and fabric resets, %0d reads compared",
+                   lite_taken - taken_before, lite_compared - compared_before));
+  endtask
+
   // Start from both resets, so that the checks can follow any other run
   task automatic error_checks();
     longint errors_before;
@@ -2295,10 +2934,12 @@ module mrc_tb;
     settle_error_state();
     error_class_checks();
     error_sweep();
+    lite_sweep();
     error_ignored_checks();
     error_back_to_back_checks();
     error_reset_checks();
     clear_behind_snapshot_check();
+    lite_stall_checks();
     note($sformatf("%0d ERROR responses seen, %0d expected by the scripts; %0d script items differed",
                    ahb_error_count - errors_before, error_transfers_expected, error_script_faults));
     if (ahb_error_count - errors_before != error_transfers_expected) error("ERROR count differs from the scripts'");
