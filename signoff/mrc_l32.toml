@@ -137,6 +137,21 @@ reason = "the snapshot is held while the acknowledge is high, and the fabric loa
 # Faults that the project's own checks must catch
 # Each was seen to pass the release 2.1 testbench and to fail the check named here.
 [[fault]]
+name = "unmapped_okay"
+patch = "tests/faults/unmapped_okay.patch"
+fails = "bench"
+
+[[fault]]
+name = "size_word_low_bits"
+patch = "tests/faults/size_word_low_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "ready_own"
+patch = "tests/faults/ready_own.patch"
+fails = "bench"
+
+[[fault]]
 name = "frame_gap_16"
 patch = "tests/faults/frame_gap_16.patch"
 command = "make frame-bench LEVEL=mrc_1200"
