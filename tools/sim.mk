@@ -43,7 +43,7 @@ while read -r line; do \
     passed=$$((passed + 1)); echo "PASS $$name ($$seconds s)"; \
   else \
     failed=$$((failed + 1)); \
-    echo "FAIL $$name ($$seconds s): $$(grep -m1 -E 'BENCH FAIL|ERROR|%Error' $$log || tail -n 1 $$log)"; \
+    echo "FAIL $$name ($$seconds s): $$(grep -m1 -E 'BENCH FAIL|^ERROR|%Error' $$log || tail -n 1 $$log)"; \
   fi; \
 done < $(BENCH_RUNS); \
 echo "total $$(echo "$$total_start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }') s of runs"; \
