@@ -2324,6 +2324,223 @@ module mrc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Handshake bits read in every cycle
+
+  // A read whose address phase falls in a write's data phase or in either of the two cycles
+  // after it cannot see that write's acknowledge, which passes two flops of each clock
+  localparam int TRACE_READS = 40;
+  localparam int TRACE_BEFORE_ACKNOWLEDGE = 3;
+
+  logic [31:0] trace [TRACE_READS];
+
+  // Write CONTROL, then read one register in every cycle, the first read in the write's data phase
+  task automatic trace_after_write(input logic [31:0] control, input logic [11:0] address);
+    int index;
+    logic [31:0] unused;
+    note_write(ADDR_CONTROL, control);
+    script_length = 0;
+    index = script_transfer(ADDR_CONTROL, 1'b1, control, 3'b010, 0, CANCEL_NONE);
+    for (int i = 0; i < TRACE_READS; i++) index = script_transfer(address, 1'b0, '0, 3'b010, 0, CANCEL_NONE);
+    bus_request(BUS_SCRIPT, '0, '0, unused);
+    for (int i = 0; i <= TRACE_READS; i++) begin
+      if (script_result[i] != RESULT_OKAY || script_waits[i] != 0) begin
+        error($sformatf("trace item %0d ended %s after %0d wait cycles", i, result_name(script_result[i]),
+                        script_waits[i]));
+      end
+    end
+    for (int i = 0; i < TRACE_READS; i++) trace[i] = script_data[i + 1];
+    script_length = 0;
+  endtask
+
+  // STATUS through the first apply after a core reset
+  // Bit 0 says that the core captured the apply and bit 4 that it captured none since its
+  // reset, so with no core reset around the apply no read may show both.
+  task automatic apply_status_trace();
+    logic [31:0] status;
+    int first_applied;
+    note("STATUS read in every cycle of the first apply after a core reset");
+    pulse_core_reset(8, 1'b0);
+    repeat (100) @(posedge core_clk);
+    poll_bit(ADDR_STATUS, 3, 1'b1, "thresholds ready");
+    ahb_read(ADDR_STATUS, status);
+    if (status[4] !== 1'b1 || status[0] !== 1'b0) begin
+      error($sformatf("STATUS 0x%08h before the first apply after a core reset", status));
+    end
+    trace_after_write(CONTROL_APPLY, ADDR_STATUS);
+    first_applied = -1;
+    for (int i = 0; i < TRACE_READS; i++) begin
+      if (i < TRACE_BEFORE_ACKNOWLEDGE && trace[i][0] !== 1'b0) begin
+        error($sformatf("STATUS 0x%08h in cycle %0d of an apply, before its acknowledge can cross", trace[i], i));
+      end
+      if (trace[i][0] === 1'b1 && trace[i][4] !== 1'b0) begin
+        error($sformatf("STATUS 0x%08h in cycle %0d of an apply shows it applied and the core not ready", trace[i], i));
+      end
+      if (first_applied >= 0 && trace[i][0] !== 1'b1) begin
+        error($sformatf("STATUS 0x%08h in cycle %0d: applied fell again with no apply or core reset", trace[i], i));
+      end
+      if (first_applied < 0 && trace[i][0] === 1'b1) first_applied = i;
+    end
+    if (first_applied < 0) error($sformatf("apply not seen applied within %0d fabric cycles", TRACE_READS));
+    else note($sformatf("apply seen applied in fabric cycle %0d after its write", first_applied));
+    apply_in_flight = 1'b0;
+  endtask
+
+  // CONTROL through a snapshot with clear
+  // One request carries both, so bits 2 and 3 read 1 until the same acknowledge and fall together.
+  task automatic request_control_trace();
+    int first_done;
+    note("CONTROL read in every cycle of a snapshot with clear");
+    trace_after_write(control_shadow | CONTROL_SNAPSHOT | CONTROL_CLEAR, ADDR_CONTROL);
+    first_done = -1;
+    for (int i = 0; i < TRACE_READS; i++) begin
+      if (i < TRACE_BEFORE_ACKNOWLEDGE && trace[i][3:2] !== 2'b11) begin
+        error($sformatf("CONTROL 0x%08h in cycle %0d of a snapshot with clear, before its acknowledge can cross",
+                        trace[i], i));
+      end
+      if (trace[i][2] !== trace[i][3]) begin
+        error($sformatf("CONTROL 0x%08h in cycle %0d: snapshot and clear bits differ, though one request carries both",
+                        trace[i], i));
+      end
+      if (first_done >= 0 && trace[i][3:2] !== 2'b00) begin
+        error($sformatf("CONTROL 0x%08h in cycle %0d: a request bit rose again with no write", trace[i], i));
+      end
+      if (first_done < 0 && trace[i][3:2] === 2'b00) first_done = i;
+    end
+    if (first_done < 0) error($sformatf("snapshot with clear not acknowledged within %0d fabric cycles", TRACE_READS));
+    else note($sformatf("snapshot with clear acknowledged in fabric cycle %0d after its write", first_done));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frames with records worked out here
+
+  // Rules register offsets
+  localparam logic [11:0] ADDR_RULE_WIDTH_H = 12'h020;
+  localparam logic [11:0] ADDR_RULE_SPACE_H = 12'h030;
+
+  function automatic logic [127:0] rectangle(int row, int column, int width);
+    return {4'h0, 12'(row), 12'(row), 16'(16 * column), 16'(16 * (column + width)), 20'h0, 20'h0, 28'h0};
+  endfunction
+
+  // Expect one horizontal record
+  function automatic void expect_horizontal(int frame, int row, int last_column, bit space, int length);
+    bit [63:0] key;
+    key = {12'(row), 12'(last_column), 2'd0, space, 7'(length), 6'(frame), 8'h00, 16'h0000};
+    if (expected_count.exists(key)) expected_count[key]++;
+    else expected_count[key] = 1;
+    expected_total++;
+  endfunction
+
+  // Configure from a core reset: rows, horizontal rules at scale 1.0 and every other rule 0
+  task automatic configure_horizontal(input int frame_rows, input int width_rule, input int space_rule);
+    pulse_core_reset(8, 1'b0);
+    expected_count.delete();
+    expected_total = 0;
+    matched = 0;
+    ahb_write(ADDR_FRAME_ROWS, 32'(frame_rows));
+    ahb_write(ADDR_PIXEL_SCALE, 32'h0000_0100);
+    for (int i = 0; i < 8; i++) ahb_write(ADDR_RULE_WIDTH_H + 12'(4 * i), 32'h0);
+    ahb_write(ADDR_RULE_WIDTH_H, 32'(width_rule));
+    ahb_write(ADDR_RULE_SPACE_H, 32'(space_rule));
+    poll_bit(ADDR_STATUS, 3, 1'b1, "thresholds ready");
+    apply_and_wait(CONTROL_ENABLE | CONTROL_APPLY);
+  endtask
+
+  // Wait for every expected record, then look for any left
+  task automatic expect_all_records(input string what);
+    int idle;
+    int last;
+    idle = 0;
+    last = matched;
+    while (matched < expected_total && idle < 4000) begin
+      @(posedge core_clk);
+      if (matched != last) idle = 0;
+      else idle++;
+      last = matched;
+    end
+    repeat (200) @(posedge core_clk);
+    foreach (expected_count[key]) begin
+      if (expected_count[key] > 0) begin
+        error($sformatf("%s: %0d of %0d records arrived", what, matched, expected_total));
+        report_missing();
+        break;
+      end
+    end
+  endtask
+
+  // A configuration waiting while the frame's last row passes the run list
+  // The frame's figures lie in its last row, so that row starts from the end-of-frame word
+  // while the back end is empty. Each fill is 3 pixels wide, a violation of the first
+  // configuration's width of 4 pixels only, and the Interface document's Applying a
+  // configuration section keeps that configuration for the whole frame. With two fills the
+  // row takes two run-list entries, with one fill a single entry.
+  task automatic last_row_switch_check(input int fills);
+    localparam int ROWS = 4;
+    note($sformatf("configuration waiting while a last row of %0d run-list entries passes the run list", fills));
+    configure_horizontal(ROWS, 4, 0);
+    for (int fill = 0; fill < fills; fill++) begin
+      expect_horizontal(0, ROWS - 1, 102 + 100 * fill, 1'b0, 3);
+      send_figure(rectangle(ROWS - 1, 100 + 100 * fill, 3), -1);
+    end
+    figure_idle(0);
+
+    // Apply rules that report nothing; the frame is open, so they wait in the core
+    ahb_write(ADDR_RULE_WIDTH_H, 32'h0);
+    poll_bit(ADDR_STATUS, 3, 1'b1, "thresholds ready");
+    apply_and_wait(CONTROL_ENABLE | CONTROL_APPLY);
+
+    // End the frame once the back end has emptied
+    repeat ((ROWS + 2) * 2048 / lanes) @(posedge core_clk);
+    send_figure({4'h1, 124'h0}, -1);
+    figure_idle(0);
+    expect_all_records("last row of a frame with a configuration waiting");
+  endtask
+
+  // Runs of three and four pixels ending in every lane, and an end-of-frame word followed by
+  // one figure and a pause
+  // Each frame holds 16 fills in one row, L pixels wide with gaps of 7 - L, so that over two
+  // frames the fills start 7 pixels apart and end in every lane at either lane count. Every
+  // fill and every gap between two fills is reported, because both rules are 6 pixels. The
+  // figures lie in the frame's last row, so the edge table still holds the second frame's
+  // while its rows above are built, and the source pauses behind the third frame's first figure.
+  task automatic short_run_frames_check();
+    localparam int ROWS = 16;
+    localparam int FIRST_COLUMN = 64;
+    int width;
+    int column;
+    note("fills and gaps of three and four pixels ending in every lane");
+    configure_horizontal(ROWS, 6, 6);
+    for (int frame = 0; frame < 4; frame++) begin
+      width = (frame < 2) ? 3 : 4;
+      for (int fill = 0; fill < 16; fill++) begin
+        column = FIRST_COLUMN + 7 * (16 * (frame % 2) + fill);
+        expect_horizontal(frame, ROWS - 1, column + width - 1, 1'b0, width);
+        if (fill < 15) expect_horizontal(frame, ROWS - 1, column + 6, 1'b1, 7 - width);
+      end
+    end
+    for (int frame = 0; frame < 4; frame++) begin
+      width = (frame < 2) ? 3 : 4;
+      for (int fill = 0; fill < 16; fill++) begin
+        send_figure(rectangle(ROWS - 1, FIRST_COLUMN + 7 * (16 * (frame % 2) + fill), width), -1);
+        if (frame == 2 && fill == 0) figure_idle(100);
+      end
+      send_figure({4'h1, 124'h0}, -1);
+    end
+    figure_idle(0);
+    expect_all_records("short runs in every lane");
+    take_snapshot();
+    expect_register(ADDR_FRAMES, 32'd4, "FRAMES after the short-run frames");
+    expect_register(ADDR_ROWS, 32'(4 * ROWS), "ROWS after the short-run frames");
+  endtask
+
+  // Run the handshake traces and the frames timed against the core's steps
+  task automatic handshake_and_frame_checks();
+    apply_status_trace();
+    request_control_trace();
+    last_row_switch_check(2);
+    short_run_frames_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // AHB-Lite expectations from the register table, apart from the protocol checker
 
   localparam int ACCESS_RO = 0;
@@ -3052,6 +3269,8 @@ module mrc_tb;
     note($sformatf("%0d figure words taken in all; %0d records checked and %0d stall cycles since the last core reset",
                    figures_taken, bench_records, bench_stalls));
     if (test_name == "errors" || errors_after) error_checks();
+    if (test_name == "resets") handshake_and_frame_checks();
+    if (test_name == "resets") last_row_switch_check(1);
 
     // Let the checker take the edge that ended the last transfer
     @(negedge ahb_hclk);
