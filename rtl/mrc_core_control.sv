@@ -45,6 +45,7 @@ module mrc_core_control (
   logic [2:0] waiting_age;
   logic switch_ready;
   logic switch_now;
+  logic frontend_idle_last;
   logic active_clock;
   logic next_clock;
   logic snap_clock;
@@ -94,13 +95,17 @@ module mrc_core_control (
 
   // Wait for a quiet point between frames
   // The age counter gives the figure input seven cycles to hold fig_ready low and to show
-  // a frame it opened meanwhile before the idle flags are trusted.
+  // a frame it opened meanwhile before the idle flags are trusted. The back end registers
+  // its idle flag, so the front end's is taken a cycle late as well: otherwise a row whose
+  // only entry has just left the run list shows idle on both sides for one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_waiting <= 1'b0;
       waiting_age <= 3'd0;
       switch_ready <= 1'b0;
+      frontend_idle_last <= 1'b0;
     end else begin
+      frontend_idle_last <= frontend_idle;
       if (cfg_capture) begin
         cfg_waiting <= 1'b1;
       end else if (switch_now) begin
@@ -112,7 +117,7 @@ module mrc_core_control (
         waiting_age <= waiting_age + 3'd1;
       end
       switch_ready <= cfg_waiting && !switch_now && !switch_ready && (waiting_age == 3'd7)
-                      && between_frames && frontend_idle && backend_idle;
+                      && between_frames && frontend_idle && frontend_idle_last && backend_idle;
     end
   end
 
