@@ -456,7 +456,12 @@ once when the figure input has no frame open and the edge table, merge, span
 builder, run list, expander, scan array, reporter and output register are all
 empty. This drain-and-switch costs one drain of the pipeline at each change
 of configuration, and it guarantees that every unit works on a frame with the
-configuration that the figure input checked it against.
+configuration that the figure input checked it against. The back end's idle
+flag is registered, so the core control takes the front end's a cycle late as
+well and switches only when both cycles show it idle. Before release 2.2 and
+3.1 it took the front end's flag as it stood, and a frame's last row whose
+only run-list entry had just moved into the expander was checked with the
+waiting configuration.
 
 Bus responses
 ~~~~~~~~~~~~~
