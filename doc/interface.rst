@@ -593,7 +593,9 @@ the version in ``ID[31:16]`` does not change with it. Releases 2.0 and 2.1,
 the 1.2 GHz grade built from new base layers, keep release 1.2's value, so
 ``ID`` reads the same in both 16-lane grades and the part's marking tells
 them apart. The 32-lane part of release 3.0 carries the same version and
-metal revision, and its ``ID`` differs only in ``LANES``.
+metal revision, and its ``ID`` differs only in ``LANES``. Releases 2.2 and
+3.1, which correct the configuration switch after a frame's last row (see
+`Applying a configuration`_), keep the ``ID`` of 2.1 and 3.0.
 
 A write to ``FRAME_ROWS`` takes bits [12:0] and clamps them to 1 to 4,096, so
 0 is stored as 1. The seven counters at 0x080 to 0x098 are 32 bits wide, wrap,
@@ -800,7 +802,11 @@ until the acknowledge is seen, then 1.
 
 The captured configuration waits in the core until no frame is open at the
 figure input and the whole core is empty. It then becomes active in every unit
-at once, so every unit uses one configuration for a whole frame. While a
+at once, so every unit uses one configuration for a whole frame. Releases
+before 2.2 and 3.1 could switch one cycle early when a frame's last row was
+held in a single entry of the core's row list and reached an empty back end
+(for example a frame whose only figure lies in its last row). That row was
+then checked with the waiting configuration. While a
 configuration waits, ``fig_ready`` stays low between frames, and ``STATUS``
 bit 2 shows the core busy in the next snapshot. A configuration captured while
 an earlier one waits replaces it.
