@@ -1,0 +1,122 @@
+#!/usr/bin/env bash
+# Mutant equivalence proofs
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/.." && pwd)
+rtl=$root/rtl
+build=${FORMAL_BUILD:-$root/build/formal}
+limit=${FORMAL_TIME_LIMIT:-1200}
+only=${1:-.}
+export TMPDIR=/tmp
+
+report_files="$rtl/mrc_report_find.sv $rtl/mrc_report_format.sv $rtl/mrc_report_queue.sv $rtl/mrc_clock_gate.sv"
+merge_files="$rtl/mrc_clock_gate.sv"
+table_files="$rtl/mrc_sram_256x64.sv $root/tb/models/fakeram_256x64.sv $rtl/mrc_clock_gate.sv"
+expand_files="$rtl/mrc_clock_gate.sv"
+
+failures=0
+results=()
+
+# Run one proof and compare its outcome with the expected one
+# Arguments: name, expected outcome (PASS or FAIL), harness, sby task,
+# unit source, change (or "none"), how the change is used (mutant: a second copy,
+# patch: the unit itself), defines, flops the copies may not share, nets to cut
+# loose, other files.
+proof() {
+  local name=$1 expect=$2 harness=$3 task=$4 unit=$5 change=$6 use=$7 defines=$8 differ=$9 cut=${10}
+  shift 10
+  local folder=$build/$name
+  local files="$here/$harness.sv $here/cells.sv $*"
+  local share=0
+
+  [[ $name =~ $only ]] || return 0
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  echo "proof $name: preparing" >&2
+
+  # Make the mutated copy or the patched unit
+  if [ "$use" = mutant ]; then
+    python3 "$here/mutate.py" "$change" "$rtl/$unit.sv" "$folder/mutant.sv" > "$folder/mutate.log" || { record "$name" "$expect" ERROR; return; }
+    files="$files $rtl/$unit.sv $folder/mutant.sv"
+    [ "$task" = prove ] && share=1
+  elif [ "$change" != none ]; then
+    python3 "$here/mutate.py" "$change" "$rtl/$unit.sv" "$folder/$unit.sv" --keep-name > "$folder/mutate.log" || { record "$name" "$expect" ERROR; return; }
+    files="$files $folder/$unit.sv"
+  else
+    files="$files $rtl/$unit.sv"
+  fi
+
+  # Elaborate the harness into one flat model
+  ( cd "$folder" && PREP_TOP=$harness PREP_FILES="$files" PREP_DEFINES="$defines" PREP_OUT=design.il \
+      PREP_SHARE=$share PREP_DIFFER="$differ" PREP_CUT="$cut" yosys -q -l prepare.log -y "$here/prepare.py" ) > "$folder/prepare.out" 2>&1
+  if [ ! -s "$folder/design.il" ]; then
+    record "$name" "$expect" ERROR
+    return
+  fi
+
+  # Run the solver under the time limit
+  cp "$here/$harness.sby" "$folder/"
+  echo "proof $name: running $task, at most $limit s" >&2
+  local begin=$SECONDS
+  ( cd "$folder" && timeout "$limit" sby -f "$harness.sby" "$task" > sby.log 2>&1 )
+  local code=$?
+  local status
+  status=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$folder/sby.log" | tail -n 1)
+  if [ -z "$status" ]; then
+    status=ERROR
+    [ "$code" -eq 124 ] && status=TIMEOUT
+  fi
+  echo "$((SECONDS - begin))" > "$folder/seconds"
+  record "$name" "$expect" "$status"
+}
+
+record() {
+  local name=$1 expect=$2 status=$3
+  local verdict=ok
+  if [ "$status" != "$expect" ]; then
+    verdict=WRONG
+    failures=$((failures + 1))
+  fi
+  results+=("$(printf '%-34s expected %-4s got %-8s %s' "$name" "$expect" "$status" "$verdict")")
+  echo "proof $name: $status (expected $expect)" >&2
+}
+
+# Run every proof, then print the summary
+# The whole list sits in a function, so bash has read it before the first
+# proof starts.
+main() {
+  # Survivors claimed equivalent
+  proof report_busy_held_l16     PASS report_invariant prove  mrc_report     none                 patch  "MRC_LANES=16" "" "" $report_files
+  proof report_busy_held_l32     PASS report_invariant prove  mrc_report     none                 patch  "MRC_LANES=32" "" "" $report_files
+  proof report_busy_l16          PASS report_miter     prove  mrc_report     report_busy          mutant "MRC_LANES=16" "" "" $report_files
+  proof report_busy_l32          PASS report_miter     prove  mrc_report     report_busy          mutant "MRC_LANES=32" "" "" $report_files
+  proof expand_row_number_l16    PASS expand_miter     prove  mrc_expand     expand_row_number    mutant "MRC_LANES=16" "^row_number$" "" $expand_files
+  proof expand_row_number_l32    PASS expand_miter     prove  mrc_expand     expand_row_number    mutant "MRC_LANES=32" "^row_number$" "" $expand_files
+  proof merge_take_lower_order   PASS merge_sorted     prove  mrc_edge_merge none                 patch  "" "" "" $merge_files
+  proof merge_take_lower         PASS merge_miter      prove  mrc_edge_merge merge_take_lower     mutant "" "" "" $merge_files
+  proof merge_high_sum_bound     PASS merge_bounded    prove  mrc_edge_merge none                 patch  "" "" "dut.out_of_order dut.key_at_or_below" $merge_files
+  proof edge_table_idle          FAIL edge_table_miter bmc4   mrc_edge_table edge_table_idle      mutant "" "" "" $table_files
+
+  # Bad inputs that each harness must reject
+  proof report_busy_inverted     FAIL report_miter     bmc4   mrc_report     report_busy_inverted mutant "MRC_LANES=16 OUTPUTS_ONLY" "" "" $report_files
+  proof report_drain_stalled     FAIL report_invariant bmc12  mrc_report     report_drain_stalled patch  "MRC_LANES=16 OUTPUTS_ONLY" "" "" $report_files
+  proof expand_row_number_odd    FAIL expand_miter     bmc4   mrc_expand     expand_row_number_odd mutant "MRC_LANES=16 OUTPUTS_ONLY" "" "" $expand_files
+  proof expand_free_first_row    FAIL expand_miter     bmc12  mrc_expand     expand_row_number    mutant "MRC_LANES=16 FREE_FIRST_ROW OUTPUTS_ONLY" "" "" $expand_files
+  proof merge_take_lower_inverted FAIL merge_miter     bmc12  mrc_edge_merge merge_take_lower_inverted mutant "OUTPUTS_ONLY" "" "" $merge_files
+  proof merge_start_high         FAIL merge_bounded    bmc4   mrc_edge_merge merge_start_high     patch  "OUTPUTS_ONLY" "" "dut.out_of_order dut.key_at_or_below" $merge_files
+  proof merge_high_sum_absent    FAIL merge_miter      bmc12  mrc_edge_merge merge_high_sum       mutant "OUTPUTS_ONLY" "" "" $merge_files
+  proof edge_table_same          PASS edge_table_miter bmc4   mrc_edge_table edge_table_same      mutant "" "" "" $table_files
+
+  # Summary
+  echo
+  printf '%s\n' "${results[@]}"
+  if [ "$failures" -ne 0 ]; then
+    echo "FORMAL FAIL: $failures of ${#results[@]} proofs did not end as expected"
+    return 1
+  fi
+  echo "FORMAL PASS: ${#results[@]} proofs ended as expected"
+}
+
+main; exit $?
