@@ -1077,8 +1077,12 @@ chains (runs ``grade21-record`` and ``l32-record``):
      - 14,879
      - 17,824
 
-The scan shift simulation passes through all 16 chains in both parts (runs
-``grade21-record`` and ``l32-record``).
+The scan shift simulation shifts an 11-bit maximal-length pattern through
+all 16 chains, reads every flop by name over twelve cycles, and checks that
+each chain holds its flops in the order of the hand-off chain file, then
+shifts the pattern out. It passes in both parts (runs ``grade22-record`` and
+``l31-record``), and ``make scan-order-selftest`` shows it failing on a chain
+file with two flops of chain 6 swapped.
 
 The self-checking testbench is written from the Interface document and
 compares every record with the reference model. Its runs are:
@@ -1118,7 +1122,13 @@ compares every record with the reference model. Its runs are:
        the ERROR checks: every mapped access at every size, each error
        class at sizes 0 to 2, all 1,024 word offsets, transfers placed in
        the second ERROR cycle, a fabric reset in either cycle and ``ID``,
-       with every register read back after each erroring write
+       with every register read back after each erroring write. The
+       AHB-Lite sweep follows, with expectations of its own: every word
+       offset read and written at every ``ahb_hsize`` from 0 to 7, and a
+       second slave that holds ``ahb_hready`` low while a transfer waits.
+       Last come ``STATUS`` and ``CONTROL`` read in every cycle of an apply
+       and of a snapshot with clear, frames of short runs that end in every
+       lane, and a frame's last row sent while a configuration waits
    * - ``config_midframe``
      - Applies during frames and right after rule writes, and a frame opened
        by a rejected word while the next configuration waits, whose only
@@ -1129,8 +1139,12 @@ compares every record with the reference model. Its runs are:
 A protocol checker in every run follows each AHB-Lite data phase from the
 pins. It must end OKAY with no wait state, or in the two-cycle ERROR with
 ``ahb_hrdata`` at 0, and ERROR must come exactly for the offsets that the
-Interface document lists. The master honours ``ahb_hreadyout`` and can hold,
-place or cancel its next transfer behind an ERROR.
+Interface document lists. The master honours ``ahb_hready`` and can hold,
+place or cancel its next transfer behind an ERROR. A second monitor judges
+the same data phases with a decode of its own, typed from the Interface
+document's register and ERROR tables, and from the sweep on compares every
+read with a register image. A second slave model shares the bus, so that
+``ahb_hready`` is its ``HREADYOUT`` while its own data phase lasts.
 
 Every run with ``vio_ready`` held high checks each word's first-record
 latency against the 11 cycles of the requirements. The runs at 16 lanes on
@@ -1189,12 +1203,14 @@ purpose, and those rows take longer.
 
 The top testbench measures row time only between rows of one frame. The
 frame-rate bench (``make frame-bench``, and ``make frame-bench-sim`` in the
-simulator) measures it across frame boundaries at 32 lanes. It runs
+simulator) measures it across frame boundaries at each level's lane count,
+against 128 cycles at 16 lanes and 64 at 32. It runs
 back-to-back frames of 16 one-row figures in every row, in one-row, four-row
 and eight-row frames, from an empty and from a full core. It reads the row
 starts from the record stamps at the ports, checks every record against the
-reference model, and fails on any interval other than 64 cycles. On the
-current RTL every case keeps 64.00 cycles a row. ``make frame-bench-port``
+reference model, and fails on any interval longer than 2,048/``LANES``
+cycles. On the current RTL every case keeps 128.00 cycles a row at 16 lanes
+and 64.00 at 32. ``make frame-bench-port``
 runs it on the edge table before the marker queue, with and without that
 table's bypass, and on the current table without it (run ``frame-port``, see
 `Edge-table port`_). The layout results are recorded in the
