@@ -31,8 +31,8 @@ current sources and is kept here as history (see `The 1.0 GHz grade`_).
      - ``make LEVEL=mrc_l32``
      - Commit 205896d (``v1.2``)
    * - Releases
-     - 2.0 and 2.1
-     - 3.0
+     - 2.0 to 2.2
+     - 3.0 and 3.1
      - 1.0 to 1.2
    * - ``LANES``
      - 16
@@ -64,6 +64,15 @@ marker queue of the edge table, which both parts share, changed the RTL
 without changing the function. It keeps release 2.0's outline, pins and pin
 order, and its LEF abstract is byte for byte release 2.0's. Its timing
 models, netlist, parasitics, scan order and spare map are new.
+
+Releases 2.2 and 3.1 correct the configuration switch after a frame's last
+row (see the Interface document, Applying a configuration). Before them, a
+frame's last row held in a single run-list entry that reached an empty back
+end was checked with the configuration that waited behind it. The fix is one
+register in the core control, so both parts were built again from new base
+layers on the same outlines, pins and pin order, and their LEF abstracts are
+byte for byte those of 2.1 and 3.0. Their timing models, netlists,
+parasitics, scan order and spare maps are new, and ``ID`` reads as before.
 
 Software tells the parts apart by ``ID[7:0]`` (``LANES``), which reads 0x10
 or 0x20. Release 1.2 and the 1.2 GHz grade read the same ``ID``, so the
