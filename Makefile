@@ -13,6 +13,7 @@ ifeq ($(LEVEL),mrc_1200)
 override LANES := 16
 override CORE_PERIOD_PS := 833
 CORE_STEPS := 111 69
+ROUTE_REPAIR_REROUTE := incremental
 DESIGN_JSON := design.json
 VIEWS_COMMITTED_DIR := views
 PICTURE_PNG ?= doc/layout_picture.png
@@ -20,13 +21,14 @@ else ifeq ($(LEVEL),mrc_l32)
 override LANES := 32
 override CORE_PERIOD_PS := 1000
 CORE_STEPS := 116 72
+ROUTE_REPAIR_REROUTE := full
 DESIGN_JSON := designs/mrc_l32.json
 VIEWS_COMMITTED_DIR := views/mrc_l32
 PICTURE_PNG ?= doc/layout_picture_l32.png
 else
 $(error LEVEL $(LEVEL) is none of $(LEVELS))
 endif
-export CORE_PERIOD_PS CORE_STEPS
+export CORE_PERIOD_PS CORE_STEPS ROUTE_REPAIR_REROUTE
 
 BUILD_DIR := build/$(LEVEL)
 FLOW_DIR := $(BUILD_DIR)/flow

@@ -275,6 +275,19 @@ if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -skip_pin_swap
 }
 unset_dont_use {HB*_ASAP7_75t_L}
+
+# Keep the global routes through the repair where the level asks for it
+# The 16-lane placement of release 2.2 routed with no overflow, but a full route after
+# the repair, which added a handful of hold cells, left one or two gcell edges a track
+# over the derated capacity at the read-data pin column of a state macro (114 to 117 %
+# of what detailed routing can fill there), with free tracks. The incremental route
+# keeps the first routes and routes only what the repair changed.
+set reroute_incremental [expr {[info exists ::env(ROUTE_REPAIR_REROUTE)] \
+  && $::env(ROUTE_REPAIR_REROUTE) eq "incremental"}]
+if {$reroute_incremental} {
+  global_route -start_incremental
+}
+
 # The SRAM inputs get 14 ps here, so that the routed mend below, which puts its cells at
 # the macro pins, finds few of them short.
 mend_sram_hold 14.0
@@ -289,7 +302,12 @@ if {[file exists $reports/6_check_placement.rpt] && [file size $reports/6_check_
   error "placement is not legal after repair, see $reports/6_check_placement.rpt"
 }
 file delete $reports/6_congestion.rpt
-global_route -congestion_report_file $reports/6_congestion.rpt -verbose
+if {$reroute_incremental} {
+  global_route -end_incremental -congestion_report_file $reports/6_congestion.rpt
+  puts "route: the repair's changes routed incrementally"
+} else {
+  global_route -congestion_report_file $reports/6_congestion.rpt -verbose
+}
 check_overflow $reports/6_congestion.rpt
 global_connect
 
