@@ -36,17 +36,17 @@ mrc_1200,wire_length_um,533835
 mrc_l32,bench_lanes,32
 mrc_l32,bench_record_latency_cycles,4
 mrc_l32,bench_row_cycles,64
-mrc_l32,cell_area_um2,12100
+mrc_l32,cell_area_um2,12175.6
 mrc_l32,core_area_um2,38967.1
 mrc_l32,die_area_um2,40740
 mrc_l32,excepted_endpoints,2132
 mrc_l32,exceptions,15
-mrc_l32,hold_slack_ns,0.00868
+mrc_l32,hold_slack_ns,0.008523
 mrc_l32,max_delays_ns,1
 mrc_l32,period_ns,1
-mrc_l32,power_mw,67.5473
+mrc_l32,power_mw,68.0498
 mrc_l32,row_time_ratio,1
-mrc_l32,setup_slack_ns,0.090635
-mrc_l32,synth_cells,64627
-mrc_l32,timed_endpoints,75125
-mrc_l32,wire_length_um,618150
+mrc_l32,setup_slack_ns,0.086032
+mrc_l32,synth_cells,64943
+mrc_l32,timed_endpoints,75129
+mrc_l32,wire_length_um,630526
