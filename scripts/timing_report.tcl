@@ -460,11 +460,20 @@ foreach port [get_ports {fig_data* fig_valid vio_ready}] {
   if {$path_end eq ""} {
     stop "input $name has no setup path"
   }
-  set clock_pin [get_property $path_end endpoint_clock_pin]
-  set register [get_full_name [get_cells -of_objects $clock_pin]]
-  set clock_pin [get_full_name $clock_pin]
+  set clock_pin_object [get_property $path_end endpoint_clock_pin]
+  set capture_cell [get_cells -of_objects $clock_pin_object]
+  set register [get_full_name $capture_cell]
+  set clock_pin [get_full_name $clock_pin_object]
+
+  # Measure a clock gate that captures a port
+  # vio_ready also enables the output register's clock gate, whose check can be the port's
+  # worst setup end, and the registers' arrivals leave the gates out.
+  if {![dict exists $arrival ss $clock_pin] && [get_property $capture_cell is_clock_gate]} {
+    lassign [clock_window $clock_pin_object ss] early late
+    dict set arrival ss $clock_pin [list $early $late [expr {($early + $late) / 2.0}]]
+  }
   if {![dict exists $arrival ss $clock_pin]} {
-    stop "$name is captured at $clock_pin, which is no core_clk flop"
+    stop "$name is captured at $clock_pin, which is no core_clk flop or clock gate"
   }
   lassign [path_summary $path_end] slack start end_name cells start_arrival end_arrival
   lappend input_rows [list $name $register [expr {[lindex [dict get $arrival ss $clock_pin] 2] - $mean_ss}] \
