@@ -184,7 +184,7 @@ byte 3.0's::
     PASS  faults       5 of 5 items passed
     PASS  mutants      2 of 2 items passed
 
-The first 16-lane build in the same clone stopped in routing. Its global
+The first 16-lane build in the same clone (run ``route-1200-1``) stopped in routing. Its global
 route had no overflow, but the full route after the hold repair, which had
 added seven hold cells and the SRAM input mend, left one M2 gcell edge a
 track over the derated capacity at (139.65, 106.59) um, with free tracks::

@@ -70,8 +70,8 @@ release-6,2026-12-21,clean clone of 0d5ce85 at 32 lanes,signoff pass and release
 release-6,2026-12-21,clean clone of 0d5ce85 at 16 lanes,signoff pass and release pass,16.5,0.0,7.6,0,0 (80 of 400 windows),20601,58.0,60412,34_releases_2_1_and_3_0.rst
 last-row-miss,2026-12-21,RTL at e878cb6 at 16 and 32 lanes,testbench: resets run fails (0 of 1 records of a frame's last row),,,,,,,,,35_releases_2_2_and_3_1.rst
 last-row-fix,2026-12-21,RTL at b174852 at 16 and 32 lanes,testbench: 12 of 12 runs pass,,,,,,,,,35_releases_2_2_and_3_1.rst
-l31-record,2026-12-21,build of 9446334 at 32 lanes,signoff fail on rebuilt views alone (recorded),86.0,0.0,8.5,0,0 (84 windows),,,73276,35_releases_2_2_and_3_1.rst
+l31-record,2026-12-21,build of 9446334 at 32 lanes,signoff fail on rebuilt views alone (recorded),86.0,0.0,8.5,0,0 (84 windows),,,,35_releases_2_2_and_3_1.rst
 route-1200-1,2026-12-21,build of 9446334 at 16 lanes,route: 1 M2 edge over derated capacity after hold repair,,,,1,not routed,,,,35_releases_2_2_and_3_1.rst
 route-m2,2026-12-21,16 lanes with M2 keeping a sixth,route: 2 edges (M2 and M4) over derated capacity,,,,2,not routed,,,,35_releases_2_2_and_3_1.rst
 route-incremental,2026-12-21,16 lanes with the repair routed incrementally,route,41.6,0.0,10.6,0,0,,,,35_releases_2_2_and_3_1.rst
-grade22-record,2026-12-21,build of 724cd1b at 16 lanes,signoff fail on rebuilt views alone; timing report stopped (recorded),47.0,0.0,8.7,0,0 (80 windows),,,59718,35_releases_2_2_and_3_1.rst
+grade22-record,2026-12-21,build of 724cd1b at 16 lanes,signoff fail on rebuilt views alone; timing report stopped (recorded),47.0,0.0,8.7,0,0 (80 windows),,,,35_releases_2_2_and_3_1.rst
