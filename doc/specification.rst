@@ -9,23 +9,23 @@ or space leaves the block as a 64-bit violation record. The block is closed
 flat on ASAP7 with eight SRAM macros.
 
 This document covers two parts that are built from the same sources and
-scripts. Release 2.1 is the 1.2 GHz speed grade with 16 lanes. It keeps the
-function, outline, pins and pin order of release 2.0 and of release 1.2, the
-last release of the 1.0 GHz grade, so it drops into the same slot of the
-engine's floorplan. It is rebuilt because the edge table, which both parts
-share, changed for the 32-lane part (see `Edge-table port`_). Release 3.0 is
-the 32-lane part at 1.0 GHz, which renders a row in half the cycles. It has
-the same function, pins and pin order on an outline of its own. The make
-variable ``LEVEL`` selects the part, and the level fixes everything that
-differs:
+scripts. Release 2.2 is the 1.2 GHz speed grade with 16 lanes. It keeps the
+function, outline, pins and pin order of releases 2.0 and 2.1 and of release
+1.2, the last release of the 1.0 GHz grade, so it drops into the same slot of
+the engine's floorplan. Release 3.1 is the 32-lane part at 1.0 GHz, which
+renders a row in half the cycles. It has the same function, pins and pin
+order on an outline of its own. Both parts were built again from new base
+layers for a one-register fix in the core control, which they share (see
+`Configuration and counters`_). The make variable ``LEVEL`` selects the
+part, and the level fixes everything that differs:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
-     - Release 2.1
-     - Release 3.0
+     - Release 2.2
+     - Release 3.1
    * - Level (``LEVEL``, sign-off configuration)
      - ``mrc_1200``
      - ``mrc_l32``
@@ -631,16 +631,16 @@ utilization instead, and the floorplan check holds that to 52 ± 1 %.
    :widths: 40 30 30
 
    * - Item
-     - 16 lanes (release 2.1)
-     - 32 lanes (release 3.0)
+     - 16 lanes (release 2.2)
+     - 32 lanes (release 3.1)
    * - Macros by their LEF sizes: six fakeram7_64x256 (33.25 x 46.8 um),
        one fakeram_256x64 (16.72 x 42.0 um), one fakeram7_256x32
        (8.36 x 42.0 um)
      - 10,390.0 um2
      - 10,390.0 um2
    * - Standard cells of the current netlist
-     - 8,388.8 um2
-     - 9,949.2 um2
+     - 8,268.2 um2
+     - 9,977.6 um2
    * - Core steps of 2.16 um (``CORE_STEPS``)
      - 111 by 69
      - 116 by 72
@@ -651,32 +651,36 @@ utilization instead, and the floorplan check holds that to 52 ± 1 %.
      - 244.08 x 153.36 um
      - 254.88 x 159.84 um
    * - Starting utilization
-     - 52.55 %
-     - 52.20 %
+     - 52.21 %
+     - 52.27 %
    * - Standard cells that keep 52 ± 1 %
      - 7,834 to 8,549 um2
      - 9,483 to 10,263 um2
    * - Run
-     - ``grade21-record``
-     - ``l32-place-1``
+     - ``grade22-record``
+     - ``l31-record``
 
-The 32-lane outline was sized from the netlist of the RTL after its last
-change, 64,635 cells with 17,826 flops. Its 20,339.2 um2 of cells and macros
-need 39,114 um2 of core at 52 %, about 250.2 x 156.4 um at 1.6:1. Of the
-grid sizes near that, 116 by 72 steps comes closest to 52 % with an aspect
-within 0.02 of 1.6 (115 by 72 would give 52.65 % and 116 by 73 51.48 %). The
-first 32-lane netlist, 67,189 cells, had given 116 by 73 steps, 250.56 x
-157.68 um (run ``rtl-6``). The fixed outline takes cell-area drift from
--4.7 % to +3.2 % before the floorplan check fails. The 32-lane limits have no
-die-area goal, so the fixed steps and that check hold the outline.
+The 32-lane outline was sized from the netlist of release 3.0's RTL, 64,635
+cells with 17,826 flops (run ``l32-place-1``). Its 20,339.2 um2 of cells and
+macros need 39,114 um2 of core at 52 %, about 250.2 x 156.4 um at 1.6:1. Of
+the grid sizes near that, 116 by 72 steps comes closest to 52 % with an
+aspect within 0.02 of 1.6 (115 by 72 would give 52.65 % and 116 by 73
+51.48 %). The first 32-lane netlist, 67,189 cells, had given 116 by 73
+steps, 250.56 x 157.68 um (run ``rtl-6``). The fixed outline takes cell-area
+drift from -4.7 % to +3.2 % before the floorplan check fails. Release 3.0's
+limits had no die-area goal, so the fixed steps and that check held the
+outline. From release 3.1 the 32-lane limits also hold the die area to
+40,600 to 40,900 um2, and the layout of run ``l31-record`` has
+40,740.0 um2.
 
 The 16-lane grade keeps release 1.2's outline, and sign-off's outline goal
 holds its die area to 37,300 to 37,500 um2. Sized from the netlist by the
 same rule, the outline would follow only from 8,108 to 8,325 um2 of cells.
-The current netlist, with the edge table's marker queue, has 8,388.8 um2 and
-would have been given 111 by 70 steps. Held to the outline, it starts at
-52.55 % (run ``grade21-record``), against 51.92 % in release 2.0 (run
-``grade-record``).
+The netlist of release 2.2 has 8,268.2 um2, inside that range, and starts at
+52.21 % (run ``grade22-record``). Release 2.1's netlist, the first with the
+edge table's marker queue, had 8,388.8 um2 and would have been given 111 by
+70 steps. Held to the outline, it started at 52.55 % (run
+``grade21-record``), against 51.92 % in release 2.0 (run ``grade-record``).
 
 Along the data flow
 ~~~~~~~~~~~~~~~~~~~
@@ -792,7 +796,10 @@ tracks back, ended with no overflow and no router violation. Routing now
 keeps a sixth of M4 back, because the 16-lane part with the marker queue
 left one M4 gcell edge a track over where the read data leave the state
 macros' pins, and both parts route clean with it (run ``m4-sixth``). The
-channel's width is therefore not what limits the 32-lane part, and the pin
+16-lane part of release 2.2 then left one M2 edge a track over at the same
+kind of pin column after the hold repair, so that part routes the repair's
+changes incrementally and keeps its first global routes (run
+``route-incremental``). The channel's width is therefore not what limits the 32-lane part, and the pin
 edge is where a later change to the islands must be judged first.
 
 Pins
@@ -854,14 +861,14 @@ For the 1.0 GHz grade the plan estimated a power density of about 2.2 to
 the grid's own drop, so the M8 and M9 straps were sized for margin from the
 first grid. At 1.2 GHz the switching current of the macros and the logic,
 and with it the static drop, rises by about a fifth on the same grid. The
-sign-off of release 2.1 measured 1.91 % on VDD and 1.89 % on VSS, with
-72.7 mW on the workload at the typical corner (run ``grade21-record``). That
-is the drop of release 2.0 (run ``grade-record``), against 1.59 % and 1.57 %
-in the 1.0 GHz grade. The 32-lane part at 1.0 GHz measured 1.59 % on VDD
-and 1.58 % on VSS, worst at the run-list macro, with 67.5 mW on the
-workload at the typical corner (run ``l32-record``). The macro powers are
-assumptions for abstract views, so every IR and power figure is an
-estimate.
+sign-off of release 2.2 measured 1.91 % on VDD and 1.89 % on VSS, with
+73.2 mW on the workload at the typical corner (run ``grade22-record``). That
+is the drop of releases 2.0 and 2.1 (runs ``grade-record`` and
+``grade21-record``), against 1.59 % and 1.57 % in the 1.0 GHz grade. The
+32-lane part at 1.0 GHz measured 1.59 % on VDD and 1.58 % on VSS, worst at
+the run-list macro, with 68.0 mW on the workload at the typical corner (run
+``l31-record``). The macro powers are assumptions for abstract views, so
+every IR and power figure is an estimate.
 
 Manufacturability rules
 -----------------------
@@ -964,24 +971,25 @@ to 790 ps in LVT at SS. Less about 60 ps of clock-to-output, 30 ps of setup
 (SDFHx1 at SS) and the 5 % late derate, about 675 ps remain for logic and wire
 at 833 ps and about 835 ps at 1,000 ps. The estimate therefore fits in LVT
 only at 1,000 ps. At 833 ps timing repair swaps cells to SLVT by slack, which
-the 25 % cap leaves room for. The signed-off layouts have 0.88 % of their
-60,420 instances in SLVT at 16 lanes (run ``grade21-record``) and 0.54 % of
-72,196 at 32 lanes (run ``l32-record``).
+the 25 % cap leaves room for. The layouts of releases 2.2 and 3.1 have
+3.97 % of their 59,718 instances in SLVT at 16 lanes (run
+``grade22-record``) and 0.71 % of 73,276 at 32 lanes (run ``l31-record``).
 
-In the timing report by path class the loop keeps 60.6 ps at 16 lanes,
-with none of its 21 cells in SLVT, and release 2.0's loop kept 32.0 ps with
-4 of 23 in SLVT (run ``grade-record``). The worst class of release 2.1 is
-the figure inputs instead, where ``fig_data[127]`` keeps 15.4 ps in the
-timing report and 16.5 ps in the sign-off command's own timing (run
-``grade21-record``). Placement puts back the port buffer that setup repair
-took out, so hold repair adds its delay cell on the port net, which the
-setup path shares (run record Routing and hold repair on both parts,
-section A port that lost its buffer).
+In the timing report by path class of release 2.2 (run ``grade22-record``)
+the loop is the worst class. It keeps 41.3 ps with 5 of its 20 cells in
+SLVT, and the sign-off command's own timing finds the worst setup path in
+the edge merge at 47.0 ps. Release 2.0's loop kept 32.0 ps with 4 of 23 in
+SLVT (run ``grade-record``). The figure inputs keep 52.2 ps, at
+``fig_data[126]``. In release 2.1 they were the worst class, with 15.4 ps at
+``fig_data[127]`` in the timing report and 16.5 ps in the sign-off
+command's timing (run ``grade21-record``). There hold repair had put its
+delay cell on the port net, which the setup path shares (run record Routing
+and hold repair on both parts, section A port that lost its buffer).
 
-At 32 lanes the loop is the worst class. The layout keeps +83.5 ps at the
-routing stage (run ``port-buffers``), and its sign-off (run ``l32-record``)
-gives the loop 83.3 ps in the timing report, with 3 of its 23 cells in
-SLVT, and 90.6 ps in the sign-off command's own timing.
+At 32 lanes the loop is the worst class. The routing stage of release 3.1
+leaves a setup slack of +73.1 ps, and its sign-off (run ``l31-record``)
+gives the loop 72.3 ps in the timing report, with 3 of its 23 cells in
+SLVT, and 86.0 ps in the sign-off command's own timing.
 
 The SRAM read path is about 320 ps with a 10 % derate, which leaves about
 480 ps of the 803 ps and 650 ps of the 970 ps. The SRAMs have a typical view
@@ -1024,29 +1032,28 @@ these counts:
    :widths: 40 30 30
 
    * - Count
-     - 16 lanes at 833 ps (release 2.1)
-     - 32 lanes at 1,000 ps (release 3.0)
+     - 16 lanes at 833 ps (release 2.2)
+     - 32 lanes at 1,000 ps (release 3.1)
    * - Synthesized cells
-     - 54,074
-     - 64,635
+     - 52,593
+     - 64,943
    * - Flops
-     - 14,881
-     - 17,826
+     - 14,882
+     - 17,827
    * - Placed instances, with taps and repair buffers
-     - 61,012
-     - 72,591 (run ``l32-place-1``)
+     - 59,740
+     - 72,821
    * - Routed instances, with the clock tree and hold cells
-     - 63,421
-     - 75,343
+     - 62,731
+     - 76,423
    * - Planned cells in sign-off's size check, and its ceiling of 1.5 times
      - 100,000 and 150,000
      - 90,000 and 135,000
 
-The figures without a run name are those of the layouts that runs
-``grade21-record`` and ``l32-record`` signed off. The 32-lane ceiling is
-twice its estimate of about 67,000 cells, because synthesis settings alone
-move the count by half. The 16-lane grade's planned figure is looser than
-that and stays as released.
+The counts are those of the layouts of runs ``grade22-record`` and
+``l31-record``. The 32-lane ceiling is twice its estimate of about 67,000
+cells, because synthesis settings alone move the count by half. The 16-lane
+grade's planned figure is looser than that and stays as released.
 
 Scan and test
 -------------
@@ -1058,7 +1065,7 @@ enable. The two flops of the core's reset synchronizer are the only flops
 outside the chains. The RTL ties ``scan_out`` low, and the flow swaps in scan
 flops and stitches the chains. The locked testbenches fix ``scan_in`` and
 ``scan_out`` at 16 bits, so the 32-lane part keeps 16 chains with longer core
-chains (runs ``grade21-record`` and ``l32-record``):
+chains (runs ``grade22-record`` and ``l31-record``):
 
 .. list-table::
    :header-rows: 1
@@ -1074,8 +1081,8 @@ chains (runs ``grade21-record`` and ``l32-record``):
      - 668 flops
      - 668 flops
    * - Scan flops in all
-     - 14,879
-     - 17,824
+     - 14,880
+     - 17,825
 
 The scan shift simulation shifts an 11-bit maximal-length pattern through
 all 16 chains, reads every flop by name over twelve cycles, and checks that
@@ -1347,35 +1354,33 @@ at 50 um it does not. The spare BUFx4 is there for a longer wire, which it
 drives with a slew of 47 ps at 50 um where a NAND2xp5 gives 185 ps.
 
 These delays do not depend on the clock, and the 1.2 GHz grade closes with
-far less slack. In the signed-off layout of release 2.1 (run
-``grade21-record``, timing report by path class) eight classes keep less
-than the 101 ps of a NAND2xp5 pair at 25 um, and seven less than the 84 ps
-of the BUFx4 path:
+far less slack. In the layout of release 2.2 (run ``grade22-record``,
+timing report by path class) seven classes keep less than the 101 ps of a
+NAND2xp5 pair at 25 um, and five less than the 84 ps of the BUFx4 path:
 
 ============================================ ==================
 Path class                                   Worst setup at SS
 ============================================ ==================
-figure inputs to registers                   15.4 ps
-rest of the core                             33.1 ps
-clock-gate enables                           54.7 ps
-edge-insertion loop in the merge             60.6 ps
-registers to violation outputs               69.7 ps
-``vio_ready`` to registers                   71.2 ps
-scan links and ports                         83.9 ps
-reporter queue                               90.0 ps
+edge-insertion loop in the merge             41.3 ps
+figure inputs to registers                   52.2 ps
+rest of the core                             58.2 ps
+clock-gate enables                           76.9 ps
+reporter queue                               80.2 ps
+``vio_ready`` to registers                   89.6 ps
+scan links and ports                         90.7 ps
 ============================================ ==================
 
 A metal change of the 1.2 GHz grade on a path of these classes must
 therefore use a spare nearer than the reach, and the change's own timing on
 its routed layout decides whether one is near enough. Where none is, the
 change needs new base layers. Changes in the register slave, the crossings
-and the SRAM paths, which keep 353.5 ps or more, take a spare at full reach.
+and the SRAM paths, which keep 399.7 ps or more, take a spare at full reach.
 Every change is timed on its own layout.
 
-The same rule holds for the 32-lane part. In its signed-off layout (run
-``l32-record``) the insertion loop keeps 83.3 ps, less than the BUFx4 path,
-and the rest of the core 89.1 ps, less than a NAND2xp5 pair. Every other
-class keeps 102.4 ps or more.
+The same rule holds for the 32-lane part. In the layout of release 3.1 (run
+``l31-record``) the insertion loop keeps 72.3 ps and the rest of the core
+74.9 ps, both less than the BUFx4 path. Every other class keeps 104.1 ps or
+more.
 
 Ties, outputs and the spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1573,3 +1578,18 @@ under `Outline`_. The sign-offs with the record gave SIGNOFF PASS in 29
 checks for both releases, with every project script passing, release 2.1 at
 commit 70c30e2 (run ``grade21-record``) and release 3.0 at commit 9a975de
 (run ``l32-record``).
+
+Releases 2.2 and 3.1 rebuild both parts from the same levels with the fix to
+the configuration switch (commit b174852), which
+`Configuration and counters`_ describes. The 32-lane limits now also hold
+the die area that `Outline`_ gives. The sign-offs with the record ran on
+release 2.2 at commit 724cd1b (run ``grade22-record``) and on release 3.1 at
+commit 9446334 (run ``l31-record``). Each passed 28 checks and failed only
+``rebuilt``, because the committed timing models and spare map were still
+those of releases 2.1 and 3.0, so neither run gave SIGNOFF PASS. The
+project's floorplan, SLVT, skew, routed-layout and spare checks, the scan
+shift simulation and the unit benches passed in both runs. In run
+``grade22-record`` the timing report by path class stopped on ``vio_ready``,
+whose worst setup end there is the enable of the reporter's output clock
+gate. The report was mended in commit 974519a and run again on the same
+layout, and its figures in this document come from that report.
