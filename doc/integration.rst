@@ -80,10 +80,16 @@ grade is given by the part's marking.
 
 The layout figures of each part come from the sign-off of its current
 layout and from the project checks and the timing report by path class that
-ran with it. Run ``grade21-record`` signed off the 16-lane layout with
-``make signoff`` at commit 70c30e2, and run ``l32-record`` the 32-lane
-layout at commit 9a975de. Both gave SIGNOFF PASS in 29 checks, and every
-project check passed.
+ran with it. Run ``grade22-record`` was ``make signoff`` of the 16-lane
+layout at commit 724cd1b, and run ``l31-record`` that of the 32-lane layout
+at commit 9446334. In both, sign-off passed 28 checks and failed only the
+comparison of the committed views with those just built, because the
+committed timing models and spare map were still those of releases 2.1 and
+3.0. Every project check passed, except that the timing report by path
+class stopped on the 16-lane layout, where ``vio_ready``'s worst setup end
+is a clock gate's enable. The report measures such a gate from commit
+974519a on, and its 16-lane figures below come from that report on the same
+layout.
 
 Changing between the parts
 --------------------------
@@ -204,8 +210,8 @@ west edge. The nominal pitch is 1.20903 um (16 lanes) or 1.26441 um
 (32 lanes) on the south edge and 0.81041 um or 0.86309 um on the west edge,
 so neighbouring pins end up one of two track multiples apart (1.200 or
 1.248 um, 1.248 or 1.296 um, 0.768 or 0.816 um, 0.816 or 0.864 um). This
-rule gives every pin of both final DEFs (runs ``grade21-record`` and
-``l32-record``) exactly. The groups lie at these positions:
+rule gives every pin of both final DEFs (runs ``grade22-record`` and
+``l31-record``) exactly. The groups lie at these positions:
 
 .. list-table::
    :header-rows: 1
@@ -368,16 +374,16 @@ power figure is an estimate.
    :widths: 30 35 35
 
    * - Figure (estimate)
-     - 16-lane part, run ``grade21-record``
-     - 32-lane part, run ``l32-record``
+     - 16-lane part, run ``grade22-record``
+     - 32-lane part, run ``l31-record``
    * - Worst static drop
      - 1.91 % on VDD at a scan-array macro in the north-east corner, and
        1.89 % on VSS at the run-list macro in the west column
      - 1.59 % on VDD and 1.58 % on VSS, both at the run-list macro in the
        west column
    * - Power at TT on the testbench's ``workload`` run
-     - 72.7 mW, 61.0 mW of it in the SRAM macros
-     - 67.5 mW, 51.5 mW of it in the SRAM macros
+     - 73.2 mW, 61.4 mW of it in the SRAM macros
+     - 68.0 mW, 51.6 mW of it in the SRAM macros
 
 A bump map that is sparser than the assumption reads higher, and one that is
 offset from it moves the worst place. The run records Static IR drop at the
@@ -389,10 +395,10 @@ Decoupling fill
 
 The rows hold the kit's DECAP cells in every gap of four sites or more, in
 LVT and SLVT, and plain fillers only in the rest. The 16-lane part holds
-56,118 of them (12,097.8 um2, run ``grade21-record``) and the 32-lane part
-62,979 (13,190.7 um2, run ``l32-record``), as the finishing stage counted
-them on the layouts that these runs signed off. The kit's views give no
-capacitance for them. For the 56,523 cells of the release 1.1 layout, an
+56,378 of them (12,187.9 um2, run ``grade22-record``) and the 32-lane part
+62,657 (13,099.5 um2, run ``l31-record``), as the finishing stage counted
+them on the layouts of these runs. The kit's views give no capacitance for
+them. For the 56,523 cells of the release 1.1 layout, an
 estimate from the kit's transistor models at TT gave about 146.5 pF between
 VDD and VSS, or 3.9 fF/um2 over the block's area (run ``decap-tt``). The
 LEF abstract and the timing models carry none of it, and the block's static
@@ -428,8 +434,9 @@ Both clocks enter at their own ports, and the block has no divided or
 generated clock. The block's own tree is built to keep the ``core_clk``
 sinks (every flop and SRAM clock pin) within 80 ps of each other at SS, which
 the project's skew check measures. Balance the chip's tree to the latency of
-the part's timing models, which is measured from the clock port with no
-driver on it, at a clock transition of 0 ps and a rising edge:
+the part's timing models (runs ``grade22-record`` and ``l31-record``), which
+is measured from the clock port with no driver on it, at a clock transition
+of 0 ps and a rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -441,15 +448,15 @@ driver on it, at a clock transition of 0 ps and a rising edge:
      - 32 lanes, SS
      - 32 lanes, FF
    * - ``core_clk``
-     - 215.5 to 281.6 ps
-     - 133.2 to 174.5 ps
-     - 230.1 to 295.4 ps
-     - 137.5 to 181.1 ps
+     - 210.1 to 277.6 ps
+     - 129.7 to 172.7 ps
+     - 216.2 to 286.1 ps
+     - 131.8 to 175.4 ps
    * - ``ahb_hclk``
-     - 149.5 to 167.5 ps
-     - 92.2 to 103.1 ps
-     - 139.4 to 158.8 ps
-     - 85.9 to 97.4 ps
+     - 123.8 to 147.7 ps
+     - 76.1 to 90.2 ps
+     - 136.7 to 153.4 ps
+     - 84.9 to 95.0 ps
 
 The timing report by path class gives the ``core_clk`` insertion delay on
 the routed and extracted layout, from the clock port to the flops and to the
@@ -461,25 +468,25 @@ so the shortest paths reach SRAM clock pins.
    :widths: 30 35 35
 
    * - ``core_clk`` insertion delay
-     - 16 lanes (``grade21-record``)
-     - 32 lanes (``l32-record``)
+     - 16 lanes (``grade22-record``)
+     - 32 lanes (``l31-record``)
    * - Flops at SS, earliest, mean, latest
-     - 237.2, 270.1, 304.8 ps
-     - 248.9, 283.4, 319.3 ps
+     - 245.9, 280.4, 316.1 ps
+     - 236.4, 270.0, 309.5 ps
    * - Flops at FF, earliest, mean, latest
-     - 145.9, 165.5, 187.8 ps
-     - 151.6, 172.3, 194.8 ps
+     - 148.4, 168.8, 191.0 ps
+     - 143.8, 164.0, 188.7 ps
    * - SRAM clock pins at SS
-     - 211.6 to 245.7 ps
-     - 225.5 to 261.9 ps
+     - 221.1 to 257.4 ps
+     - 212.3 to 268.4 ps
    * - SRAM clock pins at FF
-     - 130.1 to 151.8 ps
-     - 134.2 to 161.6 ps
+     - 131.8 to 157.2 ps
+     - 128.7 to 165.7 ps
 
-The project's skew check measured 56.9 ps between related sinks and 67.5 ps
-of spread over the 14,322 flops and 8 SRAMs of the 16-lane part at SS (run
-``grade21-record``), and 58.2 ps and 66.7 ps over the 17,288 flops and
-8 SRAMs of the 32-lane part (run ``l32-record``).
+The project's skew check measured 59.0 ps between related sinks and 68.4 ps
+of spread over the 14,326 flops and 8 SRAMs of the 16-lane part at SS (run
+``grade22-record``), and 67.0 ps and 71.4 ps over the 17,289 flops and
+8 SRAMs of the 32-lane part (run ``l31-record``).
 
 Each reset acts on its own domain only, and either can be pulsed alone while
 the other domain runs. A core reset alone clears the core pipeline, its
@@ -539,39 +546,45 @@ FF, functional mode):
      - 32 lanes, setup
      - 32 lanes, hold
    * - Figure inputs
-     - +15.4 ps (``fig_data[127]``)
-     - +11.6 ps
-     - +138.9 ps (``fig_data[124]``)
-     - +10.1 ps
+     - +52.2 ps (``fig_data[126]``)
+     - +11.2 ps
+     - +114.2 ps (``fig_valid``)
+     - +11.7 ps
    * - ``vio_ready``
-     - +71.2 ps
-     - +22.2 ps
-     - +151.6 ps
-     - +18.1 ps
+     - +89.6 ps
+     - +12.5 ps
+     - +181.6 ps
+     - +14.1 ps
    * - Stream outputs
-     - +69.7 ps (``fig_ready``)
-     - +25.0 ps
-     - +171.1 ps (``fig_ready``)
-     - +27.2 ps
+     - +105.8 ps (``fig_ready``)
+     - +33.1 ps
+     - +160.1 ps (``fig_ready``)
+     - +30.9 ps
    * - AHB-Lite ports
-     - +1,019.1 ps
-     - +13.1 ps
-     - +1,172.6 ps
-     - +17.5 ps
+     - +1,144.7 ps
+     - +22.7 ps
+     - +1,151.6 ps
+     - +14.9 ps
 
-The 16-lane figures are run ``grade21-record``'s and the 32-lane figures run
-``l32-record``'s. The stream port registers are clocked within 4.5 ps
-(16 lanes) and 11.6 ps (32 lanes) of the mean arrival, and the longest
-clock-to-pin delay of a stream output is 250.9 ps and 318.0 ps, both on
-``fig_ready``, which leaves the second flop of the core's reset
+The 16-lane figures are run ``grade22-record``'s and the 32-lane figures run
+``l31-record``'s, with hold at FF. The stream output registers are clocked
+within 3.9 ps (16 lanes) and 7.2 ps (32 lanes) of the mean arrival. At 16
+lanes the worst setup end of ``vio_ready`` is the enable of the reporter's
+output clock gate, whose clock arrives 87.8 ps ahead of the mean. The
+longest clock-to-pin delay of a stream output is 217.6 ps and 328.2 ps,
+both on ``fig_ready``, which leaves the second flop of the core's reset
 synchronizer. Sign-off's own measure of the port registers in the
-functional mode is 9.1 ps against a bar of 41.65 ps (16 lanes) and 10.7 ps
-against 50 ps (32 lanes), 5 % of the core period.
+functional mode is 8.7 ps against a bar of 41.65 ps (16 lanes, run
+``grade22-record``) and 17.4 ps against 50 ps (32 lanes), 5 % of the core
+period.
 
-On the 16-lane part the worst setup path of the whole block starts at
-``fig_data[127]``, the top bit of the opcode, and takes 323.5 ps from the
-pin to the figure slice's ready flop at SS. An external delay of more than
-about 415 ps on this bit therefore fails setup.
+On release 2.1's layout the worst setup path of the whole block started at
+``fig_data[127]``, the top bit of the opcode, and took 323.5 ps from the
+pin to the figure slice's ready flop at SS (run ``grade21-record``). An
+external delay of more than about 415 ps on this bit failed setup there.
+On release 2.2's layout the figure inputs keep +52.2 ps, at
+``fig_data[126]``, and sign-off finds the worst setup path of the block in
+the edge merge, at +47.0 ps (run ``grade22-record``).
 
 Every port is registered in the block, except ``vio_ready``. It drives the
 output register's load and the read pointers of the record queues directly,
@@ -594,10 +607,10 @@ their flops, because sign-off's timer reads the delay cells on the figure
 inputs up to 5 ps faster and the SRAM inputs about 4 ps shorter than the
 flow (see the run record Hold margin for the processor's flat timing).
 
-Sign-off gives the 16-lane part +7.6 ps at FF and +24.2 ps at SS in both
-modes (run ``grade21-record``), and the 32-lane part +8.7 ps and +20.2 ps
-(run ``l32-record``). About 2 to 4 ps and 3 to 5 ps then remain at FF in a
-flat timing. Time the processor flat, with each copy's netlist and
+Sign-off gives the 16-lane part +8.7 ps at FF and +21.4 ps at SS in both
+modes (run ``grade22-record``), and the 32-lane part +8.5 ps and +24.1 ps
+(run ``l31-record``). About 2.5 to 4.7 ps then remain at FF in a flat
+timing of either part. Time the processor flat, with each copy's netlist and
 parasitics, before you rely on the timing models for hold.
 
 Scan
@@ -625,11 +638,11 @@ same format for both parts.
      - 668 flops
      - 668 flops
    * - Flops in the chains
-     - 14,879
-     - 17,824
+     - 14,880
+     - 17,825
 
-The lengths come from the chain files of the signed-off layouts, and runs
-``grade21-record`` and ``l32-record`` shifted a pattern through all 16
+The lengths come from the chain files of these layouts, and runs
+``grade22-record`` and ``l31-record`` shifted a pattern through all 16
 chains of each part. The chains are stitched by placement, so the order is
 the part's and the release's own, and test patterns of one part or release
 do not fit another.
@@ -696,8 +709,8 @@ Streams
 The block takes one row of 2,048 pixels every 2,048/``LANES`` cycles while
 records stay within the record-rate condition of the Interface document.
 That is 128 cycles (106.6 ns) in the 16-lane part and 64 cycles (64.0 ns)
-in the 32-lane part. Run ``l32-record`` measured 64 cycles a row on the
-testbench's ``workload`` run.
+in the 32-lane part. Runs ``grade22-record`` and ``l31-record`` measured
+128 and 64 cycles a row on the testbench's ``workload`` run.
 
 The downstream defect merger aligns flags with the die-to-database image at a
 fixed offset. While ``vio_ready`` is held high, the first record of a pixel
@@ -737,23 +750,23 @@ flop's clock, and every spare output is open.
    :widths: 40 30 30
 
    * - Spares
-     - 16 lanes (``grade21-record``)
-     - 32 lanes (``l32-record``)
+     - 16 lanes (``grade22-record``)
+     - 32 lanes (``l31-record``)
    * - Groups
-     - 116
+     - 115
      - 134
    * - Spare cells
-     - 1,392
+     - 1,380
      - 1,608
    * - Used
      - none
      - none
    * - Farthest design cell from a complete group
-     - 19.97 um
-     - 20.06 um
+     - 20.13 um
+     - 19.80 um
    * - Share of the standard cells
-     - 2.30 %
-     - 2.23 %
+     - 2.31 %
+     - 2.19 %
 
 Each part and release carries its own spares on its own layout, so take the
 map of the layout that you change.
@@ -787,14 +800,16 @@ pins, and it can serve as the start of a later change.
 Keep the wires short on a path near the worst slack. At SS, a NAND2xp5
 driving 25 um to a spare NAND2xp5, which drives 25 um back to the loads,
 adds about 101 ps (run ``spare-delay``). In the timing report by path class,
-release 2.1 keeps less than 101 ps in eight of its 14 path classes, among
+release 2.1 kept less than 101 ps in eight of its 14 path classes, among
 them +15.4 ps on the figure inputs, +33.1 ps in the rest of the core and
-+60.6 ps on the insertion loop, and sign-off gives it +16.5 ps (run
-``grade21-record``). The 32-lane part keeps +83.3 ps on the insertion loop
-and +89.1 ps in the rest of the core, its only two classes under 101 ps,
-and sign-off gives it +90.6 ps (run ``l32-record``). On those paths a
-change fits only with a spare nearer than the 25 um reach, which its own
-timing must show, or it needs new base layers.
++60.6 ps on the insertion loop (run ``grade21-record``). Release 2.2 keeps
+less in seven, among them +41.3 ps on the insertion loop, +52.2 ps on the
+figure inputs and +58.2 ps in the rest of the core, and sign-off gives it
++47.0 ps (run ``grade22-record``). The 32-lane part keeps +72.3 ps
+on the insertion loop and +74.9 ps in the rest of the core, its only two
+classes under 101 ps, and sign-off gives it +86.0 ps (run ``l31-record``).
+On those paths a change fits only with a spare nearer than the 25 um reach,
+which its own timing must show, or it needs new base layers.
 
 The spare flop is an SDFHx1 with D, SI and SE on the tie net. Its clock is
 already on the leaf of the nearest register, of ``core_clk`` or
@@ -872,8 +887,9 @@ ones in ``build/mrc_1200/views/`` and ``build/mrc_l32/views/``.
      - ``build/mrc_l32/views/mrc_func_ss.sdc`` and five more
      - Stand-alone constraints for each mode and corner
 
-The 16-lane LEF is the same file from release 1.0 to release 2.1. The
-1.0 GHz grade's other views build from commit 205896d.
+The 16-lane LEF is the same file from release 1.0 to release 2.2, and the
+32-lane LEF is the same in releases 3.0 and 3.1. The 1.0 GHz grade's other
+views build from commit 205896d.
 
 The 1.0 GHz grade
 -----------------
