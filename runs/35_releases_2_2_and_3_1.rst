@@ -239,6 +239,52 @@ the DEF, netlist and database and of the GDS with its dates cleared
 (``scripts/gds_content_hash.py``). Two builds of release 2.1's layout, hours
 apart, give the same four hashes.
 
+Release runs
+------------
+
+Run ``release-7`` built each part from a clean clone of the release commit
+974519a, with the lock beside it and ``build/`` empty, by ``make signoff
+LEVEL=mrc_l32 SIGNOFF_ARGS=--release THREADS=8`` and then the same for
+``mrc_1200``. The 16-lane build ran on a replaced machine, after the first
+one stopped, in a new clone of the same commit. Each command rebuilt the part
+from the sources, ran the whole sign-off against the release bars and then
+every project step. A separate ``make signoff`` without ``--release`` was not
+run: the release run makes the same checks and adds ``goals``, ``faults`` and
+``record``. Both ended with every step passing::
+
+    SIGNOFF PASS mrc_l32: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS mrc_1200: 31 passed; not applicable: frozen, antenna, levels
+
+    PASS  goals        5 of 5 items passed        (mrc_l32, the die area goal among them)
+    PASS  faults       5 of 5 items passed        (both levels)
+    PASS  record       19 of 19 items passed      (both levels)
+    PASS     unit-bench       222 s               (mrc_l32; 254 s at mrc_1200)
+
+Each build gave the layout of its recording run, and every sign-off figure
+came out the same. Against releases 2.1 and 3.0 (run ``release-6``) every
+file is new, since both parts were built again after the last-row fix:
+
+========== ======================= ================== ==================
+Part       File                    2.1 and 3.0        2.2 and 3.1
+========== ======================= ================== ==================
+16 lanes   DEF                     765ae1777788b308   40b61aabd93fc093
+16 lanes   netlist                 fa93e9699a4ebd1c   684679e486569835
+16 lanes   database                d2477c6bac90ae43   70159b2720ef2c57
+16 lanes   GDS without dates       8ff32b6fef65f2ea   e21b0dd9b896045b
+32 lanes   DEF                     2f10d8048d79a729   1c9fefc1f331a4f7
+32 lanes   netlist                 f2046b1ade767984   6da7b0e57818e67a
+32 lanes   database                a72f1d6ac95b6b6c   a3a4ce7fa3d77a77
+32 lanes   GDS without dates       2ff95f90bc77661a   90a3cac0e7ea435e
+========== ======================= ================== ==================
+
+The LEF abstracts of both parts are byte for byte those of 2.1 and 3.0.
+
+CI's ``.ci/run`` ran at 974519a in a clean clone, with an empty ``HOME`` and
+no other run on the machine: 26 steps, all passing, in 772 s (12 min 52 s),
+against 17 min 39 s for 24 steps at 0d5ce85, which ran beside a sign-off run.
+The frame-rate bench in Verilator and in the simulator moved from the steps on
+the sources alone into each level's steps, which makes the two more.
+
 Not done here
 -------------
 

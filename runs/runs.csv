@@ -75,3 +75,5 @@ route-1200-1,2026-12-21,build of 9446334 at 16 lanes,route: 1 M2 edge over derat
 route-m2,2026-12-21,16 lanes with M2 keeping a sixth,route: 2 edges (M2 and M4) over derated capacity,,,,2,not routed,,,,35_releases_2_2_and_3_1.rst
 route-incremental,2026-12-21,16 lanes with the repair routed incrementally,route,41.6,0.0,10.6,0,0,,,,35_releases_2_2_and_3_1.rst
 grade22-record,2026-12-21,build of 724cd1b at 16 lanes,signoff fail on rebuilt views alone; timing report stopped (recorded),47.0,0.0,8.7,0,0 (80 windows),,,,35_releases_2_2_and_3_1.rst
+release-7,2026-12-22,clean clone of 974519a at 32 lanes,signoff pass with --release,86.0,0.0,8.5,0,0 (84 of 416 windows),,,,35_releases_2_2_and_3_1.rst
+release-7,2026-12-22,clean clone of 974519a at 16 lanes,signoff pass with --release,47.0,0.0,8.7,0,0 (80 of 400 windows),,,,35_releases_2_2_and_3_1.rst

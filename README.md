@@ -13,40 +13,50 @@ The sources build two parts, chosen by make's `LEVEL`:
 
 | Part | `LEVEL` | `LANES` | `core_clk` at SS | Row time | Outline (die) | Release |
 |---|---|---|---|---|---|---|
-| 1.2 GHz grade | `mrc_1200` | 16 | 833 ps | 128 cycles, 106.6 ns | 244.08 x 153.36 um, release 1.2's | 2.1 |
-| 32-lane part | `mrc_l32` | 32 | 1,000 ps | 64 cycles, 64.0 ns | 254.88 x 159.84 um, its own | 3.0 |
+| 1.2 GHz grade | `mrc_1200` | 16 | 833 ps | 128 cycles, 106.6 ns | 244.08 x 153.36 um, release 1.2's | 2.2 |
+| 32-lane part | `mrc_l32` | 32 | 1,000 ps | 64 cycles, 64.0 ns | 254.88 x 159.84 um, its own | 3.1 |
 
 ![Routed 32-lane part](doc/layout_picture_l32.png)
 
-The picture shows the routed 32-lane part (signal wires on M2 to M7): the
-three direction islands of run-state macros along the north edge with each
-direction's lanes in the channel at their west pin edge, the front-end macros
-in the west column, the stream pins on the south edge and the AHB-Lite,
-clock, reset and scan pins on the west edge. `make layout-picture
-LEVEL=mrc_l32` draws it from the final DEF of run `l32-record`, and
-`doc/layout_picture.png` shows the 16-lane grade's layout of run `grade21-record`.
-`doc/congestion_map_l32.png` is the congestion map of the 32-lane part's
-placement (`make congestion-map LEVEL=mrc_l32`, run `l32-place-1`), whose
-demand stands at the islands' pin edges.
+The picture shows the routed 32-lane part of release 3.1 (signal wires on M2
+to M7): the three direction islands of run-state macros along the north edge
+with each direction's lanes in the channel at their west pin edge, the
+front-end macros in the west column, the stream pins on the south edge and
+the AHB-Lite, clock, reset and scan pins on the west edge. `make
+layout-picture LEVEL=mrc_l32` draws it from the final DEF of run
+`l31-record`, and `doc/layout_picture.png` shows the 16-lane grade's layout
+of run `grade22-record`. `doc/congestion_map_l32.png` is the congestion map
+of release 3.0's 32-lane placement (`make congestion-map LEVEL=mrc_l32`, run
+`l32-place-1`), whose demand stands at the islands' pin edges.
 
 ## Status
 
-**Releases 2.1 (the 1.2 GHz grade, 16 lanes) and 3.0 (the 32-lane part at
-1.0 GHz) are commit 0d5ce85, and both parts are signed off.** Run `release-6`
-built both from a clean clone of 0d5ce85: `make signoff LEVEL=mrc_l32` gave
-SIGNOFF PASS at level `mrc_l32` (29 checks; the lock, not beside the clone yet, was not applicable) and `make signoff LEVEL=mrc_1200`
-SIGNOFF PASS at level `mrc_1200` (30 checks), each with every project script
-passing, and `signoff run signoff/LEVEL.toml --release` on those builds gave
-SIGNOFF PASS at both levels against the release bars, with nothing left out
-(`runs/34_releases_2_1_and_3_0.rst`). Before them, run `l32-record` (`make
-signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--record` at 9a975de) and run
-`grade21-record` (`make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--record` at
-70c30e2) recorded the figures in `runs/signoff.csv`, and the release builds'
-layouts are the same byte for byte. Every figure below is one of the two
-recording runs' unless the row names another (runs are listed in
-`runs/runs.csv`). The commits after 0d5ce85 change records, documents and
-one comment of a flow script, after which both parts rebuilt to the same
-layouts.
+**Releases 2.2 (the 1.2 GHz grade, 16 lanes) and 3.1 (the 32-lane part at
+1.0 GHz) are commit 974519a, and both parts are signed off.** Run
+`release-7` built each part from a clean clone of 974519a with an empty
+`build/`: `make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release` and `make
+signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release` each gave SIGNOFF PASS (31
+checks, `faults` and `goals` among them; `frozen`, `antenna` and `levels`
+not applicable) with every project script passing, and each build gave its
+recording run's layout byte for byte. A `make signoff` without `--release`
+was not run apart, since the release run makes the same checks and more.
+The commits after 974519a change records and documents only.
+
+This release closes the testbench gaps that releases 1.1 to 3.0 carried
+(see What is open). One new check found a fault in the RTL: with a
+configuration waiting, a frame's last row held in a single run-list entry
+was checked with the new configuration (run `last-row-miss`). The core
+control now takes the front end's idle flag a cycle late as well, as the
+back end's is registered (b174852, run `last-row-fix`), and both parts were
+built again from new base layers on the same outlines, pins and pin order.
+Their LEF abstracts are byte for byte those of 2.1 and 3.0, and `ID` reads
+as before. Run `l31-record` (`make signoff LEVEL=mrc_l32
+SIGNOFF_ARGS=--record` at 9446334) and run `grade22-record` (the same at
+724cd1b for `mrc_1200`) recorded the figures in `runs/signoff.csv`; both
+failed only the comparison with the committed views, which were still 2.1's
+and 3.0's, and `grade22-record` also stopped in the timing report by path
+class, which 974519a mends (`runs/35_releases_2_2_and_3_1.rst`). Every
+figure below is one of the two recording runs' unless the row names another.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
@@ -56,10 +66,12 @@ layouts.
 | 2.0 | f888cac | the 1.2 GHz grade: release 1.2's function from new base layers with `core_clk` at 833 ps, on release 1.2's outline, pins and pin order | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-5`) |
 | 2.1 | 0d5ce85 | the 1.2 GHz grade rebuilt with the edge table's marker queue, on the same outline, pins and pin order (the LEF abstract is byte for byte 2.0's) | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-6`) |
 | 3.0 | 0d5ce85 | the 32-lane part at 1.0 GHz on an outline of its own, with the same function, pin edges and pin order | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-6`) |
+| 2.2 | 974519a | the 1.2 GHz grade with the configuration switch fixed and the testbench's gaps closed, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-7`) |
+| 3.1 | 974519a | the 32-lane part with the same fix and testbench, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-7`) |
 
 A fresh clone holds no tags, so each build command names its commit. Releases
-1.0 to 1.2 build with the 1.0 GHz configuration of their own commit, and 2.0
-with the 1.2 GHz one:
+1.0 to 1.2 build with the 1.0 GHz configuration of their own commit, 2.0
+with the 1.2 GHz one, and 2.1 and 3.0 with both levels of 0d5ce85:
 
 ```
 git checkout 205896d     # release 1.2; eb80f39 for 1.1, 0f552cc for 1.0
@@ -69,15 +81,17 @@ make signoff
 git checkout 0d5ce85     # releases 2.1 and 3.0
 make signoff LEVEL=mrc_1200
 make signoff LEVEL=mrc_l32
+git checkout 974519a     # releases 2.2 and 3.1
+make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release
+make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release
 ```
 
 A later metal-only change of the 1.0 GHz grade starts from 205896d, whose
 metal stage, usage list and frozen check it extends. The builds at those
 commits are as they were, but sign-off's lock check compares a checkout with
-the files locked now, which hold release 1.2's testbench in `tb/` and the
-limits of the 1.2 GHz grade and the 32-lane part. At 205896d it therefore
-fails on `tb/mrc_tb.sv`, `tb/reset_x_tb.sv`, `tb/runs.txt` and the missing
-limits files, so a change that starts there takes those files in first.
+the files locked now, which hold the limits of every level alone. At 205896d
+it therefore fails on the missing limits files, and a change that starts
+there takes them in first.
 
 Figures that rest on the abstract SRAM views (the fakeram Liberty and LEF)
 are estimates, and so are the power and IR-drop figures, which take the
@@ -87,63 +101,57 @@ others).
 
 ### Targets against results
 
-| Target | Required | 2.1 (16 lanes, `grade21-record`) | 3.0 (32 lanes, `l32-record`) |
+| Target | Required | 2.2 (16 lanes, `grade22-record`) | 3.1 (32 lanes, `l31-record`) |
 |---|---|---|---|
 | Row time | 2,048/`LANES` cycles | 128 cycles, 106.6 ns | 64 cycles, 64.0 ns |
 | Pixel word to first record | at most 11 cycles | 4 cycles in every run | 4 cycles in every run |
-| Setup at SS, 5 % OCV | met at 833 ps (2.1), 1,000 ps (3.0) | +16.5 ps, TNS 0, both modes | +90.6 ps, TNS 0, both modes |
-| Hold at SS and FF | at least +5 ps, both modes | +24.2 ps at SS, +7.6 ps at FF | +20.2 ps at SS, +8.7 ps at FF |
-| Stream port budgets | 400 ps in, 450 ps out | figure inputs +15.4 ps, `vio_ready` +71.2 ps, outputs +69.7 ps | figure inputs +138.9 ps, `vio_ready` +151.6 ps, outputs +171.1 ps |
-| AHB-Lite port budgets | 2.0 ns in and out | +1,019.1 ps | +1,172.6 ps |
-| Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.55 %, 1.609:1 on release 1.2's outline | 52.20 %, 1.611:1 on its own outline |
-| SLVT share | at most 25 % | 0.88 % of instances | 0.54 % of instances |
-| Core skew | within 80 ps | 56.9 ps (setup pairs) and 58.3 ps (hold pairs) between related sinks, 67.5 ps spread | 58.2 ps and 58.3 ps between related sinks, 66.7 ps spread |
+| Setup at SS, 5 % OCV | met at 833 ps (2.2), 1,000 ps (3.1) | +47.0 ps, TNS 0, both modes | +86.0 ps, TNS 0, both modes |
+| Hold at SS and FF | at least +5 ps, both modes | +21.4 ps at SS, +8.7 ps at FF | +24.1 ps at SS, +8.5 ps at FF |
+| Stream port budgets | 400 ps in, 450 ps out | figure inputs +52.2 ps, `vio_ready` +89.6 ps, outputs +105.8 ps | figure inputs +114.2 ps, `vio_ready` +181.6 ps, outputs +160.1 ps |
+| AHB-Lite port budgets | 2.0 ns in and out | +1,144.7 ps | +1,151.6 ps |
+| Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.21 %, 1.609:1 on release 1.2's outline | 52.27 %, 1.611:1 on its own outline |
+| Die area (goals) | 37,300 to 37,500 um2 (2.2), 40,600 to 40,900 um2 (3.1) | 37,432 um2, release 1.2's outline | 40,740.0 um2, release 3.0's outline |
+| SLVT share | at most 25 % | 3.97 % of instances | 0.71 % of instances |
+| Core skew | within 80 ps | 59.0 ps (setup pairs) and 57.2 ps (hold pairs) between related sinks, 68.4 ps spread | 67.0 ps and 65.6 ps between related sinks, 71.4 ps spread |
 | Static IR drop (estimate) | 3 % a rail | 1.91 % VDD, 1.89 % VSS | 1.59 % VDD, 1.58 % VSS |
-| Clock trunk on M6/M7, padding, reserved tracks | all held | 99.44 % of trunk wire on M6/M7, the rest pin access; no padding or reserved-track violation | 99.44 %, the rest pin access; no padding or reserved-track violation |
-| Scan | 16 chains, shift through each | 15 core chains of 947 or 948 flops and one AHB chain of 668, all 16 shift | 15 core chains of 1,143 or 1,144 and one of 668, all 16 shift |
-| Spare cells | every design cell within 25 um of a complete group | 116 groups, worst 19.97 um, 2.30 % of the standard cells | 134 groups, worst 20.06 um, 2.23 % |
-| Synthesized cells (sign-off's count) | planned 100,000 (2.1), 90,000 (3.0) | 54,066 | 64,627 |
+| Clock trunk on M6/M7, padding, reserved tracks | all held | 99.47 % of trunk wire on M6/M7, the rest pin access; no padding or reserved-track violation | 99.45 %, the rest pin access; no padding or reserved-track violation |
+| Scan | 16 chains, shift through each | 15 core chains of 947 or 948 flops and one AHB chain of 668, all 16 shift with every flop in chain file order | 15 core chains of 1,143 or 1,144 and one of 668, all 16 shift in order |
+| Spare cells | every design cell within 25 um of a complete group | 115 groups, worst 20.13 um, 2.31 % of the standard cells | 134 groups, worst 19.80 um, 2.19 % |
+| Synthesized cells (sign-off's count) | planned 100,000 (2.2), 90,000 (3.1) | 52,593 | 64,943 |
 
 The port slacks come from the timing report by path class (`make
-timing-report`) on each signed-off layout, and the skew, SLVT, utilization,
+timing-report`) on each recorded layout, and the skew, SLVT, utilization,
 routed-report, scan and spare figures from the project's own checks in the
 same runs.
 
-### Release 2.0 against 2.1 and 3.0
+### Releases 2.1 and 3.0 against 2.2 and 3.1
 
-| Figure | 2.0 (`grade-record`) | 2.1 (`grade21-record`) | 3.0 (`l32-record`) |
-|---|---|---|---|
-| Lanes, `core_clk` period | 16, 833 ps | 16, 833 ps | 32, 1,000 ps |
-| Row time | 128 cycles, 106.6 ns | 128 cycles, 106.6 ns | 64 cycles, 64.0 ns |
-| Pixel word to first record | 4 cycles, 3.3 ns | 4 cycles, 3.3 ns | 4 cycles, 4.0 ns |
-| WNS, TNS at SS (sign-off) | +38.4 ps, 0 | +16.5 ps, 0 | +90.6 ps, 0 |
-| Worst hold at SS, FF (both modes) | +25.5 ps, +9.1 ps | +24.2 ps, +7.6 ps | +20.2 ps, +8.7 ps |
-| Worst setup by port interface at SS: figure inputs, `vio_ready`, stream outputs, AHB-Lite | +60.4, +77.9, +113.1, +1,013.6 ps | +15.4, +71.2, +69.7, +1,019.1 ps | +138.9, +151.6, +171.1, +1,172.6 ps |
-| Worst class at SS in the timing report | insertion loop, +32.0 ps | figure inputs, +15.4 ps | insertion loop, +83.3 ps |
-| Clock insertion at the flops, SS (earliest, mean, latest) | 246.0, 281.5, 318.3 ps | 237.2, 270.1, 304.8 ps | 248.9, 283.4, 319.3 ps |
-| Core skew: setup pairs, hold pairs, spread | 56.5, 58.5, 67.5 ps | 56.9, 58.3, 67.5 ps | 58.2, 58.3, 66.7 ps |
-| SLVT share | 4.19 % | 0.88 % | 0.54 % |
-| Synthesized cells (sign-off's count) | 51,591 | 54,066 | 64,627 |
-| Placed standard cells, spares included | 58,213 | 60,412 (59,020 design, 1,392 spare) | 72,188 (70,580 design, 1,608 spare) |
-| Instances without fill | 62,614 | 64,813 | 76,951 |
-| Standard-cell area (sign-off's count) | 9,960.2 um2 | 10,210.9 um2 | 12,100.0 um2 |
-| Die, starting utilization | 244.08 x 153.36 um, 51.92 % | 244.08 x 153.36 um, 52.55 % | 254.88 x 159.84 um, 52.20 % |
-| Global-route overflow: placement estimate, routing | not recorded, 0 | 22 edges, 0 | 15 edges (M6), 0 |
-| IR drop on VDD, VSS (estimate) | 1.91 %, 1.89 % | 1.91 %, 1.89 % | 1.59 %, 1.58 % |
-| Power at TT on `workload` (estimate) | 72.9 mW, 61.3 mW in the macros | 72.7 mW, 61.0 mW in the macros | 67.5 mW, 51.5 mW in the macros |
-| Energy a row (power times row time, estimate) | 7.77 nJ | 7.75 nJ | 4.32 nJ |
-| Spare groups, reach | 113, 20.79 um | 116, 19.97 um | 134, 20.06 um |
-| DRC | clean (46,571 stock-rule markers, 80 windows) | clean (46,780, 80 windows) | clean (53,081, 84 windows) |
-| Scan chains | 15 of 936 or 937, one of 668 | 15 of 947 or 948, one of 668 | 15 of 1,143 or 1,144, one of 668 |
-| Mutants (all, control) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Figure | 2.1 (`grade21-record`) | 2.2 (`grade22-record`) | 3.0 (`l32-record`) | 3.1 (`l31-record`) |
+|---|---|---|---|---|
+| WNS, TNS at SS (sign-off) | +16.5 ps, 0 | +47.0 ps, 0 | +90.6 ps, 0 | +86.0 ps, 0 |
+| Worst hold at SS, FF (both modes) | +24.2 ps, +7.6 ps | +21.4 ps, +8.7 ps | +20.2 ps, +8.7 ps | +24.1 ps, +8.5 ps |
+| Worst setup by port interface at SS: figure inputs, `vio_ready`, stream outputs, AHB-Lite | +15.4, +71.2, +69.7, +1,019.1 ps | +52.2, +89.6, +105.8, +1,144.7 ps | +138.9, +151.6, +171.1, +1,172.6 ps | +114.2, +181.6, +160.1, +1,151.6 ps |
+| Worst class at SS in the timing report | figure inputs, +15.4 ps | insertion loop, +41.3 ps | insertion loop, +83.3 ps | insertion loop, +72.3 ps |
+| Clock insertion at the flops, SS (earliest, mean, latest) | 237.2, 270.1, 304.8 ps | 245.9, 280.4, 316.1 ps | 248.9, 283.4, 319.3 ps | 236.4, 270.0, 309.5 ps |
+| Core skew: setup pairs, hold pairs, spread | 56.9, 58.3, 67.5 ps | 59.0, 57.2, 68.4 ps | 58.2, 58.3, 66.7 ps | 67.0, 65.6, 71.4 ps |
+| SLVT share | 0.88 % | 3.97 % | 0.54 % | 0.71 % |
+| Synthesized cells (sign-off's count) | 54,066 | 52,593 | 64,627 | 64,943 |
+| Standard-cell area (sign-off's count) | 10,210.9 um2 | 10,114.2 um2 | 12,100.0 um2 | 12,175.6 um2 |
+| Wire length | 533,835 um | 536,935 um | 618,150 um | 630,526 um |
+| IR drop on VDD, VSS (estimate) | 1.91 %, 1.89 % | 1.91 %, 1.89 % | 1.59 %, 1.58 % | 1.59 %, 1.58 % |
+| Power at TT on `workload` (estimate) | 72.7 mW | 73.2 mW | 67.5 mW | 68.0 mW |
+| Spare groups, reach | 116, 19.97 um | 115, 20.13 um | 134, 20.06 um | 134, 19.80 um |
+| DRC | clean (46,780 stock-rule markers, 80 windows) | clean (47,800, 80 windows) | clean (53,081, 84 windows) | clean (52,492, 84 windows) |
+| Mutants of the default draw (all, control) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 
-Release 2.1 keeps 2.0's function, outline, pins and pin order, and its LEF
-abstract is byte for byte 2.0's. It has less setup and FF hold margin than
-2.0: the edge table's marker queue changed synthesis (51,591 to 54,066
-cells), and on this placement the figure inputs' hold repair sits on the
-port net that the opcode's setup path shares (see What is open). The
-32-lane part renders a row in 64.0 ns against 106.6 ns, at 93 % of the
-grade's power and 56 % of its energy a row (estimates).
+The rebuilt 16-lane part keeps more setup margin than 2.1 on every port
+interface, the figure inputs' +15.4 ps of 2.1 among them; the cause was not
+traced. It places 3.97 % SLVT cells against 0.88 %, still
+far below the 25 % bound. The 16-lane part's routing stage routes the hold
+repair's changes incrementally, since a full route after the repair left a
+gcell edge a track over the derated capacity at a state macro's read-data pin
+column (`runs/35_releases_2_2_and_3_1.rst`). Synthesis gave 1,473 fewer cells
+at 16 lanes for a change of one register; the difference was not traced.
 
 ## Hand-off views
 
@@ -170,35 +178,57 @@ models and spare map into the committed folder for the next commit.
 
 ## What is open
 
-Nothing is listed in `signoff/pending`. These weaknesses are known:
+Nothing is listed in `signoff/pending`. The testbench gaps that releases 1.1
+to 3.0 carried are closed, each by a check that sign-off's `faults` check
+shows failing again on every whole run (`runs/35_releases_2_2_and_3_1.rst`):
 
-* Release 2.1 keeps +16.5 ps of setup at sign-off, on the figure inputs:
-  placement puts back the buffer that setup repair took off `fig_data[127]`,
-  and hold repair for the figure slice's gated registers, whose clock at FF
-  comes about 30 ps after the ports' reference register, puts a BUFx4 and an
-  HB1xp67 (56 ps at SS) on the port net that the opcode's path to the slice's
-  ready flop shares. A mend that delays only the slice's registers, as the
-  routing stage does for the SRAM inputs, was not built, because it would
-  have changed the 32-lane part after its sign-off (`runs/33_routing_and_hold.rst`).
-  Most path classes of 2.1 keep less than the 101 ps that a spare NAND2xp5
-  pair at the 25 um reach adds, so a metal-only change there needs a nearer
-  spare or new base layers.
-* Hold at FF keeps 7.6 ps (2.1) and 8.7 ps (3.0) at sign-off, 3 ps or less
+| Gap | Closed by | Fault that the release 2.1 testbench missed |
+|---|---|---|
+| AHB-Lite expectations shared the protocol checker's decode | a monitor with a decode of its own and a register image, and a sweep of all 1,024 word offsets (run `resets` with `+errors=1`) | `unmapped_okay`: offset 0x294 answers reads of size 4 to 7 with OKAY |
+| Transfer sizes 3 to 7 never run | the same sweep at every `ahb_hsize` from 0 to 7 | `size_word_low_bits`: a write of size 6 acts as a word write |
+| No ready held low by another slave | a second slave on the bus holding `ahb_hready` low 1 to 6 cycles, fabric resets in a held address phase and in an ERROR | `ready_own`: the slave decodes with its own `ahb_hreadyout` |
+| Survivors of the focused draws and of `--seed 3` | `STATUS` and `CONTROL` read in every cycle of an apply and a snapshot with clear, short-run frames in every lane, a frame's last row sent while a configuration waits | the survivors themselves, by hand in copies of the RTL |
+| Equivalent survivors settled by assertions | proofs by k-induction (`formal/run_proofs.sh`): the reporter's busy term, the expander's row-number reset and the merge's `take_lower` select are equivalent | none needed |
+| Scan shift did not check chain order | every flop read by name against the hand-off chain file (`make scan-order-selftest`) | `swapped_scan_flops`: two flops of chain 6 swapped in the chain file |
+| Frame-rate bench at 32 lanes alone | the bench at each level's lane count in CI, 128 cycles a row at 16 lanes | `frame_gap_16`: two extra cycles at every frame boundary at 16 lanes |
+
+The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
+(runs `last-row-miss` and `last-row-fix`). These weaknesses are known:
+
+* The edge merge's `high_sum` survivor (`g_entry[25].stored[80]` inverted)
+  stays open. Its proof rests on an accumulator bound whose induction stayed
+  undecided under every engine tried, so `formal/run_proofs.sh` ends in
+  FORMAL FAIL, and the mutant changes the key of an absent entry at the
+  unit's port, which nothing downstream reads. The edge table's idle
+  survivor of release 1.1 is not equivalent (a trace at cycle 4); today's
+  draws do not draw it.
+* Six survivors are held unreachable by reading, with no proof: the top
+  level's `cfg_valid` stuck at 1, the reset synchronizer's scan-mode
+  inverter, the merge's idle with a drop pending and its `take_upper_two`
+  term outside the retire phase, and the lost resets of the run list's write
+  enable and of the active-configuration clock gate. Every draw passes its
+  bars with them (28 of 30 at worst).
+* The sweep compares read data with its register image only in the resets
+  run, and leaves bits that a handshake or the divider moves out until a
+  task has polled for them; `STATUS` bit 4 is never compared there. The
+  second slave only answers OKAY, and sizes 3 to 7 use aligned addresses.
+* The unit benches run in `make signoff` at both levels and not in CI.
+  The formal proofs run outside CI and take about an hour.
+* The scan shift simulation checks chain order, continuity and inversion,
+  not capture.
+* Not asked in this release and left open: the 16-lane part's setup
+  margin (+47.0 ps at sign-off in 2.2, against +16.5 ps in 2.1, on a
+  layout built again; the change was not traced) and the 2,475 cells of the
+  marker queue at 16 lanes, which were not traced either.
+* Hold at FF keeps 8.7 ps (2.2) and 8.5 ps (3.1) at sign-off, 3 to 4 ps
   after the 4 to 6 ps that flat timing of a processor has cost other ASAP7
   blocks. The processor's own flat timing has not been run.
 * The design review's case D1 (66-cycle rows at frame boundaries of one-row
   frames at 32 lanes) did not occur on the edge table before the marker
   queue: the frame-rate bench keeps 64.00 cycles a row there, because the
-  table's bypass takes up the marker's two port cycles. The queue was built
-  as asked, and only the bench with the bypass closed shows the difference
-  (66 against 64 cycles, run `frame-port`). The frame-rate bench runs at 32
-  lanes alone.
-* One mutant survives at 32 lanes (29 of 30, above the bar of 26):
-  `phase == SORT` stuck at 1 in the merge's `take_lower` select. By reading,
-  the pair compare that it then lets through is zero outside the sort
-  passes, because keys change only in the clamp step just before them, so
-  the mutant changes no output, but this is not proved and no test can catch
-  it. The 16-lane draw has no survivor.
+  table's bypass takes up the marker's two port cycles. Only the bench with
+  the bypass closed shows the difference (66 against 64 cycles, run
+  `frame-port`).
 * The routing stage keeps a sixth of M4 back instead of a fifth, because one
   M4 gcell edge at a state macro's pin edge stayed a track over the derated
   capacity on the 16-lane part. The commit that made the change says that
@@ -207,32 +237,23 @@ Nothing is listed in `signoff/pending`. These weaknesses are known:
 * The ECO stage lets hold above its 12.5 ps leaf floor pay for the spares'
   clock load down to that floor. It keeps spare flops off the clock leaves
   whose registers hold less than the floor.
-* The skew checks hold 67.5 ps (2.1) and 66.7 ps (3.0) against 80 ps, and
-  the margin rests on the routing stage sizing the SRAM clock buffers again
-  on routed wires.
-* The power estimates put 61.0 mW (2.1) and 51.5 mW (3.0) in the SRAM
-  macros, from their Liberty, while the IR analyses take the specification's
-  33.6 mW and 28.0 mW for them. IR, power and every path through an SRAM rest
-  on the abstract SRAM views. The decoupling capacitance is an estimate from
-  the kit's transistor models at TT, and no dynamic IR analysis is run.
+* The skew margin rests on the routing stage sizing the SRAM clock buffers
+  again on routed wires.
+* The power estimates take the SRAM macros' power from their Liberty, while
+  the IR analyses take the specification's 33.6 mW and 28.0 mW for them. IR,
+  power and every path through an SRAM rest on the abstract SRAM views. The
+  decoupling capacitance is an estimate from the kit's transistor models at
+  TT, and no dynamic IR analysis is run.
 * The congestion map counts every guide box as a use of each gcell it
   covers and does not subtract the macros' obstructions or the supply
   straps, so it overstates M2 and M3 and shows where demand sits, not how
   much the router sees.
-* The frame-rate bench repeats the AHB-Lite driver of the locked top
-  testbench, which it cannot share, and the congestion map reads LEF and DEF
-  with its own code, as the other checks do.
-* Carried over: the testbench's protocol checker and its expectations share
-  one decode of the error table, and transfer sizes 3 to 7 and a ready held
-  low by another slave are not run in the top-level bench. Mutants that
-  survived release 1.1's focused draws lie in its register logic and the
-  front end's configuration valid, and four equivalent survivors of its
-  second draw are settled by assertions, not by proof. The scan shift
-  simulation checks each chain's length, continuity and inversion, not the
-  order of its flops or capture. CI's equivalence lets an unknown value of
-  the RTL match either value; the whole sign-off's equivalence and RTL checks
-  passed on the routed netlists. Placed instances stay above the sized
-  50,000 (60,412 standard cells at 16 lanes).
+* The frame-rate bench repeats the AHB-Lite driver of the top testbench,
+  and the congestion map reads LEF and DEF with its own code, as the other
+  checks do.
+* Carried over: CI's equivalence lets an unknown value of the RTL match
+  either value; the whole sign-off's equivalence and RTL checks passed on
+  the routed netlists. Placed instances stay above the sized 50,000.
 
 Each part is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -244,11 +265,12 @@ apply.
 | `rtl/` | the RTL, one module per file (top `mrc`, lane count from `MRC_LANES`) |
 | `tb/` | the self-checking testbench `mrc_tb`, its run list, the frame-rate bench, behavioural models of the macros and kit cells, unit benches |
 | `model/` | the bit-exact reference model |
-| `tests/` | generated test cases (`tests/cases/`, with their generator) and the model's own tests |
+| `tests/` | generated test cases (`tests/cases/`, with their generator), the model's own tests, and the deliberate faults that sign-off's `faults` check plants (`tests/faults/`) |
+| `formal/` | proofs of the equivalent mutant survivors, with their harnesses and `run_proofs.sh` |
 | `constraints/` | timing constraints by mode (`func`, `shift`), with the level's core period from `CORE_PERIOD_PS` |
 | `designs/` | the 32-lane part's design description, written from `design.json` by `scripts/level_design.py` |
 | `flow/` | floorplan, pins, macros, manufacturability rules, power grid, scan, placement, clock tree, routing, spare-cell ECO and finishing scripts, and the views |
-| `scripts/` | the project's own checks (floorplan, utilization, SLVT share, skew, routed database, LEF abstract, spare cells), the timing report by path class, the congestion map, the LEF and spare map writers, the bump feed points and the layout picture |
+| `scripts/` | the project's own checks (floorplan, utilization, SLVT share, skew, routed database, LEF abstract, spare cells), the timing report by path class, the congestion map, the LEF and spare map writers, the bump feed points and the layout picture, the scan order probe and its flop swap, the focused mutant draw and the GDS hash without dates |
 | `views/` | the committed hand-off views of both parts, each naming the script that wrote it |
 | `signoff/` | the sign-off configurations of both parts (`mrc_1200.toml`, `mrc_l32.toml`), the specification's limits of every level and the open items |
 | `doc/` | specification, interface, design review, integration notes, layout pictures and the congestion map |
@@ -274,18 +296,40 @@ make test
 
 It first runs the steps on the sources alone: the reference model's tests
 and the check that the generated cases in `tests/cases/` match the committed
-ones, and the frame-rate bench in Verilator and in the simulator, with its
-runs on the earlier edge tables (`make frame-bench-port`). It then runs the
-steps of each level for both levels side by side, each on half the threads,
-with each line marked by its level: the check of the level's design
-description, the four-state reset simulation, the testbench with its
-RTL-bound assertions, the sign-off checks on the sources and the testbench,
-the mutants, the flow through global placement, the equivalence of the
-placed netlist with the RTL, the early sign-off of the placed design and the
-floorplan check with its self-test. Every step runs even after a failure,
-and the last line counts them (`N passed, N failed`). The continuous
-integration calls `.ci/run`, which installs what is missing and runs `make
-test THREADS=14`; at the release commit 0d5ce85 it ran 24 steps in 17 minutes 39 seconds, all passing, beside a sign-off run of `release-6`.
+ones, and the frame-rate bench's runs on the earlier edge tables at 32 lanes
+(`make frame-bench-port`). It then runs the steps of each level for both
+levels side by side, each on half the threads, with each line marked by its
+level: the check of the level's design description, the four-state reset
+simulation, the testbench with its RTL-bound assertions, the frame-rate bench
+at the level's lane count in Verilator and in the simulator, the sign-off
+checks on the sources and the testbench, the mutants, the flow through
+global placement, the equivalence of the placed netlist with the RTL, the
+early sign-off of the placed design and the floorplan check with its
+self-test. Every step runs even after a failure, and the last line counts
+them (`N passed, N failed`). The continuous integration calls `.ci/run`,
+which installs what is missing and runs `make test THREADS=14`; at the release commit 974519a it ran 26 steps
+in 12 minutes 52 seconds, all passing, in a clean clone with an empty `HOME`
+and no other run on the machine.
+
+### What the testbench runs
+
+`make bench` and `make sim` run the twelve runs of `tb/runs.txt` at the
+level's lane count: `workload`, `ready_toggle`, `ready_random`, `pauses`,
+`dense_records`, `crossed_insert`, `frames`, `rejects`, `one_row_figures`,
+`config_midframe`, `discard` and `resets` with `+errors=1`. Every run
+compares each record with the reference model, checks the first-record
+latency where `vio_ready` is held high, and carries the RTL-bound assertions.
+Two monitors judge every AHB-Lite data phase from the pins: the protocol
+checker, and a second monitor with a decode of its own and a register image.
+The `resets` run ends with the AHB-Lite sweep (every word offset at every
+`ahb_hsize`, a second slave holding `ahb_hready` low, fabric resets in a held
+address phase and in an ERROR), the traces of `STATUS` and `CONTROL` through
+an apply and a snapshot, short-run frames in every lane and a frame's last
+row sent while a configuration waits. The section Scan and test of the
+specification lists what each run checks. Sign-off's `faults` check plants
+the four patches of `tests/faults/` and a chain file with two flops swapped,
+and needs the testbench, the frame-rate bench or the scan shift to fail on
+each.
 
 Every other target takes `LEVEL` (default `mrc_1200`) and builds in
 `build/LEVEL`: `make bench` runs the testbench in Verilator and `make sim` in
@@ -296,4 +340,10 @@ summary with one line a step. The flow's stages after routing are `make eco`
 (the spare groups) and `make final` (fill and final checks). `make
 spare-check` checks the spares on the final DEF, `make timing-report` writes
 the timing report by path class and `make timing-report-selftest` sees it
-stop on a damaged class table.
+stop on a damaged class table. `make scan-shift` and `make
+scan-order-selftest` run the scan shift simulation on the routed netlist,
+`make unit-bench` the unit benches at the level's lane count, and
+`formal/run_proofs.sh` the proofs of the equivalent mutant survivors (about
+an hour, outside CI; it ends in FORMAL FAIL while one proof is undecided).
+`scripts/focused_draw.py` writes the configuration of a mutant draw focused
+on chosen modules.
