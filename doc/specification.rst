@@ -1592,4 +1592,7 @@ shift simulation and the unit benches passed in both runs. In run
 ``grade22-record`` the timing report by path class stopped on ``vio_ready``,
 whose worst setup end there is the enable of the reporter's output clock
 gate. The report was mended in commit 974519a and run again on the same
-layout, and its figures in this document come from that report.
+layout, and its figures in this document come from that report. Releases
+2.2 and 3.1 are commit 974519a. Built from clean clones of it against the
+release bars (run ``release-7``), each part gave SIGNOFF PASS in 31 checks,
+with every project script passing, on the layout of its recording run.
