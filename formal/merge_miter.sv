@@ -106,4 +106,46 @@ module merge_miter (
   end
 `endif
 
+`ifdef FIGURE_PAIRS
+  // Follow the figures on the table head
+  // right_expected is high from the pop of a left edge to the next pop, and
+  // expected_top holds that edge's top row.
+  logic        right_expected;
+  logic [11:0] expected_top;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      right_expected <= 1'b0;
+      expected_top <= '0;
+    end else if (head_pop[0]) begin
+      right_expected <= !head_data[63] && !head_data[62];
+      expected_top <= head_data[61:50];
+    end
+  end
+
+  // Take each right edge straight after its left edge
+  // The figure input writes a figure's two edges to the table one after the
+  // other, and the table hands them out in that order.
+  always_comb begin
+    if (rst_n && head_pop[0] && right_expected) begin
+      assume (!head_data[63] && head_data[62] && head_data[61:50] == expected_top);
+    end
+  end
+
+`ifndef OUTPUTS_ONLY
+  // Claim the invariants that carry the induction
+  // A pending drop keeps the list full and waits for the right edge of the
+  // row, so no snapshot can empty the list under it.
+  always_comb begin
+    assert (!original.drop_pending || (original.phase == INSERT && original.present[0]));
+    assert (!original.drop_pending || !original.stage_valid
+            || (!original.stage_marker && original.stage_edge.sign && original.stage_top == original.row));
+    assert (!original.drop_pending || original.stage_valid
+            || (right_expected && expected_top == original.row));
+    assert (!original.stage_valid || original.stage_marker || original.stage_edge.sign
+            || (right_expected && expected_top == original.stage_top));
+  end
+`endif
+`endif
+
 endmodule

@@ -18,6 +18,21 @@ MUTANTS = {
     "merge_take_lower": ("mrc_edge_merge",
                          r"\|\| \(phase == SORT && !swap_padded\[i\+1\] && swap_padded\[i\]\)",
                          r"|| (1'b1 && !swap_padded[i+1] && swap_padded[i])", 1),
+    "merge_take_upper_two": ("mrc_edge_merge",
+                             r"take_upper_two\[i\] = phase == RETIRE && retire_two\[i\+1\];",
+                             r"take_upper_two[i] = 1'b1 && retire_two[i+1];", 1),
+    "run_list_write_enable": ("mrc_run_list",
+                              r"(always_ff @\(posedge clk\) begin\n)(    if \(!rst_n\) begin\n      ram_read_enable <= 1'b0;\n)"
+                              r"      ram_write_enable <= 1'b0;\n",
+                              r"\1    ram_write_enable <= issue_write;\n\2", 1),
+    "fig_in_cfg_valid": ("mrc_fig_in", r"\(cfg_valid && cfg_enable && !cfg_waiting\)",
+                         r"(1'b1 && cfg_enable && !cfg_waiting)", 1),
+    "control_active_reset": ("mrc_core_control", r"\.enable     \(switch_now \|\| !rst_n\),",
+                             r".enable     (switch_now || 1'b0),", 1),
+    "reset_sync_mode": ("mrc_reset_sync", r"\.A\(scan_mode\),", r".A(1'b0),", 1),
+    "merge_idle": ("mrc_edge_merge",
+                   r"(assign idle = phase == INSERT && first_row && !\(\|present\) && !stage_valid && )!drop_pending;",
+                   r"\g<1>1'b1;", 1),
 
     # Changes that no output may hide, to see each harness fail
     "report_drain_stalled": ("mrc_report",
@@ -26,6 +41,11 @@ MUTANTS = {
     "report_busy_inverted": ("mrc_report",
                              r"(assign busy = .*)\| \(wide_used != '0\) \|", r"\1| (wide_used == '0) |", 1),
     "edge_table_same": ("mrc_edge_table", None, None, 0),
+    "fig_in_cfg_enable": ("mrc_fig_in", r"\(cfg_valid && cfg_enable && !cfg_waiting\)",
+                          r"(1'b1 && 1'b1 && !cfg_waiting)", 1),
+    "reset_sync_mode_high": ("mrc_reset_sync", r"\.A\(scan_mode\),", r".A(1'b1),", 1),
+    "run_list_write_shifted": ("mrc_run_list",
+                               r"ram_address <= write_pointer;", r"ram_address <= write_pointer + 8'd1;", 1),
     "merge_start_high": ("mrc_edge_merge",
                          r"stage_edge\.acc <= \{10'd0, head_x, 8'd0\};",
                          r"stage_edge.acc <= {10'd256, head_x, 8'd0};", 1),
@@ -34,6 +54,12 @@ MUTANTS = {
     "merge_take_lower_inverted": ("mrc_edge_merge",
                                   r"\|\| \(phase == SORT && !swap_padded\[i\+1\] && swap_padded\[i\]\)",
                                   r"|| (phase != SORT && !swap_padded[i+1] && swap_padded[i])", 1),
+    "merge_idle_staged": ("mrc_edge_merge",
+                          r"(assign idle = phase == INSERT && first_row && !\(\|present\) && )!stage_valid( && !drop_pending;)",
+                          r"\g<1>1'b1\2", 1),
+    "merge_take_upper_two_inverted": ("mrc_edge_merge",
+                                      r"take_upper_two\[i\] = phase == RETIRE && retire_two\[i\+1\];",
+                                      r"take_upper_two[i] = phase != RETIRE && retire_two[i+1];", 1),
 }
 
 

@@ -15,6 +15,10 @@ report_files="$rtl/mrc_report_find.sv $rtl/mrc_report_format.sv $rtl/mrc_report_
 merge_files="$rtl/mrc_clock_gate.sv"
 table_files="$rtl/mrc_sram_256x64.sv $root/tb/models/fakeram_256x64.sv $rtl/mrc_clock_gate.sv"
 expand_files="$rtl/mrc_clock_gate.sv"
+control_files="$rtl/mrc_handshake_sink.sv $rtl/mrc_sync.sv $rtl/mrc_event_counter.sv $rtl/mrc_clock_gate.sv"
+fig_in_files="$rtl/mrc_core_control.sv $rtl/mrc_handshake_sink.sv $rtl/mrc_sync.sv $rtl/mrc_event_counter.sv $rtl/mrc_clock_gate.sv"
+reset_sync_files=""
+run_list_files="$rtl/mrc_sram_256x32.sv $root/tb/models/fakeram7_256x32.sv $rtl/mrc_clock_gate.sv"
 
 failures=0
 results=()
@@ -98,6 +102,12 @@ main() {
   proof merge_take_lower         PASS merge_miter      prove  mrc_edge_merge merge_take_lower     mutant "" "" "" $merge_files
   proof merge_high_sum_bound     PASS merge_bounded    prove  mrc_edge_merge none                 patch  "" "" "dut.out_of_order dut.key_at_or_below" $merge_files
   proof edge_table_idle          FAIL edge_table_miter bmc4   mrc_edge_table edge_table_idle      mutant "" "" "" $table_files
+  proof merge_take_upper_two     PASS merge_miter      prove  mrc_edge_merge merge_take_upper_two mutant "" "" "" $merge_files
+  proof run_list_write_enable    PASS run_list_miter   prove  mrc_run_list   run_list_write_enable mutant "" "u_macro\.(memory|rd_out)" "" $run_list_files
+  proof fig_in_cfg_valid         PASS fig_in_miter     prove  mrc_fig_in     fig_in_cfg_valid     mutant "" "" "" $fig_in_files
+  proof control_active_reset     PASS control_miter    prove  mrc_core_control control_active_reset mutant "" "^(cfg_frame_rows|cfg_width_thresholds|cfg_space_thresholds|cfg_enable)$" "" $control_files
+  proof reset_sync_mode          PASS reset_sync_miter prove  mrc_reset_sync reset_sync_mode      mutant "" "" "" $reset_sync_files
+  proof merge_idle               PASS merge_miter      prove  mrc_edge_merge merge_idle           mutant "FIGURE_PAIRS" "" "" $merge_files
 
   # Bad inputs that each harness must reject
   proof report_busy_inverted     FAIL report_miter     bmc4   mrc_report     report_busy_inverted mutant "MRC_LANES=16 OUTPUTS_ONLY" "" "" $report_files
@@ -107,6 +117,12 @@ main() {
   proof merge_take_lower_inverted FAIL merge_miter     bmc12  mrc_edge_merge merge_take_lower_inverted mutant "OUTPUTS_ONLY" "" "" $merge_files
   proof merge_start_high         FAIL merge_bounded    bmc4   mrc_edge_merge merge_start_high     patch  "OUTPUTS_ONLY" "" "dut.out_of_order dut.key_at_or_below" $merge_files
   proof merge_high_sum_absent    FAIL merge_miter      bmc12  mrc_edge_merge merge_high_sum       mutant "OUTPUTS_ONLY" "" "" $merge_files
+  proof merge_take_upper_two_inverted FAIL merge_miter bmc12  mrc_edge_merge merge_take_upper_two_inverted mutant "OUTPUTS_ONLY" "" "" $merge_files
+  proof merge_idle_staged        FAIL merge_miter      bmc4   mrc_edge_merge merge_idle_staged    mutant "FIGURE_PAIRS OUTPUTS_ONLY" "" "" $merge_files
+  proof run_list_write_shifted   FAIL run_list_miter   bmc12  mrc_run_list   run_list_write_shifted mutant "OUTPUTS_ONLY" "" "" $run_list_files
+  proof fig_in_cfg_enable        FAIL fig_in_miter     bmc4   mrc_fig_in     fig_in_cfg_enable    mutant "OUTPUTS_ONLY" "" "" $fig_in_files
+  proof control_active_full      FAIL control_miter    bmc4   mrc_core_control control_active_reset mutant "FULL_COMPARE" "" "" $control_files
+  proof reset_sync_mode_high     FAIL reset_sync_miter bmc4   mrc_reset_sync reset_sync_mode_high mutant "" "" "" $reset_sync_files
   proof edge_table_same          PASS edge_table_miter bmc4   mrc_edge_table edge_table_same      mutant "" "" "" $table_files
 
   # Summary
