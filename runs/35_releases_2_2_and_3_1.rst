@@ -92,11 +92,13 @@ Draw                     16 lanes before    16 lanes after     32 lanes before  
 ======================== ================== ================== ================== ==================
 default                  30 of 30, 20 of 20 30 of 30, 20 of 20 29 of 30, 20 of 20 29 of 30, 20 of 20
 ``--seed 2``             28 of 30, 19 of 20 28 of 30, 19 of 20 28 of 30, 19 of 20 28 of 30, 19 of 20
-``--seed 3``             26 of 30, 17 of 20 28 of 30, 17 of 20 24 of 30 (fails), 28 of 30, 17 of 20
-                                                               17 of 20
+``--seed 3``             26 of 30, 17 of 20 28 of 30, 17 of 20 24 of 30, 17 of 20 28 of 30, 17 of 20
 register file, default   28 of 30, 20 of 20 30 of 30, 20 of 20 28 of 30, 20 of 20 30 of 30, 20 of 20
 register file, seed 2    27 of 30, 20 of 20 29 of 30, 20 of 20 26 of 30, 20 of 20 29 of 30, 20 of 20
 ======================== ================== ================== ================== ==================
+
+The 32-lane ``--seed 3`` draw before the new checks failed its bar with 24
+of 30.
 
 New checks in the resets run killed the survivors that a legal input reaches.
 Each was applied by hand to a copy of the RTL, passed the old bench and
@@ -124,7 +126,9 @@ README: the top level's ``cfg_valid`` stuck at 1 (it only ANDs with an enable
 that the same switch sets), the reset synchronizer's scan-mode inverter, the
 edge merge's idle with a drop pending, its ``take_upper_two`` term outside the
 retire phase, and the lost resets of the run list's write enable and of the
-active-configuration clock gate. No proof was made for these.
+active-configuration clock gate. The draws were run again on the release RTL
+to take each survivor's exact change from sign-off's mutants report, and the
+proofs below settle five of them.
 
 Proofs
 ------
@@ -145,7 +149,33 @@ Survivor                           Proof                           Time         
                                                                                  trace at cycle 4
 ``mrc_edge_merge.sv:157``          accumulator bound, induction    1,201 s       undecided
 ``high_sum``                                                       (limit)
+``mrc_edge_merge.sv:344``          miter, k-induction depth 1      436 s         proved
+``take_upper_two`` outside RETIRE
+``mrc_edge_merge.sv:504`` idle     miter, k-induction depth 1      118 s         proved, with the
+with a drop pending                                                              figure-pair
+                                                                                 assumption
+``mrc_run_list.sv:65`` write       miter, k-induction depth 1      424 s         proved
+enable without reset
+``mrc_reset_sync.sv:29`` mode      miter, k-induction depth 1      under 1 s     proved, with
+inverter input at 0                                                              ``scan_mode``
+                                                                                 free
+``mrc.sv:91`` ``cfg_valid`` at 1   miter of the figure input fed   1 s           proved
+                                   by the core control
+``mrc_core_control.sv:129``        miter, k-induction depth 1      1 s           not equivalent at
+active gate without reset                                                        the unit, agrees
+                                                                                 where ``cfg_valid``
+                                                                                 is high
 ================================== =============================== ============= ===============
+
+The edge merge's idle proof assumes that the table head hands out a
+figure's right edge straight after its left edge, as the figure input writes
+them. Without that, a marker behind a dropped left edge would end the frame
+with the drop still pending, which needs 31 edges in the list, deeper than a
+bounded run reaches within the limit. The active-configuration survivor
+keeps the old frame rows, enable and thresholds for the cycle after a reset
+(``control_active_full``, trace at cycle 1). That the edge merge and the scan
+array do not act on them while ``cfg_valid`` is low rests on reading the RTL,
+so this survivor stays open.
 
 Each harness failed on a mutant that is not equivalent (for example ``phase
 != SORT`` instead of the survivor, at cycle 8). The edge table's mutant is not

@@ -188,7 +188,7 @@ shows failing again on every whole run (`runs/35_releases_2_2_and_3_1.rst`):
 | Transfer sizes 3 to 7 never run | the same sweep at every `ahb_hsize` from 0 to 7 | `size_word_low_bits`: a write of size 6 acts as a word write |
 | No ready held low by another slave | a second slave on the bus holding `ahb_hready` low 1 to 6 cycles, fabric resets in a held address phase and in an ERROR | `ready_own`: the slave decodes with its own `ahb_hreadyout` |
 | Survivors of the focused draws and of `--seed 3` | `STATUS` and `CONTROL` read in every cycle of an apply and a snapshot with clear, short-run frames in every lane, a frame's last row sent while a configuration waits | the survivors themselves, by hand in copies of the RTL |
-| Equivalent survivors settled by assertions | proofs by k-induction (`formal/run_proofs.sh`): the reporter's busy term, the expander's row-number reset and the merge's `take_lower` select are equivalent | none needed |
+| Equivalent survivors settled by assertions | proofs by k-induction (`formal/run_proofs.sh`): the reporter's busy term, the expander's row-number reset and the merge's `take_lower` select are equivalent, and so are five of the six survivors that the new draws leave (below) | none needed |
 | Scan shift did not check chain order | every flop read by name against the hand-off chain file (`make scan-order-selftest`) | `swapped_scan_flops`: two flops of chain 6 swapped in the chain file |
 | Frame-rate bench at 32 lanes alone | the bench at each level's lane count in CI, 128 cycles a row at 16 lanes | `frame_gap_16`: two extra cycles at every frame boundary at 16 lanes |
 
@@ -202,12 +202,21 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   unit's port, which nothing downstream reads. The edge table's idle
   survivor of release 1.1 is not equivalent (a trace at cycle 4); today's
   draws do not draw it.
-* Six survivors are held unreachable by reading, with no proof: the top
-  level's `cfg_valid` stuck at 1, the reset synchronizer's scan-mode
-  inverter, the merge's idle with a drop pending and its `take_upper_two`
-  term outside the retire phase, and the lost resets of the run list's write
-  enable and of the active-configuration clock gate. Every draw passes its
-  bars with them (28 of 30 at worst).
+* Of the six survivors that the `--seed 3` and register-file draws leave,
+  five are proved equivalent by the same method: the merge's
+  `take_upper_two` term outside the retire phase and its idle with a drop
+  pending, the run list's write enable without its reset, the reset
+  synchronizer's scan-mode inverter and the top level's `cfg_valid` stuck
+  at 1. The merge's idle proof assumes that the table head hands out a
+  figure's right edge straight after its left edge, which the figure input
+  and the table do by reading but no proof shows. The sixth, the
+  active-configuration clock gate without its reset, is not equivalent at
+  the core control's outputs: in the cycle after a reset the frame rows,
+  enable and thresholds keep their old values. The proof shows that they
+  agree wherever `cfg_valid` is high and that no figure enters while it is
+  low. That the merge and the scan array never act on them then is read
+  from the RTL, not proved, so this survivor stays open. Every draw passes
+  its bars with it (28 of 30 at worst).
 * The sweep compares read data with its register image only in the resets
   run, and leaves bits that a handshake or the divider moves out until a
   task has polled for them; `STATUS` bit 4 is never compared there. The
