@@ -149,12 +149,12 @@ Survivor                           Proof                           Time         
                                                                                  trace at cycle 4
 ``mrc_edge_merge.sv:157``          accumulator bound, induction    1,201 s       undecided
 ``high_sum``                                                       (limit)
-``mrc_edge_merge.sv:344``          miter, k-induction depth 1      436 s         proved
+``mrc_edge_merge.sv:344``          miter, k-induction depth 1      450 s         proved
 ``take_upper_two`` outside RETIRE
-``mrc_edge_merge.sv:504`` idle     miter, k-induction depth 1      118 s         proved, with the
+``mrc_edge_merge.sv:504`` idle     miter, k-induction depth 1      83 s          proved, with the
 with a drop pending                                                              figure-pair
                                                                                  assumption
-``mrc_run_list.sv:65`` write       miter, k-induction depth 1      424 s         proved
+``mrc_run_list.sv:65`` write       miter, k-induction depth 1      420 s         proved
 enable without reset
 ``mrc_reset_sync.sv:29`` mode      miter, k-induction depth 1      under 1 s     proved, with
 inverter input at 0                                                              ``scan_mode``
@@ -177,6 +177,10 @@ keeps the old frame rows, enable and thresholds for the cycle after a reset
 array do not act on them while ``cfg_valid`` is low rests on reading the RTL,
 so this survivor stays open.
 
+The times of the five new proofs are those of a whole run of the script at
+ea2668b, which took 1 h 30 min: 29 of its 30 proofs and bad inputs ended as
+expected, and the accumulator bound ran into its limit of 1,200 s, so the
+script ended in ``FORMAL FAIL: 1 of 30 proofs did not end as expected``.
 Each harness failed on a mutant that is not equivalent (for example ``phase
 != SORT`` instead of the survivor, at cycle 8). The edge table's mutant is not
 drawn by today's draws. The ``high_sum`` mutant also changes the key of an

@@ -222,7 +222,7 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   task has polled for them; `STATUS` bit 4 is never compared there. The
   second slave only answers OKAY, and sizes 3 to 7 use aligned addresses.
 * The unit benches run in `make signoff` at both levels and not in CI.
-  The formal proofs run outside CI and take about an hour.
+  The formal proofs run outside CI and take 1 h 30 min.
 * The scan shift simulation checks chain order, continuity and inversion,
   not capture.
 * Not asked in this release and left open: the 16-lane part's setup
@@ -352,7 +352,8 @@ the timing report by path class and `make timing-report-selftest` sees it
 stop on a damaged class table. `make scan-shift` and `make
 scan-order-selftest` run the scan shift simulation on the routed netlist,
 `make unit-bench` the unit benches at the level's lane count, and
-`formal/run_proofs.sh` the proofs of the equivalent mutant survivors (about
-an hour, outside CI; it ends in FORMAL FAIL while one proof is undecided).
+`formal/run_proofs.sh` the proofs of the equivalent mutant survivors (1 h 30 min
+at ea2668b, outside CI; it ends in FORMAL FAIL while one proof is
+undecided).
 `scripts/focused_draw.py` writes the configuration of a mutant draw focused
 on chosen modules.
