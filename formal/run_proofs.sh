@@ -17,7 +17,7 @@ table_files="$rtl/mrc_sram_256x64.sv $root/tb/models/fakeram_256x64.sv $rtl/mrc_
 expand_files="$rtl/mrc_clock_gate.sv"
 control_files="$rtl/mrc_handshake_sink.sv $rtl/mrc_sync.sv $rtl/mrc_event_counter.sv $rtl/mrc_clock_gate.sv"
 fig_in_files="$rtl/mrc_core_control.sv $rtl/mrc_handshake_sink.sv $rtl/mrc_sync.sv $rtl/mrc_event_counter.sv $rtl/mrc_clock_gate.sv"
-reset_sync_files=""
+reset_sync_files="$root/tb/models/INVx1_ASAP7_75t_L.sv $root/tb/models/AO22x1_ASAP7_75t_L.sv"
 run_list_files="$rtl/mrc_sram_256x32.sv $root/tb/models/fakeram7_256x32.sv $rtl/mrc_clock_gate.sv"
 
 failures=0
