@@ -181,6 +181,9 @@ The times of the five new proofs are those of a whole run of the script at
 ea2668b, which took 1 h 30 min: 29 of its 30 proofs and bad inputs ended as
 expected, and the accumulator bound ran into its limit of 1,200 s, so the
 script ended in ``FORMAL FAIL: 1 of 30 proofs did not end as expected``.
+The bound then ran alone with a limit of 3 h, and ABC's PDR on its model for
+75 minutes, and both ended undecided (``merge_high_sum_bound expected PASS
+got TIMEOUT``; PDR at frame 33 with 35 of its properties proved).
 Each harness failed on a mutant that is not equivalent (for example ``phase
 != SORT`` instead of the survivor, at cycle 8). The edge table's mutant is not
 drawn by today's draws. The ``high_sum`` mutant also changes the key of an

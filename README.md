@@ -197,8 +197,8 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
 
 * The edge merge's `high_sum` survivor (`g_entry[25].stored[80]` inverted)
   stays open. Its proof rests on an accumulator bound whose induction stayed
-  undecided under every engine tried, so `formal/run_proofs.sh` ends in
-  FORMAL FAIL, and the mutant changes the key of an absent entry at the
+  undecided under every engine tried, a 3 h induction and 75 minutes of
+  PDR among them, so `formal/run_proofs.sh` ends in FORMAL FAIL, and the mutant changes the key of an absent entry at the
   unit's port, which nothing downstream reads. The edge table's idle
   survivor of release 1.1 is not equivalent (a trace at cycle 4); today's
   draws do not draw it.
