@@ -179,6 +179,7 @@ module mrc_core_control (
     mrc_event_counter u_counter (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .clear    (clear_now),
       .increment(increments[i]),
       .count    (counters[i])

@@ -93,12 +93,34 @@ module mrc_edge_table (
     end else if (issue_write) begin
       ram_address <= write_count[7:0];
     end
-    if (entry_valid && entry_ready) begin
-      ram_write_data <= entry_data;
-    end
+  end
+
+  // Clock the entry and bypass registers only when they load
+  logic write_clk;
+  logic bypass_clk;
+
+  mrc_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (entry_valid && entry_ready),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    ram_write_data <= entry_data;
+  end
+
+  mrc_clock_gate u_bypass_gate (
+    .clk        (clk),
+    .enable     (bypass_delayed || marker_delayed),
+    .test_enable(scan_en),
+    .gated_clk  (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
     if (bypass_delayed) begin
       bypass_data <= ram_write_data;
-    end else if (marker_delayed) begin
+    end else begin
       bypass_data <= MARKER_ENTRY;
     end
   end

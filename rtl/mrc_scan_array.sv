@@ -385,6 +385,21 @@ module mrc_scan_array #(
     end
   end
 
+  // Gather the flags and run lengths by direction
+  logic [4*LANES-1:0]  next_flags;
+  logic [28*LANES-1:0] next_counts;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      next_flags[i] = horizontal_flag[i];
+      next_counts[7*i +: 7] = horizontal_count[i];
+      for (int g = 0; g < 3; g++) begin
+        next_flags[LANES*(g+1) + i] = flag_column[g][i];
+        next_counts[7*(LANES*(g+1) + i) +: 7] = count_column[g][i];
+      end
+    end
+  end
+
   // Register the flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,19 +417,34 @@ module mrc_scan_array #(
   );
 
   always_ff @(posedge s2_clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      flag_bits[i] <= horizontal_flag[i];
-      flag_counts[7*i +: 7] <= horizontal_count[i];
-      for (int g = 0; g < 3; g++) begin
-        flag_bits[LANES*(g+1) + i] <= flag_column[g][i];
-        flag_counts[7*(LANES*(g+1) + i) +: 7] <= count_column[g][i];
-      end
-    end
+    flag_bits <= next_flags;
     flag_pixels <= s1_pixels;
     flag_row <= s1_row;
     flag_word <= s1_word;
     flag_frame <= s1_frame;
     flag_stamp <= cycle_count;
+  end
+
+  // Load run lengths eight lanes at a time
+  // A group loads only with a flag of its own, because the reporter reads a
+  // run length only beside its flag.
+  localparam int GROUP_LANES = 8;
+  localparam int GROUPS = 4 * LANES / GROUP_LANES;
+
+  for (genvar k = 0; k < GROUPS; k++) begin : g_count_group
+    localparam int FIRST = GROUP_LANES * k;
+    logic group_clk;
+
+    mrc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s1_valid & (|next_flags[FIRST +: GROUP_LANES])),
+      .test_enable(scan_en),
+      .gated_clk  (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      flag_counts[7*FIRST +: 7*GROUP_LANES] <= next_counts[7*FIRST +: 7*GROUP_LANES];
+    end
   end
 
   assign flag_valid = s2_valid;
