@@ -96,3 +96,10 @@ max = 11
 figure = "die_area_um2"
 min = 40600
 max = 40900
+
+# Power of the logic at TT on the workload, 10 % below release 3.1's 16.48 mW
+# The macros' own and assumed power stays out, since it rests on abstract views
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.8
