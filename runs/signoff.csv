@@ -36,17 +36,18 @@ mrc_1200,wire_length_um,536935
 mrc_l32,bench_lanes,32
 mrc_l32,bench_record_latency_cycles,4
 mrc_l32,bench_row_cycles,64
-mrc_l32,cell_area_um2,12175.6
+mrc_l32,cell_area_um2,12325.8
 mrc_l32,core_area_um2,38967.1
 mrc_l32,die_area_um2,40740
-mrc_l32,excepted_endpoints,2132
+mrc_l32,excepted_endpoints,2188
 mrc_l32,exceptions,15
-mrc_l32,hold_slack_ns,0.008523
+mrc_l32,hold_slack_ns,0.009521
+mrc_l32,logic_power_mw,13.0792
 mrc_l32,max_delays_ns,1
 mrc_l32,period_ns,1
-mrc_l32,power_mw,68.0498
+mrc_l32,power_mw,64.7461
 mrc_l32,row_time_ratio,1
-mrc_l32,setup_slack_ns,0.086032
-mrc_l32,synth_cells,64943
-mrc_l32,timed_endpoints,75129
-mrc_l32,wire_length_um,630526
+mrc_l32,setup_slack_ns,0.063925
+mrc_l32,synth_cells,66914
+mrc_l32,timed_endpoints,75189
+mrc_l32,wire_length_um,638510

@@ -124,8 +124,8 @@ reason = "the configuration is held while the request is high, and the core load
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snap_clear"]
-to = ["u_core_control.g_counter[*].u_counter.high", "u_core_control.g_counter[*].u_counter.low", "u_core_control.sticky_dropped", "u_core_control.sticky_rejected"]
-reason = "the clear travels with the snapshot request, and the core acts on it only at the synchronized capture"
+to = ["u_core_control.g_counter[*].u_counter.high", "u_core_control.g_counter[*].u_counter.low", "u_core_control.g_counter[*].u_counter.u_high_gate.u_icg.ENA", "u_core_control.g_counter[*].u_counter.u_low_gate.u_icg.ENA", "u_core_control.sticky_dropped", "u_core_control.sticky_rejected"]
+reason = "the clear travels with the snapshot request, and the core acts on it, in the counters and in their clock gates, only at the synchronized capture"
 
 [[crossing]]
 scheme = "qualified"
