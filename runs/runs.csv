@@ -77,3 +77,5 @@ route-incremental,2026-12-21,16 lanes with the repair routed incrementally,route
 grade22-record,2026-12-21,build of 724cd1b at 16 lanes,signoff fail on rebuilt views alone; timing report stopped (recorded),47.0,0.0,8.7,0,0 (80 windows),,,,35_releases_2_2_and_3_1.rst
 release-7,2026-12-22,clean clone of 974519a at 32 lanes,signoff pass with --release,86.0,0.0,8.5,0,0 (84 of 416 windows),,,,35_releases_2_2_and_3_1.rst
 release-7,2026-12-22,clean clone of 974519a at 16 lanes,signoff pass with --release,47.0,0.0,8.7,0,0 (80 of 400 windows),,,,35_releases_2_2_and_3_1.rst
+power-record,2026-12-22,build of fb870eb at 32 lanes (scan array lengths gated by flag group; counters and edge table registers gated),signoff fail on committed views and one unlisted crossing (recorded),63.9,0.0,9.5,0,0,,52.61,,README.md
+cross-check,2026-12-22,crossings and rebuilt on the power-record layout at 9b9bf10,signoff partial: both pass,,,,,,,,,README.md

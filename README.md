@@ -31,6 +31,43 @@ of release 3.0's 32-lane placement (`make congestion-map LEVEL=mrc_l32`, run
 
 ## Status
 
+**Work in progress on the power recovery (releases 3.2 and 2.3 are not
+made).** At commit 9b9bf10 the scan array loads its run lengths eight lanes
+at a time and only with a flag of their own, the event counters clock each
+half only when it changes, and the edge table's entry and bypass registers
+are clocked only when they load. Run `power-record` (`make signoff
+LEVEL=mrc_l32 SIGNOFF_ARGS=--record` at fb870eb, with the committed views
+still 3.1's) gave these figures for the 32-lane part, all estimates that rest
+on the abstract SRAM views where they include the macros:
+
+| Figure (32 lanes, TT, whole `workload` run) | 3.1 (clean rebuild of 1432847) | run `power-record` |
+|---|---|---|
+| `logic_power_mw` (goal at most 14.8) | 16.48 mW | 13.08 mW |
+| `power_mw` (estimate) | 68.05 mW | 64.75 mW |
+| Scan array registers | 4.97 mW | see `scripts/power_groups.py` on the run |
+| Setup at SS, hold | +86.0 ps, +8.5 ps at FF | +63.9 ps, +9.5 ps |
+| Synthesized cells, utilization | 64,943, 52.27 % | 66,914, 52.61 % |
+
+That run passed 28 checks, the goals (6 of 6, the power goal among them),
+every project step and the LEF abstract byte for byte 3.1's. It failed
+`rebuilt`, since the views were 3.1's until 9b9bf10 committed the new ones,
+and `crossings`, since the snapshot clear now also reaches the counters'
+clock gates, which 9b9bf10 lists in the configuration. Run `cross-check`
+(`signoff run --only crossings,rebuilt` at 9b9bf10 on the same layout)
+passed both; no whole run has been made since.
+
+Open in this work: the 16-lane grade was not rebuilt at 2.3 (its first
+global route with the new RTL left one M2 gcell edge a track over the
+derated capacity at a state macro's pin corner; the 16-lane layout and views
+stay 2.2's); the mutant draws with `--seed 2` and `--seed 3` after the change,
+the second activity (`frames`, `pauses`), the run record's power table by
+group, the design review's findings P1 to P5 and the release runs were not
+made. The macro clock gates were not tried.
+
+Releases 2.2 and 3.1 below remain the signed-off parts.
+
+### Releases 2.2 and 3.1
+
 **Releases 2.2 (the 1.2 GHz grade, 16 lanes) and 3.1 (the 32-lane part at
 1.0 GHz) are commit 974519a, and both parts are signed off.** Run
 `release-7` built each part from a clean clone of 974519a with an empty
