@@ -77,5 +77,8 @@ route-incremental,2026-12-21,16 lanes with the repair routed incrementally,route
 grade22-record,2026-12-21,build of 724cd1b at 16 lanes,signoff fail on rebuilt views alone; timing report stopped (recorded),47.0,0.0,8.7,0,0 (80 windows),,,,35_releases_2_2_and_3_1.rst
 release-7,2026-12-22,clean clone of 974519a at 32 lanes,signoff pass with --release,86.0,0.0,8.5,0,0 (84 of 416 windows),,,,35_releases_2_2_and_3_1.rst
 release-7,2026-12-22,clean clone of 974519a at 16 lanes,signoff pass with --release,47.0,0.0,8.7,0,0 (80 of 400 windows),,,,35_releases_2_2_and_3_1.rst
-power-record,2026-12-22,build of fb870eb at 32 lanes (scan array lengths gated by flag group; counters and edge table registers gated),signoff fail on committed views and one unlisted crossing (recorded),63.9,0.0,9.5,0,0,,52.61,,README.md
-cross-check,2026-12-22,crossings and rebuilt on the power-record layout at 9b9bf10,signoff partial: both pass,,,,,,,,,README.md
+power-record,2026-12-22,build of fb870eb at 32 lanes (scan array lengths gated by flag group; counters and edge table registers gated),signoff fail on committed views and one unlisted crossing (recorded),63.9,0.0,9.5,0,0,,52.61,,36_power_recovery.rst
+cross-check,2026-12-22,crossings and rebuilt on the power-record layout at 9b9bf10,signoff partial: both pass,,,,,,,,,36_power_recovery.rst
+base-power,2026-12-22,clean rebuild of 1432847 at 32 lanes (release 3.1 RTL),power check alone: power_mw 68.05 and logic 16.48 mW,,,,,,,,,36_power_recovery.rst
+t1,2026-12-22,32 lanes with flag_bits and flag_counts gated on new or held flags,route stopped on overflow (M4 and M3 edges at the vertical north macro corner),,,,2,not routed,,52.63,,36_power_recovery.rst
+route-1200-power,2026-12-22,16 lanes with the RTL of 739bb3c,route stopped on overflow (one M2 edge at 74.1 107.7 um),,,,1,not routed,,,,36_power_recovery.rst

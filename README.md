@@ -18,13 +18,12 @@ The sources build two parts, chosen by make's `LEVEL`:
 
 ![Routed 32-lane part](doc/layout_picture_l32.png)
 
-The picture shows the routed 32-lane part of release 3.1 (signal wires on M2
+The picture shows the routed 32-lane part of run `power-record` at fb870eb (signal wires on M2
 to M7): the three direction islands of run-state macros along the north edge
 with each direction's lanes in the channel at their west pin edge, the
 front-end macros in the west column, the stream pins on the south edge and
 the AHB-Lite, clock, reset and scan pins on the west edge. `make
-layout-picture LEVEL=mrc_l32` draws it from the final DEF of run
-`l31-record`, and `doc/layout_picture.png` shows the 16-lane grade's layout
+layout-picture LEVEL=mrc_l32` draws it from the final DEF of that run, and `doc/layout_picture.png` shows the 16-lane grade's layout
 of run `grade22-record`. `doc/congestion_map_l32.png` is the congestion map
 of release 3.0's 32-lane placement (`make congestion-map LEVEL=mrc_l32`, run
 `l32-place-1`), whose demand stands at the islands' pin edges.
@@ -40,13 +39,16 @@ LEVEL=mrc_l32 SIGNOFF_ARGS=--record` at fb870eb, with the committed views
 still 3.1's) gave these figures for the 32-lane part, all estimates that rest
 on the abstract SRAM views where they include the macros:
 
-| Figure (32 lanes, TT, whole `workload` run) | 3.1 (clean rebuild of 1432847) | run `power-record` |
+| Figure (32 lanes, TT, whole `workload` run) | 3.1 | run `power-record` |
 |---|---|---|
-| `logic_power_mw` (goal at most 14.8) | 16.48 mW | 13.08 mW |
-| `power_mw` (estimate) | 68.05 mW | 64.75 mW |
-| Scan array registers | 4.97 mW | see `scripts/power_groups.py` on the run |
-| Setup at SS, hold | +86.0 ps, +8.5 ps at FF | +63.9 ps, +9.5 ps |
-| Synthesized cells, utilization | 64,943, 52.27 % | 66,914, 52.61 % |
+| `logic_power_mw` (goal at most 14.8) | 16.48 mW (run `base-power`) | 13.08 mW |
+| `power_mw` (estimate) | 68.05 mW (run `base-power`) | 64.75 mW |
+| Scan array registers | 4.97 mW (run `base-power`) | 3.57 mW |
+| Setup at SS, worst hold | +86.0 ps, +8.5 ps at FF (run `l31-record`) | +63.9 ps, +9.5 ps (sign-off's worst) |
+| Synthesized cells, utilization | 64,943, 52.27 % (run `l31-record`) | 66,914, 52.61 % |
+
+Run `base-power` is a clean rebuild of 1432847 with sign-off's power check
+alone, and `runs/36_power_recovery.rst` gives the groups of both runs.
 
 That run passed 28 checks, the goals (6 of 6, the power goal among them),
 every project step and the LEF abstract byte for byte 3.1's. It failed
