@@ -28,7 +28,7 @@ place: $(PLACE_ODB)
 # $(1): stamp file, $(2): input files
 define pnr_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo "$(LEVEL): CORE_STEPS=$(CORE_STEPS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) ROUTE_REPAIR_REROUTE=$(ROUTE_REPAIR_REROUTE)"; \
+	@{ sha256sum $(2); echo "$(LEVEL): CORE_STEPS=$(CORE_STEPS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) ROUTE_REPAIR_REROUTE=$(ROUTE_REPAIR_REROUTE) ROUTE_M2_ADJUSTMENT=$(ROUTE_M2_ADJUSTMENT)"; \
 	   laypnr --version 2>&1 | head -n 1; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
