@@ -14,6 +14,7 @@ override LANES := 16
 override CORE_PERIOD_PS := 833
 CORE_STEPS := 111 69
 ROUTE_REPAIR_REROUTE := incremental
+ROUTE_M2_ADJUSTMENT := 0.166
 DESIGN_JSON := design.json
 VIEWS_COMMITTED_DIR := views
 PICTURE_PNG ?= doc/layout_picture.png
@@ -22,13 +23,14 @@ override LANES := 32
 override CORE_PERIOD_PS := 1000
 CORE_STEPS := 116 72
 ROUTE_REPAIR_REROUTE := full
+ROUTE_M2_ADJUSTMENT := 0.20
 DESIGN_JSON := designs/mrc_l32.json
 VIEWS_COMMITTED_DIR := views/mrc_l32
 PICTURE_PNG ?= doc/layout_picture_l32.png
 else
 $(error LEVEL $(LEVEL) is none of $(LEVELS))
 endif
-export CORE_PERIOD_PS CORE_STEPS ROUTE_REPAIR_REROUTE
+export CORE_PERIOD_PS CORE_STEPS ROUTE_REPAIR_REROUTE ROUTE_M2_ADJUSTMENT
 
 BUILD_DIR := build/$(LEVEL)
 FLOW_DIR := $(BUILD_DIR)/flow

@@ -89,7 +89,23 @@ if {[info exists ::env(NET_LAYER_COMMAND)] && $::env(NET_LAYER_COMMAND) ne ""} {
 # M6 and M7 keep nothing back: their reserved tracks are obstructed already, they carry
 # no pin access, and a quarter on top of the obstructions counted the reservation twice,
 # which left 33 gcell edges over capacity at the islands' macro edges.
-set_global_routing_layer_adjustment M2-M3 0.20
+# The level may keep less of M2 (ROUTE_M2_ADJUSTMENT, a fifth when unset). The 16-lane
+# part keeps a sixth since its run lengths load through group clock gates. In that
+# placement about 230 nets join cells on both sides of the west island's north state
+# macro, against 145 in release 2.2's (run-length nets 114 against 56). They turn at the
+# macro's lower west corner beside its read-data pin column, where one M2 gcell edge stood
+# a track over a fifth's derated capacity, with free tracks (115 % of what detailed
+# routing can fill).
+set m2_adjustment 0.20
+if {[info exists ::env(ROUTE_M2_ADJUSTMENT)] && $::env(ROUTE_M2_ADJUSTMENT) ne ""} {
+  set m2_adjustment $::env(ROUTE_M2_ADJUSTMENT)
+  if {![string is double -strict $m2_adjustment] || $m2_adjustment < 0.1 || $m2_adjustment > 0.25} {
+    error "ROUTE_M2_ADJUSTMENT $m2_adjustment is not a share between 0.1 and 0.25"
+  }
+}
+set_global_routing_layer_adjustment M2 $m2_adjustment
+set_global_routing_layer_adjustment M3 0.20
+puts "route: M2 keeps $m2_adjustment of its tracks for the detailed router"
 set_global_routing_layer_adjustment M4 0.166
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.0
