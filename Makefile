@@ -102,7 +102,7 @@ model-test:
 UNIT_DIR := $(BUILD_DIR)/unit
 UNIT_BACK_END_BENCHES := expand report scan_array back_end
 
-.PHONY: unit-bench
+.PHONY: unit-bench counter-bench-selftest
 unit-bench:
 	@mkdir -p $(UNIT_DIR)
 	@failed=0; \
@@ -115,7 +115,30 @@ unit-bench:
 	LANES=$(LANES) BUILD_DIR=$(UNIT_DIR)/regs sh tb/unit/regs/run.sh > $(UNIT_DIR)/regs.log 2>&1 \
 	  && echo "PASS regs at $(LANES) lanes" || { echo "FAIL regs at $(LANES) lanes, see $(UNIT_DIR)/regs.log"; \
 	  failed=$$((failed + 1)); }; \
+	UNIT_BUILD_DIR=$(UNIT_DIR) sh tb/unit/counter/run.sh > $(UNIT_DIR)/counter.log 2>&1 \
+	  && echo "PASS counter" || { echo "FAIL counter, see $(UNIT_DIR)/counter.log"; failed=$$((failed + 1)); }; \
 	echo "unit-bench: $$failed failed"; test $$failed -eq 0
+
+# The counter's bench must fail on each survivor of the mutant draws in the gated
+# counter: the upper half's reset term stuck at 1, so that the half never counts, and the
+# reset term of the upper half's gate lost, so that a reset alone leaves the half as it was
+COUNTER_MUTANTS := 's/if (!rst_n || clear) begin/if (1'"'"'b1 || clear) begin/' \
+  's/(carry || clear || !rst_n)/(carry || clear || 1'"'"'b0)/'
+
+counter-bench-selftest:
+	@mkdir -p $(UNIT_DIR)/counter_selftest
+	@number=0; for change in $(COUNTER_MUTANTS); do \
+	  number=$$((number + 1)); folder=$(UNIT_DIR)/counter_selftest/mutant_$$number; mkdir -p $$folder; \
+	  sed "$$change" rtl/mrc_event_counter.sv > $$folder/mrc_event_counter.sv; \
+	  if cmp -s rtl/mrc_event_counter.sv $$folder/mrc_event_counter.sv; then \
+	    echo "counter-bench-selftest: mutant $$number ($$change) did not apply" >&2; exit 1; fi; \
+	  if COUNTER_SOURCE=$$folder/mrc_event_counter.sv UNIT_BUILD_DIR=$$folder \
+	      sh tb/unit/counter/run.sh > $$folder/run.log 2>&1; then \
+	    echo "counter-bench-selftest: the bench passed mutant $$number ($$change)" >&2; exit 1; fi; \
+	  grep -m 1 "^FAIL tb_event_counter" $$folder/counter/run.log \
+	    || { echo "counter-bench-selftest: mutant $$number stopped the bench without its FAIL line" >&2; exit 1; }; \
+	done
+	@echo "counter-bench-selftest: the bench passes the counter and fails both mutants"
 
 # Floorplan and scan targets on the placed design
 floorplan-check:
