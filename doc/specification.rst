@@ -519,6 +519,20 @@ Clocks, resets and crossings
 The two functional clocks are asynchronous. Every clock gate is an
 ``mrc_clock_gate`` (``ICGx1_ASAP7_75t_L``), whose test enable is ``scan_en``.
 
+Registers that load rarely are clocked through a gate a group at a time,
+because ASAP7 has no enable flop and a hold mux on each bit would not fit the
+outline. The scan array loads its run lengths eight lanes at a time, and
+only when a flag of that group is set, since the reporter reads a run length
+only beside its flag. Each event counter clocks its lower half on an
+increment, a clear or a reset, and its upper half on a carry, a clear or a
+reset. The edge table clocks its write-data register only when it accepts
+an entry, and its bypass register only when that loads. The reset reaches
+these registers through the gates' enables, because every flop resets
+synchronously. The SRAM clocks are not gated. In the abstract views a
+macro's clock pin draws on every edge whatever its chip enable does, so a
+gate there would save power on paper that a real macro with its chip enable
+low does not draw.
+
 The core asserts reset asynchronously and releases it through the two-flop
 ``mrc_reset_sync``. In ``scan_mode`` the port drives the reset directly. The
 bypass select is built from an inverter and an AO22 kit cell (commit

@@ -19,20 +19,20 @@ mrc,wire_length_um,523945
 mrc_1200,bench_lanes,16
 mrc_1200,bench_record_latency_cycles,4
 mrc_1200,bench_row_cycles,128
-mrc_1200,cell_area_um2,10114.2
+mrc_1200,cell_area_um2,10096.6
 mrc_1200,core_area_um2,35733.8
 mrc_1200,die_area_um2,37432.1
-mrc_1200,excepted_endpoints,2132
+mrc_1200,excepted_endpoints,2188
 mrc_1200,exceptions,15
-mrc_1200,hold_slack_ns,0.008664
+mrc_1200,hold_slack_ns,0.009078
 mrc_1200,max_delays_ns,0.833
 mrc_1200,period_ns,0.833
-mrc_1200,power_mw,73.2116
+mrc_1200,power_mw,70.8619
 mrc_1200,row_time_ratio,1
-mrc_1200,setup_slack_ns,0.046954
-mrc_1200,synth_cells,52593
-mrc_1200,timed_endpoints,63349
-mrc_1200,wire_length_um,536935
+mrc_1200,setup_slack_ns,0.043425
+mrc_1200,synth_cells,52395
+mrc_1200,timed_endpoints,63393
+mrc_1200,wire_length_um,546979
 mrc_l32,bench_lanes,32
 mrc_l32,bench_record_latency_cycles,4
 mrc_l32,bench_row_cycles,64
