@@ -33,6 +33,13 @@ MUTANTS = {
     "merge_idle": ("mrc_edge_merge",
                    r"(assign idle = phase == INSERT && first_row && !\(\|present\) && !stage_valid && )!drop_pending;",
                    r"\g<1>1'b1;", 1),
+    "scan_count_group": ("mrc_scan_array",
+                         r"\.enable     \(s1_valid & \(\|next_flags\[FIRST \+: GROUP_LANES\]\)\),",
+                         r".enable     ((k == 11) ? 1'b1 : s1_valid & (|next_flags[FIRST +: GROUP_LANES])),", 1),
+    "scan_count_gates": ("mrc_scan_array",
+                         r"\.enable     \(s1_valid & \(\|next_flags\[FIRST \+: GROUP_LANES\]\)\),",
+                         r".enable     (1'b1),", 1),
+    "report_same": ("mrc_report", None, None, 0),
 
     # Changes that no output may hide, to see each harness fail
     "report_drain_stalled": ("mrc_report",
@@ -60,6 +67,12 @@ MUTANTS = {
     "merge_take_upper_two_inverted": ("mrc_edge_merge",
                                       r"take_upper_two\[i\] = phase == RETIRE && retire_two\[i\+1\];",
                                       r"take_upper_two[i] = phase != RETIRE && retire_two[i+1];", 1),
+    "scan_count_group_shifted": ("mrc_scan_array",
+                                 r"\.enable     \(s1_valid & \(\|next_flags\[FIRST \+: GROUP_LANES\]\)\),",
+                                 r".enable     (s1_valid & (|next_flags[((k == 11) ? FIRST - GROUP_LANES : FIRST) +: GROUP_LANES])),",
+                                 1),
+    "report_lengths_above": ("mrc_report",
+                             r"\.counts      \(wide_counts\[0\]\),", r".counts      (wide_counts[0] >> 7),", 1),
 }
 
 

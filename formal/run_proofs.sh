@@ -19,6 +19,7 @@ control_files="$rtl/mrc_handshake_sink.sv $rtl/mrc_sync.sv $rtl/mrc_event_counte
 fig_in_files="$rtl/mrc_core_control.sv $rtl/mrc_handshake_sink.sv $rtl/mrc_sync.sv $rtl/mrc_event_counter.sv $rtl/mrc_clock_gate.sv"
 reset_sync_files="$root/tb/models/INVx1_ASAP7_75t_L.sv $root/tb/models/AO22x1_ASAP7_75t_L.sv"
 run_list_files="$rtl/mrc_sram_256x32.sv $root/tb/models/fakeram7_256x32.sv $rtl/mrc_clock_gate.sv"
+scan_files="$rtl/mrc_scan_state.sv $rtl/mrc_sram_64x256.sv $root/tb/models/fakeram7_64x256.sv $rtl/mrc_clock_gate.sv"
 
 failures=0
 results=()
@@ -108,6 +109,11 @@ main() {
   proof control_active_reset     PASS control_miter    prove  mrc_core_control control_active_reset mutant "" "^(cfg_frame_rows|cfg_width_thresholds|cfg_space_thresholds|cfg_enable)$" "" $control_files
   proof reset_sync_mode          PASS reset_sync_miter prove  mrc_reset_sync reset_sync_mode      mutant "" "" "" $reset_sync_files
   proof merge_idle               PASS merge_miter      prove  mrc_edge_merge merge_idle           mutant "FIGURE_PAIRS" "" "" $merge_files
+  proof scan_count_group_l32     PASS scan_count_miter prove  mrc_scan_array scan_count_group     mutant "MRC_LANES=32" "^flag_counts$" "*.u_sram.read_data" $scan_files
+  proof scan_count_gates_l16     PASS scan_count_miter prove  mrc_scan_array scan_count_gates     mutant "MRC_LANES=16" "^flag_counts$" "*.u_sram.read_data" $scan_files
+  proof scan_count_gates_l32     PASS scan_count_miter prove  mrc_scan_array scan_count_gates     mutant "MRC_LANES=32" "^flag_counts$" "*.u_sram.read_data" $scan_files
+  proof report_lengths_l16       PASS report_lengths_miter prove mrc_report   report_same          mutant "MRC_LANES=16" "^g_wide\[[0-9]\]\.counts$" "" $report_files
+  proof report_lengths_l32       PASS report_lengths_miter prove mrc_report   report_same          mutant "MRC_LANES=32" "^g_wide\[[0-9]\]\.counts$" "" $report_files
 
   # Bad inputs that each harness must reject
   proof report_busy_inverted     FAIL report_miter     bmc4   mrc_report     report_busy_inverted mutant "MRC_LANES=16 OUTPUTS_ONLY" "" "" $report_files
@@ -124,6 +130,10 @@ main() {
   proof control_active_full      FAIL control_miter    bmc4   mrc_core_control control_active_reset mutant "FULL_COMPARE" "" "" $control_files
   proof reset_sync_mode_high     FAIL reset_sync_miter bmc4   mrc_reset_sync reset_sync_mode_high mutant "" "" "" $reset_sync_files
   proof edge_table_same          PASS edge_table_miter bmc4   mrc_edge_table edge_table_same      mutant "" "" "" $table_files
+  proof scan_count_full_compare  FAIL scan_count_miter bmc4   mrc_scan_array scan_count_group     mutant "MRC_LANES=32 FULL_COMPARE" "" "*.u_sram.read_data" $scan_files
+  proof scan_count_group_shifted FAIL scan_count_miter bmc4   mrc_scan_array scan_count_group_shifted mutant "MRC_LANES=32" "" "*.u_sram.read_data" $scan_files
+  proof report_lengths_free_lane FAIL report_lengths_miter bmc12 mrc_report   report_same          mutant "MRC_LANES=16 FREE_LANE OUTPUTS_ONLY" "" "" $report_files
+  proof report_lengths_above     FAIL report_lengths_miter bmc12 mrc_report   report_lengths_above patch  "MRC_LANES=16 BOTH_PATCHED OUTPUTS_ONLY" "" "" $report_files
 
   # Summary
   echo
