@@ -82,3 +82,11 @@ cross-check,2026-12-22,crossings and rebuilt on the power-record layout at 9b9bf
 base-power,2026-12-22,clean rebuild of 1432847 at 32 lanes (release 3.1 RTL),power check alone: power_mw 68.05 and logic 16.48 mW,,,,,,,,,36_power_recovery.rst
 t1,2026-12-22,32 lanes with flag_bits and flag_counts gated on new or held flags,route stopped on overflow (M4 and M3 edges at the vertical north macro corner),,,,2,not routed,,52.63,,36_power_recovery.rst
 route-1200-power,2026-12-22,16 lanes with the RTL of 739bb3c,route stopped on overflow (one M2 edge at 74.1 107.7 um),,,,1,not routed,,,,36_power_recovery.rst
+before-activity,2026-12-22,clean rebuild of 1432847 at 16 and 32 lanes,power check alone on workload frames and pauses: 32 lanes logic 16.48 5.82 16.47 mW; 16 lanes 11.86 6.46 11.85 mW,,,,,,,,,37_releases_2_3_and_3_2.rst
+route-1200-m2,2026-12-22,16 lanes with the RTL of 739bb3c and M2 keeping a sixth,route,38.1,0.0,10.9,0,0,,52.20,,37_releases_2_3_and_3_2.rst
+grade23-record,2026-12-22,build of 2a24a31 at 16 lanes,signoff pass (recorded),43.4,0.0,9.1,0,0 (80 windows),10096.6,52.20,59157,37_releases_2_3_and_3_2.rst
+after-activity,2026-12-22,layouts of power-record and grade23-record,power check alone on frames and pauses: 32 lanes logic 4.98 13.08 mW; 16 lanes 5.36 9.59 mW,,,,,,,,,37_releases_2_3_and_3_2.rst
+draws-after,2026-12-22,RTL of 739bb3c at 16 and 32 lanes,mutant draws default and --seed 2 and 3: every bar kept,,,,,,,,,37_releases_2_3_and_3_2.rst
+leave-one-out,2026-12-22,32 lanes with one fix taken back (THREADS=4 and M3 keeping a sixth),power check alone: all fixes 13.08 mW; without run-length groups 15.58 mW; without counter gates 13.14 mW; without edge table gates stopped in the scan stitch check,,,,,,,,,37_releases_2_3_and_3_2.rst
+release-8,2026-12-22,clean clone of a58526d at 32 lanes,signoff pass with --release,63.9,0.0,9.5,0,0 (84 of 416 windows),12325.8,52.61,,37_releases_2_3_and_3_2.rst
+release-8,2026-12-22,clean clone of a58526d at 16 lanes,signoff pass with --release,43.4,0.0,9.1,0,0 (80 of 400 windows),10096.6,52.20,,37_releases_2_3_and_3_2.rst
