@@ -429,3 +429,79 @@ The review also checked and found sound the timing at 1,000 ps, the bench's
 figure names (``row_cycles``, ``record_latency_cycles``, ``lanes``), the IR
 drop at 1.0 GHz, the SLVT share, the skew and the scan flush length of about
 1,130 flops a chain.
+
+Power recovery
+--------------
+
+The plan of the power recovery (releases 3.2 and 2.3: the 32-lane part's
+logic at most 14.8 mW on the ``workload`` run at TT, the 16-lane grade
+rebuilt from the same RTL) was reviewed against the requirements, the
+released RTL, flow and sign-off rules and the power breakdown of release
+3.1. The last column names the check or run that covers each finding, and
+what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 29 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bound on ``power_mw`` is met almost by gating the macro clocks
+       alone. Each abstract SRAM view charges its clock pin on every edge
+       whatever ``ce_in`` does (2.70 mW a macro), while a real macro draws
+       little with its chip enable low.
+     - serious
+     - The goal bounds the logic alone, ``logic_power_mw`` =
+       ``power_mw - macro_power_mw``, at most 14.8 mW. ``power_mw`` has no
+       bound and is given as an estimate. No macro clock gate was added,
+       because its gain would rest on the abstract view alone.
+     - Sign-off's goals at ``mrc_l32``: ``logic_power_mw`` 13.08 mW, goals 6 of 6 (run ``release-8``). The power table by group
+       before and after in the run record of the power recovery.
+   * - P2
+     - The locked bench cannot grow, so a mutant in new power logic that
+       changes no output cannot get a new run in sign-off's bench.
+     - serious
+     - Survivors in new logic are set aside by sign-off's own rules,
+       proved equivalent with the formal scripts or killed by a unit bench,
+       and listed.
+     - The default, ``--seed 2`` and ``--seed 3`` draws before and after at
+       both levels, all within their bars. Of the three survivors in new logic, the event counter's
+       upper-half reset term (default draw, both levels) and its gate's
+       reset term (16 lanes, ``--seed 3``) are killed by the counter's unit
+       bench, which ``make counter-bench-selftest`` shows, and the run-length
+       group gate held open (32 lanes, ``--seed 3``) is proved equivalent by
+       the ``scan_count`` and ``report_lengths`` proofs (run
+       ``draws-after``).
+   * - P3
+     - A macro clock gate outside the SRAM clock tree's plan breaks the
+       clock tree script and moves the SRAM aim and trim, against a spread
+       of 71.4 of 80 ps and +8.5 ps of hold at FF.
+     - serious
+     - No macro clock gate was added (see P1), so the SRAM clock plan is
+       unchanged at both levels.
+     - The skew check and hold at FF at both levels: pair skew 57.7 ps and 59.5 ps, spread 67.2 ps and
+       67.6 ps at 16 and 32 lanes, hold at FF +9.1 ps and +9.5 ps (run
+       ``release-8``)
+   * - P4
+     - Three fault patches edit the register slave and one the expander. A
+       patch that no longer applies is no catch.
+     - serious
+     - The power change edits the scan array, the event counter, the core
+       control and the edge table, which no patch touches, so every patch
+       applies as before.
+     - Sign-off's ``faults`` at both levels: 5 of 5 at each level (run ``release-8``)
+   * - P5
+     - The fixed outlines leave about 0.7 points of utilization, and a hold
+       mux on each of some 3,000 bits would fill them.
+     - moderate
+     - Enables use the clock-gate wrapper a register group at a time. The
+       synthesized cell area that each fix adds is measured by building the
+       32-lane part without it: 31.9 um2 for the run-length groups (16
+       gates), 1.7 um2 for the counters (14 gates) and 17.4 um2 less for the
+       edge table (2 gates, whose load muxes go).
+     - The floorplan and utilization checks at both levels: starting utilization 52.61 % at 32 lanes and
+       52.20 % at 16 lanes, both within 52 ± 1 % (run ``release-8``).

@@ -31,8 +31,8 @@ current sources and is kept here as history (see `The 1.0 GHz grade`_).
      - ``make LEVEL=mrc_l32``
      - Commit 205896d (``v1.2``)
    * - Releases
-     - 2.0 to 2.2
-     - 3.0 and 3.1
+     - 2.0 to 2.3
+     - 3.0 to 3.2
      - 1.0 to 1.2
    * - ``LANES``
      - 16
@@ -74,22 +74,26 @@ layers on the same outlines, pins and pin order, and their LEF abstracts are
 byte for byte those of 2.1 and 3.0. Their timing models, netlists,
 parasitics, scan order and spare maps are new, and ``ID`` reads as before.
 
+Releases 2.3 and 3.2 clock registers that load rarely through clock gates,
+a group at a time, to save power (see the Specification, section Clocks,
+resets and crossings). The function is unchanged. Both parts were built
+again from new base layers on the same outlines, pins and pin order, and
+their LEF abstracts are byte for byte those of 2.2 and 3.1. Their timing
+models, netlists, parasitics, scan order and spare maps are new, and ``ID``
+reads as before.
+
 Software tells the parts apart by ``ID[7:0]`` (``LANES``), which reads 0x10
 or 0x20. Release 1.2 and the 1.2 GHz grade read the same ``ID``, so the
 grade is given by the part's marking.
 
 The layout figures of each part come from the sign-off of its current
-layout and from the project checks and the timing report by path class that
-ran with it. Run ``grade22-record`` was ``make signoff`` of the 16-lane
-layout at commit 724cd1b, and run ``l31-record`` that of the 32-lane layout
-at commit 9446334. In both, sign-off passed 28 checks and failed only the
-comparison of the committed views with those just built, because the
-committed timing models and spare map were still those of releases 2.1 and
-3.0. Every project check passed, except that the timing report by path
-class stopped on the 16-lane layout, where ``vio_ready``'s worst setup end
-is a clock gate's enable. The report measures such a gate from commit
-974519a on, and its 16-lane figures below come from that report on the same
-layout.
+layout and from the project checks and the timing report by path class on
+the same layout. Run ``grade23-record`` was ``make signoff`` of the 16-lane
+layout of release 2.3, which passed every check, and run ``power-record``
+that of the 32-lane layout of release 3.2, which failed only the comparison
+with the committed views, then still those of release 3.1, and one crossing
+that the configuration listed after it. The release runs built both layouts
+again byte for byte (see the README).
 
 Changing between the parts
 --------------------------
@@ -374,16 +378,16 @@ power figure is an estimate.
    :widths: 30 35 35
 
    * - Figure (estimate)
-     - 16-lane part, run ``grade22-record``
-     - 32-lane part, run ``l31-record``
+     - 16-lane part, run ``grade23-record``
+     - 32-lane part, run ``power-record``
    * - Worst static drop
-     - 1.91 % on VDD at a scan-array macro in the north-east corner, and
-       1.89 % on VSS at the run-list macro in the west column
+     - 1.90 % on VDD at a scan-array macro in the north-east corner, and
+       1.88 % on VSS at the run-list macro in the west column
      - 1.59 % on VDD and 1.58 % on VSS, both at the run-list macro in the
        west column
    * - Power at TT on the testbench's ``workload`` run
-     - 73.2 mW, 61.4 mW of it in the SRAM macros
-     - 68.0 mW, 51.6 mW of it in the SRAM macros
+     - 70.9 mW, 61.3 mW of it in the SRAM macros
+     - 64.7 mW, 51.7 mW of it in the SRAM macros
 
 A bump map that is sparser than the assumption reads higher, and one that is
 offset from it moves the worst place. The run records Static IR drop at the
@@ -395,8 +399,8 @@ Decoupling fill
 
 The rows hold the kit's DECAP cells in every gap of four sites or more, in
 LVT and SLVT, and plain fillers only in the rest. The 16-lane part holds
-56,378 of them (12,187.9 um2, run ``grade22-record``) and the 32-lane part
-62,657 (13,099.5 um2, run ``l31-record``), as the finishing stage counted
+56,275 of them (12,212.9 um2, run ``grade23-record``) and the 32-lane part
+62,601 (12,928.7 um2, run ``power-record``), as the finishing stage counted
 them on the layouts of these runs. The kit's views give no capacitance for
 them. For the 56,523 cells of the release 1.1 layout, an
 estimate from the kit's transistor models at TT gave about 146.5 pF between
@@ -434,7 +438,7 @@ Both clocks enter at their own ports, and the block has no divided or
 generated clock. The block's own tree is built to keep the ``core_clk``
 sinks (every flop and SRAM clock pin) within 80 ps of each other at SS, which
 the project's skew check measures. Balance the chip's tree to the latency of
-the part's timing models (runs ``grade22-record`` and ``l31-record``), which
+the part's timing models (runs ``grade23-record`` and ``power-record``), which
 is measured from the clock port with no driver on it, at a clock transition
 of 0 ps and a rising edge:
 
@@ -448,15 +452,15 @@ of 0 ps and a rising edge:
      - 32 lanes, SS
      - 32 lanes, FF
    * - ``core_clk``
-     - 210.1 to 277.6 ps
-     - 129.7 to 172.7 ps
-     - 216.2 to 286.1 ps
-     - 131.8 to 175.4 ps
+     - 234.2 to 300.0 ps
+     - 142.6 to 184.8 ps
+     - 223.6 to 290.4 ps
+     - 140.9 to 182.2 ps
    * - ``ahb_hclk``
-     - 123.8 to 147.7 ps
-     - 76.1 to 90.2 ps
-     - 136.7 to 153.4 ps
-     - 84.9 to 95.0 ps
+     - 140.3 to 157.1 ps
+     - 86.7 to 96.0 ps
+     - 134.3 to 152.9 ps
+     - 81.7 to 94.2 ps
 
 The timing report by path class gives the ``core_clk`` insertion delay on
 the routed and extracted layout, from the clock port to the flops and to the
@@ -468,25 +472,28 @@ so the shortest paths reach SRAM clock pins.
    :widths: 30 35 35
 
    * - ``core_clk`` insertion delay
-     - 16 lanes (``grade22-record``)
-     - 32 lanes (``l31-record``)
+     - 16 lanes (``grade23-record``)
+     - 32 lanes (``power-record``)
    * - Flops at SS, earliest, mean, latest
-     - 245.9, 280.4, 316.1 ps
-     - 236.4, 270.0, 309.5 ps
+     - 247.6, 286.4, 325.8 ps
+     - 255.9, 292.3, 330.3 ps
    * - Flops at FF, earliest, mean, latest
-     - 148.4, 168.8, 191.0 ps
-     - 143.8, 164.0, 188.7 ps
+     - 154.6, 175.7, 199.3 ps
+     - 151.1, 176.8, 201.2 ps
    * - SRAM clock pins at SS
-     - 221.1 to 257.4 ps
-     - 212.3 to 268.4 ps
+     - 230.9 to 268.8 ps
+     - 234.7 to 274.0 ps
    * - SRAM clock pins at FF
-     - 131.8 to 157.2 ps
-     - 128.7 to 165.7 ps
+     - 139.7 to 167.4 ps
+     - 142.6 to 168.3 ps
 
-The project's skew check measured 59.0 ps between related sinks and 68.4 ps
-of spread over the 14,326 flops and 8 SRAMs of the 16-lane part at SS (run
-``grade22-record``), and 67.0 ps and 71.4 ps over the 17,289 flops and
-8 SRAMs of the 32-lane part (run ``l31-record``).
+The project's skew check measured 57.7 ps between related sinks and 67.2 ps
+of spread over the 14,325 flops and 8 SRAMs of the 16-lane part at SS (run
+``grade23-record``), and 59.5 ps and 67.6 ps over the 17,286 flops and
+8 SRAMs of the 32-lane part (run ``power-record``). The clock latency of
+release 2.3's timing models is about 22 ps longer at SS than release 2.2's,
+and that of release 3.2 about 6 ps longer than 3.1's, so a chip tree
+balanced to the earlier models must be balanced again.
 
 Each reset acts on its own domain only, and either can be pulsed alone while
 the other domain runs. A core reset alone clears the core pipeline, its
@@ -546,45 +553,45 @@ FF, functional mode):
      - 32 lanes, setup
      - 32 lanes, hold
    * - Figure inputs
-     - +52.2 ps (``fig_data[126]``)
-     - +11.2 ps
-     - +114.2 ps (``fig_valid``)
+     - +89.2 ps (``fig_data[124]``)
      - +11.7 ps
+     - +93.2 ps (``fig_data[127]``)
+     - +11.6 ps
    * - ``vio_ready``
-     - +89.6 ps
-     - +12.5 ps
-     - +181.6 ps
-     - +14.1 ps
+     - +76.2 ps
+     - +15.4 ps
+     - +140.6 ps
+     - +16.6 ps
    * - Stream outputs
-     - +105.8 ps (``fig_ready``)
-     - +33.1 ps
-     - +160.1 ps (``fig_ready``)
-     - +30.9 ps
+     - +100.9 ps (``fig_ready``)
+     - +27.8 ps
+     - +195.9 ps (``vio_valid``)
+     - +23.5 ps
    * - AHB-Lite ports
-     - +1,144.7 ps
-     - +22.7 ps
-     - +1,151.6 ps
-     - +14.9 ps
+     - +1,055.9 ps
+     - +12.9 ps
+     - +1,113.7 ps
+     - +21.7 ps
 
-The 16-lane figures are run ``grade22-record``'s and the 32-lane figures run
-``l31-record``'s, with hold at FF. The stream output registers are clocked
-within 3.9 ps (16 lanes) and 7.2 ps (32 lanes) of the mean arrival. At 16
-lanes the worst setup end of ``vio_ready`` is the enable of the reporter's
-output clock gate, whose clock arrives 87.8 ps ahead of the mean. The
-longest clock-to-pin delay of a stream output is 217.6 ps and 328.2 ps,
-both on ``fig_ready``, which leaves the second flop of the core's reset
-synchronizer. Sign-off's own measure of the port registers in the
-functional mode is 8.7 ps against a bar of 41.65 ps (16 lanes, run
-``grade22-record``) and 17.4 ps against 50 ps (32 lanes), 5 % of the core
-period.
+The 16-lane figures are run ``grade23-record``'s and the 32-lane figures run
+``power-record``'s, from the timing report by path class, with hold at FF.
+The stream output registers are clocked within 5.0 ps (16 lanes) and 9.7 ps
+(32 lanes) of the mean arrival. At 16 lanes the worst setup end of
+``vio_ready`` is the enable of the reporter's output clock gate, whose clock
+arrives 85.2 ps ahead of the mean. The longest clock-to-pin delay of a
+stream output is 211.3 ps and 287.3 ps, both on ``fig_ready``, which leaves
+the second flop of the core's reset synchronizer. Sign-off's own measure of
+the port registers in the functional mode is 11.0 ps against a bar of
+41.65 ps (16 lanes, run ``grade23-record``) and 15.9 ps against 50 ps
+(32 lanes), 5 % of the core period.
 
 On release 2.1's layout the worst setup path of the whole block started at
 ``fig_data[127]``, the top bit of the opcode, and took 323.5 ps from the
 pin to the figure slice's ready flop at SS (run ``grade21-record``). An
 external delay of more than about 415 ps on this bit failed setup there.
-On release 2.2's layout the figure inputs keep +52.2 ps, at
-``fig_data[126]``, and sign-off finds the worst setup path of the block in
-the edge merge, at +47.0 ps (run ``grade22-record``).
+On release 2.3's layout the figure inputs keep +89.2 ps, at
+``fig_data[124]``, and sign-off finds the worst setup path of the block in
+the edge merge, at +43.4 ps (run ``grade23-record``).
 
 Every port is registered in the block, except ``vio_ready``. It drives the
 output register's load and the read pointers of the record queues directly,
@@ -607,9 +614,9 @@ their flops, because sign-off's timer reads the delay cells on the figure
 inputs up to 5 ps faster and the SRAM inputs about 4 ps shorter than the
 flow (see the run record Hold margin for the processor's flat timing).
 
-Sign-off gives the 16-lane part +8.7 ps at FF and +21.4 ps at SS in both
-modes (run ``grade22-record``), and the 32-lane part +8.5 ps and +24.1 ps
-(run ``l31-record``). About 2.5 to 4.7 ps then remain at FF in a flat
+Sign-off gives the 16-lane part +9.1 ps at FF and +24.0 ps at SS in both
+modes (run ``grade23-record``), and the 32-lane part +9.5 ps and +22.6 ps
+(run ``power-record``). About 2.5 to 4.7 ps then remain at FF in a flat
 timing of either part. Time the processor flat, with each copy's netlist and
 parasitics, before you rely on the timing models for hold.
 
@@ -642,7 +649,7 @@ same format for both parts.
      - 17,825
 
 The lengths come from the chain files of these layouts, and runs
-``grade22-record`` and ``l31-record`` shifted a pattern through all 16
+``grade23-record`` and ``power-record`` shifted a pattern through all 16
 chains of each part. The chains are stitched by placement, so the order is
 the part's and the release's own, and test patterns of one part or release
 do not fit another.
@@ -709,7 +716,7 @@ Streams
 The block takes one row of 2,048 pixels every 2,048/``LANES`` cycles while
 records stay within the record-rate condition of the Interface document.
 That is 128 cycles (106.6 ns) in the 16-lane part and 64 cycles (64.0 ns)
-in the 32-lane part. Runs ``grade22-record`` and ``l31-record`` measured
+in the 32-lane part. Runs ``grade23-record`` and ``power-record`` measured
 128 and 64 cycles a row on the testbench's ``workload`` run.
 
 The downstream defect merger aligns flags with the die-to-database image at a
@@ -750,23 +757,23 @@ flop's clock, and every spare output is open.
    :widths: 40 30 30
 
    * - Spares
-     - 16 lanes (``grade22-record``)
-     - 32 lanes (``l31-record``)
+     - 16 lanes (``grade23-record``)
+     - 32 lanes (``power-record``)
    * - Groups
-     - 115
-     - 134
+     - 116
+     - 131
    * - Spare cells
-     - 1,380
-     - 1,608
+     - 1,392
+     - 1,572
    * - Used
      - none
      - none
    * - Farthest design cell from a complete group
-     - 20.13 um
-     - 19.80 um
+     - 20.44 um
+     - 19.44 um
    * - Share of the standard cells
-     - 2.31 %
-     - 2.19 %
+     - 2.35 %
+     - 2.07 %
 
 Each part and release carries its own spares on its own layout, so take the
 map of the layout that you change.
@@ -805,9 +812,13 @@ them +15.4 ps on the figure inputs, +33.1 ps in the rest of the core and
 +60.6 ps on the insertion loop (run ``grade21-record``). Release 2.2 keeps
 less in seven, among them +41.3 ps on the insertion loop, +52.2 ps on the
 figure inputs and +58.2 ps in the rest of the core, and sign-off gives it
-+47.0 ps (run ``grade22-record``). The 32-lane part keeps +72.3 ps
-on the insertion loop and +74.9 ps in the rest of the core, its only two
-classes under 101 ps, and sign-off gives it +86.0 ps (run ``l31-record``).
++47.0 ps (run ``grade22-record``). Release 2.3 keeps less in eight, among
+them +38.0 ps on the insertion loop, +43.5 ps on the clock-gate enables and
++50.8 ps in the rest of the core, and sign-off gives it +43.4 ps (run
+``grade23-record``). Release 3.2 keeps less in five: +48.5 ps on the
+clock-gate enables, +50.4 ps in the rest of the core, +80.3 ps on the
+insertion loop, +87.6 ps in the reporter queue and +93.2 ps on the figure
+inputs, and sign-off gives it +63.9 ps (run ``power-record``).
 On those paths a change fits only with a spare nearer than the 25 um reach,
 which its own timing must show, or it needs new base layers.
 
@@ -887,8 +898,8 @@ ones in ``build/mrc_1200/views/`` and ``build/mrc_l32/views/``.
      - ``build/mrc_l32/views/mrc_func_ss.sdc`` and five more
      - Stand-alone constraints for each mode and corner
 
-The 16-lane LEF is the same file from release 1.0 to release 2.2, and the
-32-lane LEF is the same in releases 3.0 and 3.1. The 1.0 GHz grade's other
+The 16-lane LEF is the same file from release 1.0 to release 2.3, and the
+32-lane LEF is the same from release 3.0 to release 3.2. The 1.0 GHz grade's other
 views build from commit 205896d.
 
 The 1.0 GHz grade
