@@ -13,89 +13,84 @@ The sources build two parts, chosen by make's `LEVEL`:
 
 | Part | `LEVEL` | `LANES` | `core_clk` at SS | Row time | Outline (die) | Release |
 |---|---|---|---|---|---|---|
-| 1.2 GHz grade | `mrc_1200` | 16 | 833 ps | 128 cycles, 106.6 ns | 244.08 x 153.36 um, release 1.2's | 2.2 |
-| 32-lane part | `mrc_l32` | 32 | 1,000 ps | 64 cycles, 64.0 ns | 254.88 x 159.84 um, its own | 3.1 |
+| 1.2 GHz grade | `mrc_1200` | 16 | 833 ps | 128 cycles, 106.6 ns | 244.08 x 153.36 um, release 1.2's | 2.3 |
+| 32-lane part | `mrc_l32` | 32 | 1,000 ps | 64 cycles, 64.0 ns | 254.88 x 159.84 um, its own | 3.2 |
 
 ![Routed 32-lane part](doc/layout_picture_l32.png)
 
-The picture shows the routed 32-lane part of run `power-record` at fb870eb (signal wires on M2
-to M7): the three direction islands of run-state macros along the north edge
-with each direction's lanes in the channel at their west pin edge, the
-front-end macros in the west column, the stream pins on the south edge and
-the AHB-Lite, clock, reset and scan pins on the west edge. `make
-layout-picture LEVEL=mrc_l32` draws it from the final DEF of that run, and `doc/layout_picture.png` shows the 16-lane grade's layout
-of run `grade22-record`. `doc/congestion_map_l32.png` is the congestion map
+The picture shows the routed 32-lane part of release 3.2 (run
+`power-record`, signal wires on M2 to M7): the three direction islands of
+run-state macros along the north edge with each direction's lanes in the
+channel at their west pin edge, the front-end macros in the west column, the
+stream pins on the south edge and the AHB-Lite, clock, reset and scan pins
+on the west edge. `make layout-picture LEVEL=mrc_l32` draws it from the
+final DEF, and `doc/layout_picture.png` shows the 16-lane grade's layout of
+release 2.3 (run `grade23-record`). `doc/congestion_map_l32.png` is the congestion map
 of release 3.0's 32-lane placement (`make congestion-map LEVEL=mrc_l32`, run
 `l32-place-1`), whose demand stands at the islands' pin edges.
 
 ## Status
 
-**Work in progress on the power recovery (releases 3.2 and 2.3 are not
-made).** At commit 9b9bf10 the scan array loads its run lengths eight lanes
-at a time and only with a flag of their own, the event counters clock each
-half only when it changes, and the edge table's entry and bypass registers
-are clocked only when they load. Run `power-record` (`make signoff
-LEVEL=mrc_l32 SIGNOFF_ARGS=--record` at fb870eb, with the committed views
-still 3.1's) gave these figures for the 32-lane part, all estimates that rest
-on the abstract SRAM views where they include the macros:
+**Releases 2.3 (the 1.2 GHz grade, 16 lanes) and 3.2 (the 32-lane part at
+1.0 GHz) are commit a58526d, and both parts are signed off.** Run
+`release-8` built each part from a clean clone of a58526d with an empty
+`build/`: `make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release` and
+`make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release` each gave SIGNOFF PASS
+(31 checks, `goals`, `faults` and `record` among them; `frozen`, `antenna`
+and `levels` not applicable) with every project step passing, and each
+build gave its recording run's layout byte for byte. A `make signoff`
+without `--release` was not run apart at a58526d, since the release run
+makes the same checks and more; run `grade23-record` made it on the 16-lane
+layout and passed.
 
-| Figure (32 lanes, TT, whole `workload` run) | 3.1 | run `power-record` |
-|---|---|---|
-| `logic_power_mw` (goal at most 14.8) | 16.48 mW (run `base-power`) | 13.08 mW |
-| `power_mw` (estimate) | 68.05 mW (run `base-power`) | 64.75 mW |
-| Scan array registers | 4.97 mW (run `base-power`) | 3.57 mW |
-| Setup at SS, worst hold | +86.0 ps, +8.5 ps at FF (run `l31-record`) | +63.9 ps, +9.5 ps (sign-off's worst) |
-| Synthesized cells, utilization | 64,943, 52.27 % (run `l31-record`) | 66,914, 52.61 % |
+Release 3.2 is the block's first power recovery. Registers that load rarely
+are now clocked through a gate a group at a time: the scan array's run
+lengths eight lanes at a time and only with a flag of their own, the halves
+of each event counter only when they change, and the edge table's entry and
+bypass registers only when they load (739bb3c). Function, ports, pin order,
+outlines and the LEF abstracts are those of 3.1 and 2.2, and `ID` reads as
+before. The power at TT on the testbench's whole `workload` run, by sign-off's
+power check (`runs/37_releases_2_3_and_3_2.rst` has the groups by unit,
+clock-tree level and register group, the macros' chip-enable duty and the
+register load rates):
 
-Run `base-power` is a clean rebuild of 1432847 with sign-off's power check
-alone, and `runs/36_power_recovery.rst` gives the groups of both runs.
+| Group (mW) | 3.1 | 3.2 | 2.2 | 2.3 |
+|---|---|---|---|---|
+| Registers | 7.99 | 5.72 | 5.65 | 4.21 |
+| Clock tree | 4.26 | 3.75 | 3.66 | 3.15 |
+| Clock gates | 0.09 | 0.10 | 0.10 | 0.11 |
+| Combinational | 3.30 | 2.63 | 1.92 | 1.64 |
+| Repair and hold buffers | 0.83 | 0.88 | 0.53 | 0.49 |
+| Logic, `logic_power_mw` (goal at most 14.8 at 32 lanes) | 16.48 | **13.08** | 11.86 | 9.59 |
+| Macros, `macro_power_mw` (estimate) | 51.57 | 51.67 | 61.35 | 61.27 |
+| `power_mw` (estimate) | 68.05 | 64.75 | 73.21 | 70.86 |
 
-That run passed 28 checks, the goals (6 of 6, the power goal among them),
-every project step and the LEF abstract byte for byte 3.1's. It failed
-`rebuilt`, since the views were 3.1's until 9b9bf10 committed the new ones,
-and `crossings`, since the snapshot clear now also reaches the counters'
-clock gates, which 9b9bf10 lists in the configuration. Run `cross-check`
-(`signoff run --only crossings,rebuilt` at 9b9bf10 on the same layout)
-passed both; no whole run has been made since.
+"Before" (3.1 and 2.2) is a clean rebuild of 1432847 at each level, whose
+32-lane power equals run `base-power`'s (run `before-activity`); "after" is
+run `power-record` at 32 lanes and run `grade23-record` at 16 lanes, whose
+layouts the release runs rebuilt byte for byte. The same check on two more
+bench runs, as a record (runs `before-activity` and `after-activity`):
 
-Open in this work: the 16-lane grade was not rebuilt at 2.3 (its first
-global route with the new RTL left one M2 gcell edge a track over the
-derated capacity at a state macro's pin corner; the 16-lane layout and views
-stay 2.2's); the mutant draws with `--seed 2` and `--seed 3` after the change,
-the second activity (`frames`, `pauses`), the run record's power table by
-group, the design review's findings P1 to P5 and the release runs were not
-made. The macro clock gates were not tried.
+| Bench run, figure (mW) | 3.1 | 3.2 | 2.2 | 2.3 |
+|---|---|---|---|---|
+| `frames`, logic | 5.82 | 4.98 | 6.46 | 5.36 |
+| `frames`, `power_mw` | 56.62 | 55.80 | 67.24 | 66.11 |
+| `pauses`, logic | 16.47 | 13.08 | 11.85 | 9.59 |
+| `pauses`, `power_mw` | 68.04 | 64.75 | 73.21 | 70.86 |
 
-Releases 2.2 and 3.1 below remain the signed-off parts.
+Taken back one at a time at 32 lanes, the run-length groups save 2.50 mW
+of the logic and the counters' gates 0.07 mW, within the 0.1 mW by which a
+rebuilt layout moves. The edge table's gates take 0.15 mW off their
+registers (run `leave-one-out`, and the run record for the area of each
+fix). The SRAM clocks stay ungated, because the abstract views charge a
+macro's clock pin on every edge whatever its chip enable does, so a macro
+clock gate would lower `power_mw` on paper only.
 
-### Releases 2.2 and 3.1
-
-**Releases 2.2 (the 1.2 GHz grade, 16 lanes) and 3.1 (the 32-lane part at
-1.0 GHz) are commit 974519a, and both parts are signed off.** Run
-`release-7` built each part from a clean clone of 974519a with an empty
-`build/`: `make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release` and `make
-signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release` each gave SIGNOFF PASS (31
-checks, `faults` and `goals` among them; `frozen`, `antenna` and `levels`
-not applicable) with every project script passing, and each build gave its
-recording run's layout byte for byte. A `make signoff` without `--release`
-was not run apart, since the release run makes the same checks and more.
-The commits after 974519a change records and documents only.
-
-This release closes the testbench gaps that releases 1.1 to 3.0 carried
-(see What is open). One new check found a fault in the RTL: with a
-configuration waiting, a frame's last row held in a single run-list entry
-was checked with the new configuration (run `last-row-miss`). The core
-control now takes the front end's idle flag a cycle late as well, as the
-back end's is registered (b174852, run `last-row-fix`), and both parts were
-built again from new base layers on the same outlines, pins and pin order.
-Their LEF abstracts are byte for byte those of 2.1 and 3.0, and `ID` reads
-as before. Run `l31-record` (`make signoff LEVEL=mrc_l32
-SIGNOFF_ARGS=--record` at 9446334) and run `grade22-record` (the same at
-724cd1b for `mrc_1200`) recorded the figures in `runs/signoff.csv`; both
-failed only the comparison with the committed views, which were still 2.1's
-and 3.0's, and `grade22-record` also stopped in the timing report by path
-class, which 974519a mends (`runs/35_releases_2_2_and_3_1.rst`). Every
-figure below is one of the two recording runs' unless the row names another.
+The 16-lane grade with this RTL routes with a sixth of M2 kept for the
+detailed router instead of a fifth, because its first global route left one
+M2 gcell edge a track over the derated capacity at a state macro's pin
+corner (run `route-1200-power`, cause and figures in the run record).
+Commits after a58526d change records, documents and the formal proofs only.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
@@ -107,6 +102,8 @@ figure below is one of the two recording runs' unless the row names another.
 | 3.0 | 0d5ce85 | the 32-lane part at 1.0 GHz on an outline of its own, with the same function, pin edges and pin order | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-6`) |
 | 2.2 | 974519a | the 1.2 GHz grade with the configuration switch fixed and the testbench's gaps closed, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-7`) |
 | 3.1 | 974519a | the 32-lane part with the same fix and testbench, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-7`) |
+| 2.3 | a58526d | the 1.2 GHz grade from the power recovery's RTL, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-8`) |
+| 3.2 | a58526d | the 32-lane part with its logic's power recovered (16.48 to 13.08 mW), from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-8`) |
 
 A fresh clone holds no tags, so each build command names its commit. Releases
 1.0 to 1.2 build with the 1.0 GHz configuration of their own commit, 2.0
@@ -121,6 +118,9 @@ git checkout 0d5ce85     # releases 2.1 and 3.0
 make signoff LEVEL=mrc_1200
 make signoff LEVEL=mrc_l32
 git checkout 974519a     # releases 2.2 and 3.1
+make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release
+make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release
+git checkout a58526d     # releases 2.3 and 3.2
 make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release
 make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release
 ```
@@ -140,57 +140,56 @@ others).
 
 ### Targets against results
 
-| Target | Required | 2.2 (16 lanes, `grade22-record`) | 3.1 (32 lanes, `l31-record`) |
+| Target | Required | 2.3 (16 lanes, `grade23-record`) | 3.2 (32 lanes, `power-record`) |
 |---|---|---|---|
 | Row time | 2,048/`LANES` cycles | 128 cycles, 106.6 ns | 64 cycles, 64.0 ns |
 | Pixel word to first record | at most 11 cycles | 4 cycles in every run | 4 cycles in every run |
-| Setup at SS, 5 % OCV | met at 833 ps (2.2), 1,000 ps (3.1) | +47.0 ps, TNS 0, both modes | +86.0 ps, TNS 0, both modes |
-| Hold at SS and FF | at least +5 ps, both modes | +21.4 ps at SS, +8.7 ps at FF | +24.1 ps at SS, +8.5 ps at FF |
-| Stream port budgets | 400 ps in, 450 ps out | figure inputs +52.2 ps, `vio_ready` +89.6 ps, outputs +105.8 ps | figure inputs +114.2 ps, `vio_ready` +181.6 ps, outputs +160.1 ps |
-| AHB-Lite port budgets | 2.0 ns in and out | +1,144.7 ps | +1,151.6 ps |
-| Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.21 %, 1.609:1 on release 1.2's outline | 52.27 %, 1.611:1 on its own outline |
-| Die area (goals) | 37,300 to 37,500 um2 (2.2), 40,600 to 40,900 um2 (3.1) | 37,432 um2, release 1.2's outline | 40,740.0 um2, release 3.0's outline |
-| SLVT share | at most 25 % | 3.97 % of instances | 0.71 % of instances |
-| Core skew | within 80 ps | 59.0 ps (setup pairs) and 57.2 ps (hold pairs) between related sinks, 68.4 ps spread | 67.0 ps and 65.6 ps between related sinks, 71.4 ps spread |
-| Static IR drop (estimate) | 3 % a rail | 1.91 % VDD, 1.89 % VSS | 1.59 % VDD, 1.58 % VSS |
-| Clock trunk on M6/M7, padding, reserved tracks | all held | 99.47 % of trunk wire on M6/M7, the rest pin access; no padding or reserved-track violation | 99.45 %, the rest pin access; no padding or reserved-track violation |
+| Logic power at TT on `workload` | at most 14.8 mW (3.2) | 9.59 mW (no bound) | 13.08 mW |
+| Setup at SS, 5 % OCV | met at 833 ps (2.3), 1,000 ps (3.2) | +43.4 ps, TNS 0, both modes | +63.9 ps, TNS 0, both modes |
+| Hold at SS and FF | at least +5 ps, both modes | +24.0 ps at SS, +9.1 ps at FF | +22.6 ps at SS, +9.5 ps at FF |
+| Stream port budgets | 400 ps in, 450 ps out | figure inputs +89.2 ps, `vio_ready` +76.2 ps, outputs +100.9 ps | figure inputs +93.2 ps, `vio_ready` +140.6 ps, outputs +195.9 ps |
+| AHB-Lite port budgets | 2.0 ns in and out | +1,055.9 ps | +1,113.7 ps |
+| Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.20 %, 1.609:1 on release 1.2's outline | 52.61 %, 1.611:1 on its own outline |
+| Die area (goals) | 37,300 to 37,500 um2 (2.3), 40,600 to 40,900 um2 (3.2) | 37,432 um2, release 1.2's outline | 40,740.0 um2, release 3.0's outline |
+| SLVT share | at most 25 % | 4.19 % of instances | 0.50 % of instances |
+| Core skew | within 80 ps | 57.7 ps (setup pairs) and 52.6 ps (hold pairs) between related sinks, 67.2 ps spread | 59.5 ps and 55.2 ps between related sinks, 67.6 ps spread |
+| Static IR drop (estimate) | 3 % a rail | 1.90 % VDD, 1.88 % VSS | 1.59 % VDD, 1.58 % VSS |
+| Clock trunk on M6/M7, padding, reserved tracks | all held | 99.43 % of trunk wire on M6/M7, the rest pin access; no padding or reserved-track violation | 99.41 %, the rest pin access; no padding or reserved-track violation |
 | Scan | 16 chains, shift through each | 15 core chains of 947 or 948 flops and one AHB chain of 668, all 16 shift with every flop in chain file order | 15 core chains of 1,143 or 1,144 and one of 668, all 16 shift in order |
-| Spare cells | every design cell within 25 um of a complete group | 115 groups, worst 20.13 um, 2.31 % of the standard cells | 134 groups, worst 19.80 um, 2.19 % |
-| Synthesized cells (sign-off's count) | planned 100,000 (2.2), 90,000 (3.1) | 52,593 | 64,943 |
+| Spare cells | every design cell within 25 um of a complete group | 116 groups, worst 20.44 um, 2.35 % of the standard cells | 131 groups, worst 19.44 um, 2.07 % |
+| Synthesized cells (sign-off's count) | planned 100,000 (2.3), 90,000 (3.2) | 52,395 | 66,914 |
 
 The port slacks come from the timing report by path class (`make
 timing-report`) on each recorded layout, and the skew, SLVT, utilization,
-routed-report, scan and spare figures from the project's own checks in the
-same runs.
+routed-report, scan and spare figures from the project's own checks on the
+same layouts.
 
-### Releases 2.1 and 3.0 against 2.2 and 3.1
+### Releases 2.2 and 3.1 against 2.3 and 3.2
 
-| Figure | 2.1 (`grade21-record`) | 2.2 (`grade22-record`) | 3.0 (`l32-record`) | 3.1 (`l31-record`) |
+| Figure | 2.2 (`grade22-record`) | 2.3 (`grade23-record`) | 3.1 (`l31-record`) | 3.2 (`power-record`) |
 |---|---|---|---|---|
-| WNS, TNS at SS (sign-off) | +16.5 ps, 0 | +47.0 ps, 0 | +90.6 ps, 0 | +86.0 ps, 0 |
-| Worst hold at SS, FF (both modes) | +24.2 ps, +7.6 ps | +21.4 ps, +8.7 ps | +20.2 ps, +8.7 ps | +24.1 ps, +8.5 ps |
-| Worst setup by port interface at SS: figure inputs, `vio_ready`, stream outputs, AHB-Lite | +15.4, +71.2, +69.7, +1,019.1 ps | +52.2, +89.6, +105.8, +1,144.7 ps | +138.9, +151.6, +171.1, +1,172.6 ps | +114.2, +181.6, +160.1, +1,151.6 ps |
-| Worst class at SS in the timing report | figure inputs, +15.4 ps | insertion loop, +41.3 ps | insertion loop, +83.3 ps | insertion loop, +72.3 ps |
-| Clock insertion at the flops, SS (earliest, mean, latest) | 237.2, 270.1, 304.8 ps | 245.9, 280.4, 316.1 ps | 248.9, 283.4, 319.3 ps | 236.4, 270.0, 309.5 ps |
-| Core skew: setup pairs, hold pairs, spread | 56.9, 58.3, 67.5 ps | 59.0, 57.2, 68.4 ps | 58.2, 58.3, 66.7 ps | 67.0, 65.6, 71.4 ps |
-| SLVT share | 0.88 % | 3.97 % | 0.54 % | 0.71 % |
-| Synthesized cells (sign-off's count) | 54,066 | 52,593 | 64,627 | 64,943 |
-| Standard-cell area (sign-off's count) | 10,210.9 um2 | 10,114.2 um2 | 12,100.0 um2 | 12,175.6 um2 |
-| Wire length | 533,835 um | 536,935 um | 618,150 um | 630,526 um |
-| IR drop on VDD, VSS (estimate) | 1.91 %, 1.89 % | 1.91 %, 1.89 % | 1.59 %, 1.58 % | 1.59 %, 1.58 % |
-| Power at TT on `workload` (estimate) | 72.7 mW | 73.2 mW | 67.5 mW | 68.0 mW |
-| Spare groups, reach | 116, 19.97 um | 115, 20.13 um | 134, 20.06 um | 134, 19.80 um |
-| DRC | clean (46,780 stock-rule markers, 80 windows) | clean (47,800, 80 windows) | clean (53,081, 84 windows) | clean (52,492, 84 windows) |
-| Mutants of the default draw (all, control) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| WNS, TNS at SS (sign-off) | +47.0 ps, 0 | +43.4 ps, 0 | +86.0 ps, 0 | +63.9 ps, 0 |
+| Worst hold at SS, FF (both modes) | +21.4 ps, +8.7 ps | +24.0 ps, +9.1 ps | +24.1 ps, +8.5 ps | +22.6 ps, +9.5 ps |
+| Worst setup by port interface at SS: figure inputs, `vio_ready`, stream outputs, AHB-Lite | +52.2, +89.6, +105.8, +1,144.7 ps | +89.2, +76.2, +100.9, +1,055.9 ps | +114.2, +181.6, +160.1, +1,151.6 ps | +93.2, +140.6, +195.9, +1,113.7 ps |
+| Worst class at SS in the timing report | insertion loop, +41.3 ps | insertion loop, +38.0 ps | insertion loop, +72.3 ps | clock-gate enables, +48.5 ps |
+| Clock insertion at the flops, SS (earliest, mean, latest) | 245.9, 280.4, 316.1 ps | 247.6, 286.4, 325.8 ps | 236.4, 270.0, 309.5 ps | 255.9, 292.3, 330.3 ps |
+| Core skew: setup pairs, hold pairs, spread | 59.0, 57.2, 68.4 ps | 57.7, 52.6, 67.2 ps | 67.0, 65.6, 71.4 ps | 59.5, 55.2, 67.6 ps |
+| SLVT share | 3.97 % | 4.19 % | 0.71 % | 0.50 % |
+| Synthesized cells (sign-off's count) | 52,593 | 52,395 | 64,943 | 66,914 |
+| Standard-cell area (sign-off's count) | 10,114.2 um2 | 10,096.6 um2 | 12,175.6 um2 | 12,325.8 um2 |
+| Wire length | 536,935 um | 546,979 um | 630,526 um | 638,510 um |
+| IR drop on VDD, VSS (estimate) | 1.91 %, 1.89 % | 1.90 %, 1.88 % | 1.59 %, 1.58 % | 1.59 %, 1.58 % |
+| Power at TT on `workload` (estimate) | 73.2 mW | 70.9 mW | 68.0 mW | 64.7 mW |
+| Logic power at TT on `workload` | 11.86 mW | 9.59 mW | 16.48 mW | 13.08 mW |
+| Spare groups, reach | 115, 20.13 um | 116, 20.44 um | 134, 19.80 um | 131, 19.44 um |
+| DRC | clean (47,800 stock-rule markers, 80 windows) | clean (47,032, 80 windows) | clean (52,492, 84 windows) | clean (52,163, 84 windows) |
+| Mutants of the default draw (all, control) | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
-The rebuilt 16-lane part keeps more setup margin than 2.1 on every port
-interface, the figure inputs' +15.4 ps of 2.1 among them; the cause was not
-traced. It places 3.97 % SLVT cells against 0.88 %, still
-far below the 25 % bound. The 16-lane part's routing stage routes the hold
-repair's changes incrementally, since a full route after the repair left a
-gcell edge a track over the derated capacity at a state macro's read-data pin
-column (`runs/35_releases_2_2_and_3_1.rst`). Synthesis gave 1,473 fewer cells
-at 16 lanes for a change of one register; the difference was not traced.
+The worst setup class of 3.2 moves to the clock-gate enables (the run-length
+groups' gates, whose enables take the flags' OR over eight lanes), at
++48.5 ps against the core's +50.4 ps. The 2.2 and 3.1 power figures here are
+those of the clean rebuilds above (73.21 and 68.05 mW), which the recording
+runs gave as 73.2 and 68.0 mW.
 
 ## Hand-off views
 
@@ -260,17 +259,41 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   run, and leaves bits that a handshake or the divider moves out until a
   task has polled for them; `STATUS` bit 4 is never compared there. The
   second slave only answers OKAY, and sizes 3 to 7 use aligned addresses.
-* The unit benches run in `make signoff` at both levels and not in CI.
-  The formal proofs run outside CI and take 1 h 30 min.
+* The unit benches, the event counter's bench and its self-test among them,
+  run in `make signoff` at both levels and not in CI. The formal proofs run
+  outside CI and take about two hours.
 * The scan shift simulation checks chain order, continuity and inversion,
   not capture.
-* Not asked in this release and left open: the 16-lane part's setup
-  margin (+47.0 ps at sign-off in 2.2, against +16.5 ps in 2.1, on a
-  layout built again; the change was not traced) and the 2,475 cells of the
-  marker queue at 16 lanes, which were not traced either.
-* Hold at FF keeps 8.7 ps (2.2) and 8.5 ps (3.1) at sign-off, 3 to 4 ps
-  after the 4 to 6 ps that flat timing of a processor has cost other ASAP7
-  blocks. The processor's own flat timing has not been run.
+* Not asked in these releases and left open: the 16-lane part's setup
+  margin (+43.4 ps at sign-off in 2.3 and +47.0 ps in 2.2, against
+  +16.5 ps in 2.1; the change was not traced), the 2,475 cells of the
+  marker queue at 16 lanes, and the edge merge's `high_sum` proof.
+* Hold at FF keeps 9.1 ps (2.3) and 9.5 ps (3.2) at sign-off, 3 to
+  4 ps after the 4 to 6 ps that flat timing of a processor has cost other
+  ASAP7 blocks. The processor's own flat timing has not been run.
+* The power recovery's gains by fix are measured apart at 32 lanes alone, on quick
+  layouts that keep a sixth of M3 because two of them overflowed with the
+  flow's fifth. The layout without the edge table's gates stopped in the
+  scan stitch check, so that fix's 0.15 mW is read from its registers in
+  the release layout.
+* The 3.2 netlist holds 1,971 cells (132.9 um2) more than 3.1's, while the
+  three fixes add 16.2 um2 when each is taken back alone. The rest is
+  synthesis moving with the changed netlist and was not traced. It keeps
+  starting utilization at 52.61 %, in the floorplan window.
+* The 16-lane part keeps a sixth of M2 for the detailed router, where the
+  32-lane part keeps a fifth. The cause, about 230 nets across the west
+  island's north state macro where 2.2 had 145, was read from the placement
+  and not removed there.
+* The proof of the run-length gate survivor joins its two steps by reading,
+  and takes the state macros' read data as equal because their inputs are
+  proved equal. The 32-lane reporter step takes about 1,000 s of its
+  1,200 s limit on a loaded machine.
+* The macro clocks are not gated. The power check's abstract SRAM views
+  charge a macro's clock pin on every edge whatever its chip enable does
+  (2.7 to 3.5 mW a macro in `power_mw`), so `power_mw` overstates what
+  idle macros draw, and a gate there would lower it on paper only.
+* The `pauses` bench run gives the `workload` run's power to within
+  0.01 mW at both levels, so the second activity rests on `frames` alone.
 * The design review's case D1 (66-cycle rows at frame boundaries of one-row
   frames at 32 lanes) did not occur on the edge table before the marker
   queue: the frame-rate bench keeps 64.00 cycles a row there, because the
@@ -296,6 +319,10 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   covers and does not subtract the macros' obstructions or the supply
   straps, so it overstates M2 and M3 and shows where demand sits, not how
   much the router sees.
+* The CI rehearsal at a58526d took 22 minutes 55 seconds, over the
+  20-minute aim, on a machine slower than the continuous integration's own
+  (12 minutes 7 seconds there for the same steps at b662dff). The steps
+  were not cut down.
 * The frame-rate bench repeats the AHB-Lite driver of the top testbench,
   and the congestion map reads LEF and DEF with its own code, as the other
   checks do.
@@ -355,9 +382,14 @@ global placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design and the floorplan check with its
 self-test. Every step runs even after a failure, and the last line counts
 them (`N passed, N failed`). The continuous integration calls `.ci/run`,
-which installs what is missing and runs `make test THREADS=14`; at the release commit 974519a it ran 26 steps
-in 12 minutes 52 seconds, all passing, in a clean clone with an empty `HOME`
-and no other run on the machine.
+which installs what is missing and runs `make test THREADS=14`. At the
+release commit a58526d, in a clean clone with an empty `HOME` and no other
+run on the machine, it ran 26 steps, all passing, in 22 minutes 55 seconds,
+over its 20-minute aim. The same steps took 12 minutes 7 seconds in the
+continuous integration's own run at b662dff and 12 minutes 52 seconds at
+974519a, so the machine of this rehearsal is the slower one; the time of
+the continuous integration's own run at a58526d or later is not recorded
+here.
 
 ### What the testbench runs
 
@@ -390,9 +422,10 @@ spare-check` checks the spares on the final DEF, `make timing-report` writes
 the timing report by path class and `make timing-report-selftest` sees it
 stop on a damaged class table. `make scan-shift` and `make
 scan-order-selftest` run the scan shift simulation on the routed netlist,
-`make unit-bench` the unit benches at the level's lane count, and
-`formal/run_proofs.sh` the proofs of the equivalent mutant survivors (1 h 30 min
-at ea2668b, outside CI; it ends in FORMAL FAIL while one proof is
-undecided).
+`make unit-bench` the unit benches at the level's lane count, `make
+counter-bench-selftest` sees the event counter's bench fail the two
+mutants that the draws left in it, and `formal/run_proofs.sh` runs the
+proofs of the equivalent mutant survivors (about two hours, outside CI; it
+ends in FORMAL FAIL while one proof is undecided).
 `scripts/focused_draw.py` writes the configuration of a mutant draw focused
 on chosen modules.
