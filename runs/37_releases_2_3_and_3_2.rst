@@ -232,6 +232,12 @@ line that finds sign-off, the routed report and the views reading one
 layout. The 32-lane run took 95 minutes and the 16-lane run 86, side by side
 with other runs on the machine.
 
+Run ``plain-8`` then ran ``make signoff LEVEL=mrc_l32`` and ``make signoff
+LEVEL=mrc_1200`` without ``--release`` in the same two clones, on the
+builds of ``release-8``. Both gave ``SIGNOFF PASS mrc_...: 31 passed; not
+applicable: frozen, antenna, levels`` and ended with ``signed off: every
+step passed`` (56 and 52 minutes).
+
 Static IR drop (estimates) is 1.59 % on VDD and 1.58 % on VSS at 32 lanes,
 both at the run-list macro, and 1.90 % and 1.88 % at 16 lanes. Sign-off's
 port skew in the functional mode is 15.9 ps (32 lanes) and 11.0 ps

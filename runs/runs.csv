@@ -90,3 +90,4 @@ draws-after,2026-12-22,RTL of 739bb3c at 16 and 32 lanes,mutant draws default an
 leave-one-out,2026-12-22,32 lanes with one fix taken back (THREADS=4 and M3 keeping a sixth),power check alone: all fixes 13.08 mW; without run-length groups 15.58 mW; without counter gates 13.14 mW; without edge table gates stopped in the scan stitch check,,,,,,,,,37_releases_2_3_and_3_2.rst
 release-8,2026-12-22,clean clone of a58526d at 32 lanes,signoff pass with --release,63.9,0.0,9.5,0,0 (84 of 416 windows),12325.8,52.61,,37_releases_2_3_and_3_2.rst
 release-8,2026-12-22,clean clone of a58526d at 16 lanes,signoff pass with --release,43.4,0.0,9.1,0,0 (80 of 400 windows),10096.6,52.20,,37_releases_2_3_and_3_2.rst
+plain-8,2026-12-22,clones of a58526d with the builds of release-8 at 32 and 16 lanes,signoff pass at both levels (make signoff without --release),63.9,0.0,9.5,0,0,,,,37_releases_2_3_and_3_2.rst

@@ -38,10 +38,10 @@ of release 3.0's 32-lane placement (`make congestion-map LEVEL=mrc_l32`, run
 `make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release` each gave SIGNOFF PASS
 (31 checks, `goals`, `faults` and `record` among them; `frozen`, `antenna`
 and `levels` not applicable) with every project step passing, and each
-build gave its recording run's layout byte for byte. A `make signoff`
-without `--release` was not run apart at a58526d, since the release run
-makes the same checks and more; run `grade23-record` made it on the 16-lane
-layout and passed.
+build gave its recording run's layout byte for byte. Run `plain-8` then
+ran `make signoff LEVEL=mrc_l32` and `make signoff LEVEL=mrc_1200` without
+`--release` in the same clones, on those builds: SIGNOFF PASS at both
+levels (31 checks) with every project step passing.
 
 Release 3.2 is the block's first power recovery. Registers that load rarely
 are now clocked through a gate a group at a time: the scan array's run
@@ -102,8 +102,8 @@ Commits after a58526d change records, documents and the formal proofs only.
 | 3.0 | 0d5ce85 | the 32-lane part at 1.0 GHz on an outline of its own, with the same function, pin edges and pin order | `make signoff` SIGNOFF PASS, `--release` SIGNOFF PASS (run `release-6`) |
 | 2.2 | 974519a | the 1.2 GHz grade with the configuration switch fixed and the testbench's gaps closed, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-7`) |
 | 3.1 | 974519a | the 32-lane part with the same fix and testbench, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-7`) |
-| 2.3 | a58526d | the 1.2 GHz grade from the power recovery's RTL, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-8`) |
-| 3.2 | a58526d | the 32-lane part with its logic's power recovered (16.48 to 13.08 mW), from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-8`) |
+| 2.3 | a58526d | the 1.2 GHz grade from the power recovery's RTL, from new base layers on the same outline, pins and pin order | `make signoff` SIGNOFF PASS (run `plain-8`), `--release` SIGNOFF PASS (run `release-8`) |
+| 3.2 | a58526d | the 32-lane part with its logic's power recovered (16.48 to 13.08 mW), from new base layers on the same outline, pins and pin order | `make signoff` SIGNOFF PASS (run `plain-8`), `--release` SIGNOFF PASS (run `release-8`) |
 
 A fresh clone holds no tags, so each build command names its commit. Releases
 1.0 to 1.2 build with the 1.0 GHz configuration of their own commit, 2.0
