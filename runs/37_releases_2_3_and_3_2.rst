@@ -114,8 +114,11 @@ gcell edge over the derated capacity with the flow's fifth (run
 ``leave-one-out``). With every fix the logic drew 13.08 mW in that setting,
 as in the release layout. Taking back the run-length groups gave 15.58 mW,
 and taking back the counters 13.14 mW, although the counters' own registers
-drew 0.275 mW more. A rebuilt layout moves the logic and the macros' input
-switching by about 0.1 mW, so the counters' gain is within that noise. The
+drew 0.275 mW more, so the rest of that layout moved the other way by about
+0.2 mW. Its macros drew 0.09 mW less than with every fix, which puts its
+``power_mw`` below. How far repeated rebuilds of one netlist move was not
+measured, so the counters' gain in the logic is known only as less than
+their registers' 0.275 mW. The
 layout without the edge table's gates stopped in the scan stitch check,
 where placement repair had put an inverter pair on ``scan_en``, and was not
 mended; that fix's registers draw 0.153 mW less in the release layout. The

@@ -79,9 +79,9 @@ bench runs, as a record (runs `before-activity` and `after-activity`):
 | `pauses`, `power_mw` | 68.04 | 64.75 | 73.21 | 70.86 |
 
 Taken back one at a time at 32 lanes, the run-length groups save 2.50 mW
-of the logic and the counters' gates 0.07 mW, within the 0.1 mW by which a
-rebuilt layout moves. The edge table's gates take 0.15 mW off their
-registers (run `leave-one-out`, and the run record for the area of each
+of the logic and the counters' gates 0.07 mW, although the counters' own
+registers draw 0.275 mW less, so the rest of that rebuilt layout moved the
+other way. The edge table's gates take 0.15 mW off their registers (run `leave-one-out`, and the run record for the area of each
 fix). The SRAM clocks stay ungated, because the abstract views charge a
 macro's clock pin on every edge whatever its chip enable does, so a macro
 clock gate would lower `power_mw` on paper only.
