@@ -51,9 +51,10 @@ set_output_delay {*}$core_clk_arrival -max 450 $test_outputs
 set_output_delay {*}$core_clk_arrival -min 0 $test_outputs
 
 # core_clk: reset
-# core_rst_n asserts asynchronously and is released through the two-flop synchronizer, so it is bounded to one core period.
+# core_rst_n may change at any time and reaches only the first flop of the two-flop reset synchronizer, which takes
+# both its edges at core_clk, so the wire to that flop is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n is asynchronous to every clock, so it has no hold or removal check.
+# core_rst_n is asynchronous to every clock, so it has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ahb_hclk: AHB-Lite slave and its synchronous reset

@@ -42,9 +42,9 @@ set_output_delay {*}$core_clk_arrival -max 4000 $core_outputs
 set_output_delay {*}$core_clk_arrival -min 0 $core_outputs
 
 # core_clk: reset synchronizer
-# Scan mode bypasses the reset synchronizer, whose two flops stay outside the chains, so the port's removal check at
-# their asynchronous resets has no use in this mode.
-set_false_path -hold -from [get_ports core_rst_n] -to [get_cells {u_reset_sync.first_stage* u_reset_sync.second_stage*}]
+# Scan mode bypasses the reset synchronizer, whose two flops stay outside the chains, so the port's hold check at
+# the first flop has no use in this mode.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells {u_reset_sync.first_stage*}]
 
 # ahb_hclk: AHB-Lite slave, its reset and the AHB chain
 set ahb_hclk_arrival [at_mean_arrival ahb_hclk]

@@ -37,8 +37,8 @@ source $flow_dir/rules.tcl
 # the trunk from the root to the leaf buffers' inputs, are held to M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Hold the core clock's trunk to M6 and M7
-# The trunk runs from the root to the inputs of the buffers that drive registers and
+# Hold each clock's trunk to M6 and M7
+# A trunk runs from the root to the inputs of the buffers that drive registers and
 # macros, through the clock gates. The layer range of set_routing_layers binds the global
 # routes only, and the detailed router then crossed reserved M6 tracks by short jogs on
 # M5 where grid vias stood beside the trunk's track, so the router's own per-net layer
@@ -71,12 +71,20 @@ proc clock_trunk_nets {port} {
   }
   return $trunk
 }
-set trunk_nets [clock_trunk_nets core_clk]
+set trunk_nets {}
+foreach clock_port {core_clk ahb_hclk} {
+  set nets [clock_trunk_nets $clock_port]
+  if {[llength $nets] == 0} {
+    error "no trunk nets below $clock_port"
+  }
+  puts "route: [llength $nets] trunk nets below $clock_port"
+  lappend trunk_nets {*}$nets
+}
 if {[info exists ::env(NET_LAYER_COMMAND)] && $::env(NET_LAYER_COMMAND) ne ""} {
   {*}$::env(NET_LAYER_COMMAND) M6-M7 $trunk_nets
-  puts "route: [llength $trunk_nets] core clock trunk nets held to M6 and M7"
+  puts "route: [llength $trunk_nets] clock trunk nets held to M6 and M7"
 } else {
-  puts "route: [llength $trunk_nets] core clock trunk nets, held to M6 and M7 by the global routes alone"
+  puts "route: [llength $trunk_nets] clock trunk nets, held to M6 and M7 by the global routes alone"
 }
 
 # Keep a fifth of M2, M3 and M5 and a sixth of M4 for the detailed router

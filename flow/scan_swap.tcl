@@ -14,11 +14,19 @@ set tie_cell [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] sca
 [$tie_cell findITerm L] connect $tie_low
 
 # Swap each plain flop for the scan flop of the same drive and Vt
-# ASAP7 scan flops have QN only, like DFFHQN, so no output changes polarity.
+# ASAP7 scan flops have QN only, like DFFHQN, so no output changes polarity. The reset
+# synchronizer's two flops stay plain and outside the chains.
+proc reset_synchronizer_flop {name} {
+  return [regexp {^u_reset_sync[./](first|second)_stage} $name]
+}
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match DFF* $master_name] && [reset_synchronizer_flop [$inst getName]]} {
+    lappend kept [$inst getName]
+    continue
+  }
   if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive vt]} {
     if {[string match DFF* $master_name]} {
       lappend kept "[$inst getName] ($master_name)"
@@ -64,10 +72,13 @@ foreach inst [$block getInsts] {
 puts "scan swap: $gates clock gates, $rewired test enables moved to scan_en"
 
 # List the sequential cells left without scan
-# Only the reset synchronizer's flops, which have an asynchronous reset, may stay.
+# Only the reset synchronizer's two flops may stay.
 foreach entry $kept {
   puts "scan swap: kept $entry"
-  if {![string match *DFFASRHQN* $entry]} {
+  if {![reset_synchronizer_flop $entry]} {
     error "flop without a scan twin: $entry"
   }
+}
+if {[llength $kept] != 2} {
+  error "[llength $kept] flops kept out of scan, where the reset synchronizer has two"
 }

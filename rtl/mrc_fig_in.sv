@@ -48,7 +48,8 @@ module mrc_fig_in (
   logic second_edge;
   logic [11:0] previous_top;
 
-  // Drop ready with the reset itself, which asserts before the next edge
+  // Drop ready with the synchronized reset, so that no word moves at an edge at which
+  // the logic is in reset
   assign fig_ready = ready_flop && rst_n;
   assign take = fig_valid && fig_ready;
   assign unused_reserved_bits = fig_data[27:0];

@@ -531,22 +531,27 @@ module mrc_report #(
   // Output register
   // vio_ready from the pin loads it and pops the queues in the same cycle.
   logic output_load;
+  logic valid_flop;
   logic first_waiting;
   logic queue_waiting;
 
   assign first_waiting = (first_used != '0);
   assign queue_waiting = (queue_used != '0);
-  assign output_load = vio_ready | ~vio_valid;
+  assign output_load = vio_ready | ~valid_flop;
   assign first_pop = output_load & first_waiting;
   assign queue_pop = output_load & ~first_waiting & queue_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vio_valid <= 1'b0;
+      valid_flop <= 1'b0;
     end else if (output_load) begin
-      vio_valid <= first_waiting | queue_waiting;
+      valid_flop <= first_waiting | queue_waiting;
     end
   end
+
+  // Drop valid with the synchronized reset, so that no record moves at an edge at which
+  // the logic is in reset
+  assign vio_valid = valid_flop & rst_n;
 
   // Load the record under a clock gate, so the pin drives one enable
   // The register keeps its last record while nothing waits.

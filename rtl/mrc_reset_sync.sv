@@ -11,15 +11,12 @@ module mrc_reset_sync (
   logic second_stage;
   logic functional_mode;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Assert and release through both flops
+  // The port may change at any time, and the synchronized reset changes only at rising
+  // edges of the clock, so no output or register input of the core sees the port's edge.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n_in;
+    second_stage <= first_stage;
   end
 
   // Bypass in scan mode so the port controls the reset

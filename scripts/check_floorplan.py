@@ -487,9 +487,9 @@ def main():
     scan = [name for name, entry in design["components"].items()
             if entry["master"].startswith("SDF")]
     synchronizer = [name for name in plain
-                    if design["components"][name]["master"].startswith("DFFASRHQN")]
+                    if re.match(r"^u_reset_sync(\\?[./])(first|second)_stage", name)]
     others = [name for name in plain if name not in synchronizer]
-    checks.report("scan flops", scan and not others and len(synchronizer) <= 2,
+    checks.report("scan flops", scan and not others and len(synchronizer) == 2,
                   "%d scan flops; outside scan only the reset synchronizer's %d" % (
                       len(scan), len(synchronizer)) if not others
                   else "%d plain flops, such as %s" % (len(others), others[:3]))

@@ -10,7 +10,7 @@ from collections import defaultdict
 TECH_LEF = "asap7_tech_1x_201209.lef"
 CELL_LEFS = ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
 MACRO_LEFS = ["fakeram7_64x256.lef", "fakeram_256x64.lef", "fakeram7_256x32.lef"]
-CLOCK_PORT = "core_clk"
+CLOCK_PORTS = ("core_clk", "ahb_hclk")
 TRUNK_LAYERS = ("M6", "M7")
 RESERVED_LAYERS = ("M6", "M7")
 RESERVED_EVERY = 4
@@ -350,8 +350,8 @@ def load(args):
     return layers, masters, design, vias, lines
 
 
-def clock_trunk(design, masters, lines):
-    """Names of the clock port's nets that reach no register or macro clock pin."""
+def clock_trunk(design, masters, lines, port):
+    """Names of a clock port's nets that reach no register or macro clock pin."""
     loads = {}
     drivers = {}
     for name, connections, _, _, _, _ in nets_section(lines, design, "NETS"):
@@ -364,7 +364,7 @@ def clock_trunk(design, masters, lines):
                 drivers[instance] = name
     root = None
     for name, connections in loads.items():
-        if ("PIN", CLOCK_PORT) in connections:
+        if ("PIN", port) in connections:
             root = name
     if root is None:
         return root, {}
@@ -429,12 +429,13 @@ def reach(box, pins):
     return min(max(pin[0] - box[0], box[2] - pin[2], pin[1] - box[1], box[3] - pin[3], 0) for pin in pins)
 
 
-def check_trunk(checks, layers, masters, design, vias, lines):
-    """Trunk wire must be on M6/M7; below them only pieces that reach a pin of the net
-    and stay within ACCESS_UM of its cell, which are its pin access, are allowed."""
-    root, trunk = clock_trunk(design, masters, lines)
+def check_trunk(checks, layers, masters, design, vias, lines, port):
+    """A clock's trunk wire must be on M6/M7; below them only pieces that reach a pin of
+    the net and stay within ACCESS_UM of its cell, which are its pin access, are allowed."""
+    check = "%s trunk layers" % port
+    root, trunk = clock_trunk(design, masters, lines, port)
     if root is None or not trunk:
-        checks.report("clock trunk layers", False, "no trunk nets found from port %s" % CLOCK_PORT)
+        checks.report(check, False, "no trunk nets found from port %s" % port)
         return
     reach_limit = ACCESS_UM * design["units"]
     low_layers = set("M%d" % index for index in range(1, int(TRUNK_LAYERS[0][1:])))
@@ -478,12 +479,12 @@ def check_trunk(checks, layers, masters, design, vias, lines):
     total = sum(lengths.values())
     on_trunk = sum(lengths[layer] for layer in TRUNK_LAYERS)
     detail = "%d trunk nets of %s, %d routed, %.1f um of wire, %.2f %% on M6/M7, %d pin-access pieces" % (
-        len(trunk), CLOCK_PORT, routed, total / 1000.0, 100.0 * on_trunk / max(total, 1), access)
+        len(trunk), port, routed, total / 1000.0, 100.0 * on_trunk / max(total, 1), access)
     if strays:
         name, layer, box, length = strays[0]
         detail += "; %d pieces (%.1f um) off M6/M7 that are no pin access, first on %s of %s at (%.2f, %.2f)" % (
             len(strays), sum(item[3] for item in strays) / 1000.0, layer, name, box[0] / 1000.0, box[1] / 1000.0)
-    checks.report("clock trunk layers", routed == len(trunk) and not strays, detail)
+    checks.report(check, routed == len(trunk) and not strays, detail)
 
 
 def check_padding(checks, masters, design):
@@ -583,31 +584,36 @@ def check_reserved(checks, layers, design, vias, lines):
 
 
 def make_bad_def(args):
-    """Write a copy with a trunk wire moved to M4, a padded cell pushed against its
-    neighbour and a signal wire laid on a reserved M6 track."""
+    """Write a copy with a trunk wire of each clock moved to M4, a padded cell pushed
+    against its neighbour and a signal wire laid on a reserved M6 track."""
     layers, masters, design, vias, lines = load(args)
     lines = list(lines)
-    _, trunk = clock_trunk(design, masters, lines)
+    trunk = {}
+    moved_wires = []
+    for port in CLOCK_PORTS:
+        _, port_trunk = clock_trunk(design, masters, lines, port)
+        trunk.update(port_trunk)
 
-    # Move the longest M6 trunk wire down to M4
-    best = None
-    for name, _, _, _, words, line_number in nets_section(lines, design, "NETS"):
-        if name not in trunk:
-            continue
-        end = line_number
-        start = end
-        while not lines[start - 1].lstrip().startswith("- "):
-            start -= 1
-        for index in range(start - 1, end):
-            match = re.match(r"^(\s*NEW )M6( \( (\d+) (\d+) \) \( (\d+) \* \))\s*$", lines[index])
-            if match:
-                length = abs(int(match.group(5)) - int(match.group(3)))
-                if best is None or length > best[0]:
-                    best = (length, index, match)
-    if best is None:
-        raise SystemExit("check_routed: no M6 trunk wire to move")
-    _, index, match = best
-    lines[index] = "%sM4%s\n" % (match.group(1), match.group(2))
+        # Move the clock's longest M6 trunk wire down to M4
+        best = None
+        for name, _, _, _, words, line_number in nets_section(lines, design, "NETS"):
+            if name not in port_trunk:
+                continue
+            end = line_number
+            start = end
+            while not lines[start - 1].lstrip().startswith("- "):
+                start -= 1
+            for index in range(start - 1, end):
+                match = re.match(r"^(\s*NEW )M6( \( (\d+) (\d+) \) \( (\d+) \* \))\s*$", lines[index])
+                if match:
+                    length = abs(int(match.group(5)) - int(match.group(3)))
+                    if best is None or length > best[0]:
+                        best = (length, index, match)
+        if best is None:
+            raise SystemExit("check_routed: no M6 trunk wire of %s to move" % port)
+        _, index, match = best
+        lines[index] = "%sM4%s\n" % (match.group(1), match.group(2))
+        moved_wires.append("%s at line %d" % (port, index + 1))
 
     # Push a padded cell one site against its left neighbour
     padded = {name for name, master in masters.items()
@@ -651,8 +657,8 @@ def make_bad_def(args):
         break
     with open(args.make_bad_def[1], "w") as handle:
         handle.writelines(lines)
-    log("wrote %s: trunk wire on M4 at line %d, %s moved one site, a wire on the M6 track at %.3f um" % (
-        args.make_bad_def[1], index + 1, moved, track / 1000.0))
+    log("wrote %s: trunk wire on M4 (%s), %s moved one site, a wire on the M6 track at %.3f um" % (
+        args.make_bad_def[1], ", ".join(moved_wires), moved, track / 1000.0))
 
 
 def main():
@@ -670,8 +676,9 @@ def main():
         parser.error("--def is required")
     layers, masters, design, vias, lines = load(args)
     checks = Checks()
-    log("checking the clock trunk")
-    check_trunk(checks, layers, masters, design, vias, lines)
+    for port in CLOCK_PORTS:
+        log("checking the trunk of %s" % port)
+        check_trunk(checks, layers, masters, design, vias, lines, port)
     log("checking padding")
     check_padding(checks, masters, design)
     log("checking reserved tracks")
