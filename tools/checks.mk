@@ -120,8 +120,8 @@ endef
 
 checks-selftest:
 	@mkdir -p $(SELFTEST_DIR)
-	@echo "selftest: reporter with the reset of vio_valid taken out"
-	@sed '/vio_valid <= 1.b0;/d' rtl/mrc_report.sv > $(SELFTEST_DIR)/mrc_report.sv
+	@echo "selftest: reporter with the reset of vio_valid's register taken out"
+	@sed '/valid_flop <= 1.b0;/d' rtl/mrc_report.sv > $(SELFTEST_DIR)/mrc_report.sv
 	@! cmp -s rtl/mrc_report.sv $(SELFTEST_DIR)/mrc_report.sv
 	@echo "selftest: placed DEF with the upper half of the rows dropped and the die turned upright"
 	@test -f $(UTILIZATION_DEF)

@@ -124,8 +124,8 @@ ROUTED_CHECK_ARGS = --platform $(PNR_PLATFORM)
 routed-check: $(FINAL_ODB)
 	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(LAYOUT_DEF)
 
-# The report must pass the final DEF and fail a copy with a clock trunk moved to M3,
-# a padded cell pushed against its neighbour and a wire laid on a reserved track
+# The report must pass the final DEF and fail a copy with a trunk wire of each clock moved
+# to M4, a padded cell pushed against its neighbour and a wire laid on a reserved track
 routed-check-selftest: $(FINAL_ODB)
 	@mkdir -p $(ROUTE_DIR)/selftest
 	python3 scripts/check_routed.py $(ROUTED_CHECK_ARGS) --def $(LAYOUT_DEF) \
@@ -136,9 +136,9 @@ routed-check-selftest: $(FINAL_ODB)
 	  cat $(ROUTE_DIR)/selftest/bad.log; echo "routed-check-selftest: the check passed a bad DEF" >&2; exit 1; \
 	fi
 	@grep -E "^FAIL|passed," $(ROUTE_DIR)/selftest/bad.log
-	@test $$(grep -c "^FAIL" $(ROUTE_DIR)/selftest/bad.log) -eq 3 \
-	  || { echo "routed-check-selftest: the bad DEF did not fail exactly its three checks" >&2; exit 1; }
-	@echo "routed-check-selftest: the final DEF passes, the damaged copy fails all three checks"
+	@test $$(grep -c "^FAIL" $(ROUTE_DIR)/selftest/bad.log) -eq 4 \
+	  || { echo "routed-check-selftest: the bad DEF did not fail exactly its four checks" >&2; exit 1; }
+	@echo "routed-check-selftest: the final DEF passes, the damaged copy fails all four checks"
 
 # Spare groups of the final DEF
 # The usage list of a metal change, where there is one, names the spares it uses.
