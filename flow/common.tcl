@@ -55,9 +55,25 @@ proc read_constraints {sdc_file report} {
 }
 
 # Fail on endpoints and clocks that the constraints leave open
+# The reset synchronizer's first flop samples the asynchronous reset pin, which a max delay
+# bounds without a clock, so the timer lists that flop's data input as unconstrained. The
+# line is dropped only while the path from the pin to it is timed against the max delay.
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
-  if {[file size $report] > 0} {
+  set open_lines {}
+  foreach line [split [read [open $report]] "\n"] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line] || $line eq ""} {
+      continue
+    }
+    if {[regexp {^\s+(u_reset_sync\.first_stage\S*)/D$} $line -> flop]} {
+      with_output_to_variable path {report_checks -from [get_ports core_rst_n] -to [get_pins $flop/D]}
+      if {[regexp {Path Group: path delay} $path] && [regexp {max_delay} $path]} {
+        continue
+      }
+    }
+    lappend open_lines $line
+  }
+  if {[llength $open_lines] > 0} {
     puts [read [open $report]]
     error "constraints leave endpoints or clocks open, see $report"
   }
