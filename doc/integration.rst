@@ -428,7 +428,11 @@ Clocks and resets
    * - ``core_rst_n``
      - Active low. Assert it at any time, and hold it low for at least two
        rising edges of a running ``core_clk``. The block synchronizes its
-       release.
+       assertion and its release. ``fig_ready`` and ``vio_valid`` fall just
+       after the second edge that samples it low, and the core is in reset
+       from the third, at which nothing moves. At power-up both ports are
+       undefined until ``core_clk`` has run two edges with ``core_rst_n``
+       low. The Interface document, section Resets, gives the edges.
    * - ``ahb_hresetn``
      - Active low and released in step with ``ahb_hclk``, as AHB-Lite
        requires. The block uses it as a synchronous reset with no
@@ -595,7 +599,12 @@ the edge merge, at +43.4 ps (run ``grade23-record``).
 
 Every port is registered in the block, except ``vio_ready``. It drives the
 output register's load and the read pointers of the record queues directly,
-so drive it from a flop at the sink. Bits 27 to 0 of ``fig_data`` are
+so drive it from a flop at the sink. ``fig_ready`` and ``vio_valid`` each
+leave an AND of their own flop and the reset synchronizer's second flop, so
+they change only after rising edges of ``core_clk``, in reset too.
+``core_rst_n`` reaches only the synchronizer's first flop. The timing models
+give it a setup arc against ``core_clk`` from its one-period bound and no
+hold arc. Bits 27 to 0 of ``fig_data`` are
 reserved, drive nothing inside the block and have no timing path.
 
 The stand-alone constraints of ``make views`` (one file for each mode and

@@ -55,8 +55,9 @@ Ports
      - in
      - 1
      - ``core_clk``
-     - Core reset, active low, asserted asynchronously, released inside the
-       block through a two-flop synchronizer
+     - Core reset, active low. It may change at any time, and the block
+       takes both its assertion and its release at ``core_clk`` edges
+       through a two-flop synchronizer (see `Resets`_)
    * - ``ahb_hclk``
      - in
      - 1
@@ -839,6 +840,22 @@ Resets
 No port takes a transfer while the logic behind it is in reset. Every reset
 must last at least two rising edges of its own clock, with the clock running.
 
+The core samples ``core_rst_n`` at every rising edge of ``core_clk`` and passes
+it through two flops, so a core reset takes effect at a clock edge. Call the
+first edge that samples ``core_rst_n`` low edge 1. ``fig_ready`` and
+``vio_valid`` fall just after edge 2, and the core is in reset from edge 3
+on. At edge 3 and at every later edge while the reset lasts, both ports are
+low and no word moves. At edges 1 and 2 both ports work as usual: a figure
+word taken there is lost with the rest of the frame, and a record taken there
+is an ordinary transfer. When ``core_rst_n`` falls inside the setup and hold
+window of an edge, edge 1 is that edge or the next one. Both ports change
+only just after rising edges of ``core_clk``.
+
+At power-up the synchronizer's flops hold unknown values, so ``fig_ready``
+and ``vio_valid`` are undefined until edge 2 of the first reset and low from
+then on. Keep ``fig_valid`` low and ignore ``vio_valid`` until ``core_clk``
+has run two rising edges with ``core_rst_n`` low.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -849,12 +866,10 @@ must last at least two rising edges of its own clock, with the clock running.
      - Clears the whole core pipeline, the core's configuration and any
        configuration waiting to be switched in, the counters,
        the sticky flags, the frame number and the cycle counter. The frame in
-       progress is lost. ``fig_ready`` falls as soon as ``core_rst_n`` is
-       asserted, so no figure word is taken in reset. ``vio_valid`` falls at
-       the first rising edge of ``core_clk`` after ``core_rst_n`` falls, and a
-       record taken at that edge is an ordinary transfer. Both stay low
-       through the reset, and ``fig_ready`` stays low after it until a
-       configuration has been applied and switched in. The
+       progress is lost. ``fig_ready`` and ``vio_valid`` fall at edge 2 as
+       described above and stay low through the reset, and ``fig_ready``
+       stays low after it until a configuration has been applied and
+       switched in. The
        AHB side sees the reset within four ``ahb_hclk`` cycles, clears
        ``STATUS`` bits 0 and 1 and sets bit 4. The core takes no
        configuration or snapshot request until 32 ``core_clk`` cycles after
@@ -922,6 +937,10 @@ Requests that meet
      - ``fig_ready`` is low and the word waits at the port.
    * - Records of different words
      - As in `Record order`_.
+   * - A figure word or a record at an edge that samples ``core_rst_n`` low
+     - Moves at edges 1 and 2 of the reset, the figure word then being lost
+       with its frame. From edge 3 on ``fig_ready`` and ``vio_valid`` are
+       low, and nothing moves.
    * - A figure word in the first cycle after a core reset
      - Not taken, because no configuration is active.
    * - An AHB transfer in the first cycle after ``ahb_hresetn`` is released

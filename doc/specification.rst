@@ -533,18 +533,27 @@ macro's clock pin draws on every edge whatever its chip enable does, so a
 gate there would save power on paper that a real macro with its chip enable
 low does not draw.
 
-The core asserts reset asynchronously and releases it through the two-flop
-``mrc_reset_sync``. In ``scan_mode`` the port drives the reset directly. The
-bypass select is built from an inverter and an AO22 kit cell (commit
-a4fcf4e). Synthesis made an inferred select hazard-free with a consensus
-term, and that term let the raw reset past the select in functional mode. The
-AHB domain uses ``ahb_hresetn`` as a synchronous reset with no synchronizer,
-because AHB-Lite already releases it in step with ``ahb_hclk``, and it is
-timed as an AHB input. A synchronizer there would hold the slave in reset for
-two cycles after the release and drop a transfer in the first cycle. Every
-flop but the two of the reset synchronizer has a synchronous reset or none,
-because no ASAP7 scan flop has an asynchronous reset. What a reset of one
-domain alone does is stated in the Interface document, section Resets.
+The core takes ``core_rst_n`` at any time and passes both its assertion and
+its release through the two flops of ``mrc_reset_sync``, so the internal reset
+changes only just after rising edges of ``core_clk``. Counting the first edge
+that samples the port low as edge 1, the internal reset falls just after edge
+2 and the core is in reset from edge 3. ``fig_ready`` and ``vio_valid`` are
+each gated by the internal reset, so they fall just after edge 2 and no word
+moves at an edge at which the core is in reset. Words taken at edges 1 and 2
+are ordinary transfers, and a figure word taken there is lost with its frame.
+The release likewise passes both flops. At power-up the two flops start
+unknown, so both ports are undefined until edge 2. In ``scan_mode`` the port
+drives the reset directly. The bypass select is built from an inverter and an
+AO22 kit cell (commit a4fcf4e). Synthesis made an inferred select hazard-free
+with a consensus term, and that term let the raw reset past the select in
+functional mode. The AHB domain uses ``ahb_hresetn`` as a synchronous reset
+with no synchronizer, because AHB-Lite already releases it in step with
+``ahb_hclk``, and it is timed as an AHB input. A synchronizer there would hold
+the slave in reset for two cycles after the release and drop a transfer in the
+first cycle. Every flop has a synchronous reset or none, because no ASAP7 scan
+flop has an asynchronous reset and the synchronizer must assert at a clock
+edge. What a reset of one domain alone does is stated in the Interface
+document, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +595,10 @@ the core, and the fabric with its 4 ns period has far more time than it
 needs. The bound follows the core period, which the constraints read from
 the level (see `Timing plan`_).
 
-The core reset input is bounded from its port to one core period in the
-same way. It asserts asynchronously and its release passes the two-flop
-synchronizer, so only its wire and buffers need a bound, and it has no hold
-or removal check.
+The core reset input is bounded from its port to the synchronizer's first
+flop to one core period in the same way. The port is asynchronous to the
+clock and reaches nothing else in functional mode, so only its wire and
+buffers need a bound, and it has no hold check.
 
 Core clock skew
 ~~~~~~~~~~~~~~~
@@ -907,8 +916,9 @@ kit's own rules.
        LEF abstract leaves these tracks open and obstructs the rest of M6 and
        M7.
    * - Clock trunks
-     - The core clock's nets from the root to the inputs of the leaf buffers
-       route on M6 and M7, apart from pin access. Leaf nets are free.
+     - The nets of each clock tree (``core_clk`` and ``ahb_hclk``) from the
+       root to the inputs of the leaf buffers route on M6 and M7, apart from
+       pin access. Leaf nets are free.
 
 A report from the routed database shows all clock trunk wire on M6 and M7, no
 padding violation and no block wire on a reserved track.
@@ -934,7 +944,9 @@ Timing plan
      - SS and FF, 8 ps uncertainty
    * - Stream ports
      - Inputs 400 ps and outputs 450 ps after the mean clock arrival,
-       registered at the port except ``vio_ready``
+       registered at the port except ``vio_ready``. ``fig_ready`` and
+       ``vio_valid`` leave their flop through an AND with the reset
+       synchronizer's second flop.
    * - AHB-Lite ports
      - 2.0 ns in and out of ``ahb_hclk``
    * - Core reset input and both crossings
