@@ -221,7 +221,9 @@ A word with opcode 2 to 15 is rejected as well. A rejected word is taken from
 the stream, leaves no pixel, is counted in ``FIGURES_REJECTED`` and sets the
 sticky ``STATUS`` bit 8. A bottom row of
 ``FRAME_ROWS`` or more is clipped to the frame's last row, and the figure is
-accepted. Every accepted trapezoid is counted in ``FIGURES_ACCEPTED``.
+accepted. Every accepted trapezoid is counted in ``FIGURES_ACCEPTED``. A word
+is counted when it leaves the figure input's two-word slice, so a snapshot
+can leave out up to two words that the port has already taken.
 
 When ``fig_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,11 +361,11 @@ Violation record
      - Word stamp of the word that ends the run
 
 The first frame after a core reset is frame 0, and each later frame is one
-more. A run is ended by the word that holds the pixel ``p + step(d)``. For a
-horizontal run this is the same row, so a run whose last pixel is in lane
-``LANES - 1`` is ended by the next word. For the other directions it is the
-word of row ``r + 1`` that holds column ``c``, ``c + 1`` or ``c - 1``
-respectively, where ``(r, c)`` is ``p``.
+more. A frame dropped by discard takes no number. A run is ended by the word
+that holds the pixel ``p + step(d)``. For a horizontal run this is the same
+row, so a run whose last pixel is in lane ``LANES - 1`` is ended by the next
+word. For the other directions it is the word of row ``r + 1`` that holds
+column ``c``, ``c + 1`` or ``c - 1`` respectively, where ``(r, c)`` is ``p``.
 
 Cycle counter and word stamp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,11 +431,14 @@ always takes longer.
 Latency
 ~~~~~~~
 
-With ``vio_ready`` held high, the first record of every word is on
-``vio_data`` with ``vio_valid`` high in the cycle in which the counter equals
-the word's stamp plus 4, modulo 65,536, and it is transferred at the end of
-that cycle. This holds at any record rate, because words are held back
-before they are stamped.
+With ``vio_ready`` high from 4 cycles before a word's stamp, the first record
+of the word is on ``vio_data`` with ``vio_valid`` high in the cycle in which
+the counter equals the word's stamp plus 4, modulo 65,536, and it is
+transferred at the end of that cycle. This holds at any record rate, because
+words are held back before they are stamped. After a stall, when
+``vio_ready`` rises in cycle ``R`` and stays high, every first record is
+transferred by the end of cycle ``R + 8``, or at its word's stamp plus 4 if
+that is later.
 
 A word that has entered the scan array is never stopped. When the reporter
 has no room reserved for another word, only the word source stops, before
@@ -783,7 +788,7 @@ the register values::
 
 A rule of 0 gives 0, which reports nothing. When ``scale`` is 0, a rule
 greater than 0 gives 127. One sequential divider in the AHB domain computes
-all eight thresholds after every write to a rule register or to
+all eight thresholds after every word write to a rule register or to
 ``PIXEL_SCALE``, and such a write during a computation restarts it with the
 current values. Writes to other registers do not start it. ``STATUS`` bit 3
 is 0 while it runs. The ``THRESHOLD`` fields are defined only while bit 3 is
@@ -830,8 +835,9 @@ into its holding register. When a clear was requested, the counters and sticky
 flags restart in the same cycle, and an event in that cycle is counted in the
 new value. A snapshot with a clear therefore returns the values just before
 the clear, and no event is lost. On the acknowledge the AHB side loads the
-counter registers and ``STATUS`` bits 2, 8 and 9 from the holding register. A
-clear without a snapshot leaves them unchanged.
+counter registers and ``STATUS`` bit 2 from the holding register, and sets
+bits 8 and 9 where the core's sticky flags are 1. A clear without a snapshot
+leaves them unchanged.
 
 Resets
 ------
