@@ -911,8 +911,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A rule or ``PIXEL_SCALE`` write while the thresholds are being
-       computed
+   * - A word write to a rule register or ``PIXEL_SCALE`` while the
+       thresholds are being computed
      - The computation restarts with all current values, and ``STATUS``
        bit 3 stays 0 until it ends.
    * - An apply written while the divider runs
