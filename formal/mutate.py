@@ -29,7 +29,6 @@ MUTANTS = {
                          r"(1'b1 && cfg_enable && !cfg_waiting)", 1),
     "control_active_reset": ("mrc_core_control", r"\.enable     \(switch_now \|\| !rst_n\),",
                              r".enable     (switch_now || 1'b0),", 1),
-    "reset_sync_mode": ("mrc_reset_sync", r"\.A\(scan_mode\),", r".A(1'b0),", 1),
     "merge_idle": ("mrc_edge_merge",
                    r"(assign idle = phase == INSERT && first_row && !\(\|present\) && !stage_valid && )!drop_pending;",
                    r"\g<1>1'b1;", 1),
@@ -40,6 +39,9 @@ MUTANTS = {
                          r"\.enable     \(s1_valid & \(\|next_flags\[FIRST \+: GROUP_LANES\]\)\),",
                          r".enable     (1'b1),", 1),
     "report_same": ("mrc_report", None, None, 0),
+
+    # Former survivor, no longer equivalent
+    "reset_sync_mode": ("mrc_reset_sync", r"\.A\(scan_mode\),", r".A(1'b0),", 1),
 
     # Changes that no output may hide, to see each harness fail
     "report_drain_stalled": ("mrc_report",

@@ -22,9 +22,8 @@ module reset_sync_miter (
     .rst_n_out(rst_n_out[1])
   );
 
-  // Compare the released reset in every cycle
-  // The port reset asserts both stages at once, so a high second stage always
-  // comes with a high port reset. scan_mode is free, which covers both modes.
+  // Compare the synchronized reset in every cycle
+  // scan_mode is free, which covers both modes.
   always_comb begin
     assert (rst_n_out[0] == rst_n_out[1]);
   end

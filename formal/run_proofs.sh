@@ -107,13 +107,15 @@ main() {
   proof run_list_write_enable    PASS run_list_miter   prove  mrc_run_list   run_list_write_enable mutant "" "u_macro\.(memory|rd_out)" "" $run_list_files
   proof fig_in_cfg_valid         PASS fig_in_miter     prove  mrc_fig_in     fig_in_cfg_valid     mutant "" "" "" $fig_in_files
   proof control_active_reset     PASS control_miter    prove  mrc_core_control control_active_reset mutant "" "^(cfg_frame_rows|cfg_width_thresholds|cfg_space_thresholds|cfg_enable)$" "" $control_files
-  proof reset_sync_mode          PASS reset_sync_miter prove  mrc_reset_sync reset_sync_mode      mutant "" "" "" $reset_sync_files
   proof merge_idle               PASS merge_miter      prove  mrc_edge_merge merge_idle           mutant "FIGURE_PAIRS" "" "" $merge_files
   proof scan_count_group_l32     PASS scan_count_miter prove  mrc_scan_array scan_count_group     mutant "MRC_LANES=32" "^flag_counts$" "*.u_sram.read_data" $scan_files
   proof scan_count_gates_l16     PASS scan_count_miter prove  mrc_scan_array scan_count_gates     mutant "MRC_LANES=16" "^flag_counts$" "*.u_sram.read_data" $scan_files
   proof scan_count_gates_l32     PASS scan_count_miter prove  mrc_scan_array scan_count_gates     mutant "MRC_LANES=32" "^flag_counts$" "*.u_sram.read_data" $scan_files
   proof report_lengths_l16       PASS report_lengths_miter prove mrc_report   report_same          mutant "MRC_LANES=16" "^g_wide\[[0-9]\]\.counts$" "" $report_files
   proof report_lengths_l32       PASS report_lengths_miter prove mrc_report   report_same          mutant "MRC_LANES=32" "^g_wide\[[0-9]\]\.counts$" "" $report_files
+
+  # Former survivor that is no longer equivalent, which the testbench kills
+  proof reset_sync_mode          FAIL reset_sync_miter bmc4   mrc_reset_sync reset_sync_mode      mutant "" "" "" $reset_sync_files
 
   # Bad inputs that each harness must reject
   proof report_busy_inverted     FAIL report_miter     bmc4   mrc_report     report_busy_inverted mutant "MRC_LANES=16 OUTPUTS_ONLY" "" "" $report_files
