@@ -402,9 +402,9 @@ module mrc_tb;
   // Core-side monitor
 
   longint core_cycle = 0;
-  longint core_edges_high = 0;
+  logic core_sync_first = 1'bx;
+  logic core_sync_second = 1'bx;
   bit core_reset_acted = 1'b0;
-  bit core_in_reset = 1'b0;
   bit core_unconfigured = 1'b1;
   bit core_disabled = 1'b0;
   bit apply_in_flight = 1'b0;
@@ -530,18 +530,20 @@ module mrc_tb;
   endfunction
 
   function automatic void core_edge();
-    if (core_rst_n !== 1'b1) begin
-      // fig_ready falls with the reset; vio_valid at its first edge, where a record still moves
-      if (core_reset_acted && fig_ready !== 1'b0) error("fig_ready not low during core reset");
-      if (core_in_reset) begin
-        if (vio_valid !== 1'b0) error("vio_valid not low during core reset");
-      end else if (core_reset_acted && vio_valid === 1'b1 && vio_ready) begin
-        if ($isunknown(vio_data)) error($sformatf("unknown bits in vio_data %h while vio_valid is high", vio_data));
-        else check_record(vio_data, core_cycle);
-      end
-      core_in_reset = 1'b1;
+    bit in_reset;
+
+    // Follow the reset synchronizer from the pins
+    // core_rst_n passes two flops, so the core is in reset at an edge when the pin was low
+    // at the edge two before it. In scan mode the pin drives the reset directly.
+    in_reset = (scan_mode === 1'b1) ? (core_rst_n !== 1'b1) : (core_sync_second === 1'b0);
+    core_sync_second = core_sync_first;
+    core_sync_first = core_rst_n;
+
+    if (in_reset) begin
+      // Check that both ports are low at every edge in reset, so that nothing moves
+      if (fig_ready !== 1'b0) error("fig_ready not low at an edge with the core in reset");
+      if (vio_valid !== 1'b0) error("vio_valid not low at an edge with the core in reset");
       core_reset_acted = 1'b1;
-      core_edges_high = 0;
       core_cycle = 0;
       if (!apply_in_flight) core_unconfigured = 1'b1;
       vio_held = 1'b0;
@@ -553,8 +555,8 @@ module mrc_tb;
       return;
     end
     if (!core_reset_acted) return;
-    core_in_reset = 1'b0;
 
+    // Check the ports at ordinary edges, the first two with core_rst_n low among them
     if (fig_ready !== 1'b0 && fig_ready !== 1'b1) error("fig_ready unknown");
     if (vio_valid !== 1'b0 && vio_valid !== 1'b1) error("vio_valid unknown");
     if (core_unconfigured && fig_ready === 1'b1) error("fig_ready high before a configuration was applied after core reset");
@@ -575,9 +577,9 @@ module mrc_tb;
     vio_held_data = vio_data;
     if (fig_valid && fig_ready === 1'b1) figures_taken++;
 
-    // The block's counter becomes k-2 at the k-th edge with core_rst_n high
-    core_edges_high++;
-    core_cycle = (core_edges_high >= 2) ? core_edges_high - 2 : 0;
+    // The block's counter restarts at every edge in reset, so it becomes k-2 at the k-th edge
+    // with core_rst_n high
+    core_cycle++;
   endfunction
 
   always @(posedge core_clk) core_edge();
@@ -1289,7 +1291,9 @@ module mrc_tb;
     end
   endtask
 
-  // Assert core_rst_n as an edge after time 0, so that the synchronizer's asynchronous reset sees it
+  // Assert core_rst_n before the first core_clk edge
+  // The synchronizer's flops, and so fig_ready and vio_valid, are unknown until the second
+  // edge that samples it low.
   task automatic power_up(input bit first_cycle_access);
     ahb_hresetn = 1'b0;
     #0.1;

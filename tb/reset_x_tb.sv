@@ -134,15 +134,20 @@ module reset_x_tb;
   end
 
   // Check the core outputs in the middle of each cycle
-  // The core reset asserts through the synchronizer at once, so one edge in reset is
-  // enough for every output flop to have taken it.
+  // core_rst_n passes the synchronizer's two flops, which are unknown at power-up, so the
+  // ports are known from the second edge in reset on and fall just after it. The half
+  // cycle after that edge shows them as the third edge, the first with the core in
+  // reset, samples them.
+  bit core_sync_known = 1'b0;
+
   always @(negedge core_clk) begin
-    if (core_rst_n || core_edges_in_reset >= 1) begin
+    if (core_edges_in_reset >= 2) core_sync_known = 1'b1;
+    if (core_sync_known) begin
       core_checked++;
       if ($isunknown(fig_ready)) fail("fig_ready is unknown");
       if ($isunknown(vio_valid)) fail("vio_valid is unknown");
-      if (!core_rst_n && fig_ready !== 1'b0) fail("fig_ready is not low in core reset");
-      if (!core_rst_n && vio_valid !== 1'b0) fail("vio_valid is not low in core reset");
+      if (!core_rst_n && core_edges_in_reset >= 2 && fig_ready !== 1'b0) fail("fig_ready is not low in core reset");
+      if (!core_rst_n && core_edges_in_reset >= 2 && vio_valid !== 1'b0) fail("vio_valid is not low in core reset");
     end
   end
 
@@ -342,7 +347,7 @@ module reset_x_tb;
     void'($urandom(seed));
     $display("reset_x_tb: seed %0d, every input but the test pins unknown in reset", seed);
 
-    // Assert both resets shortly after power-up, so the asynchronous one sees an edge
+    // Assert both resets shortly after power-up
     $display("reset_x_tb: both resets from power-up");
     #0.1;
     core_rst_n = 1'b0;
