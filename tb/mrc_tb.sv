@@ -584,6 +584,32 @@ module mrc_tb;
 
   always @(posedge core_clk) core_edge();
 
+  // Watch the handshake outputs between edges
+  // fig_ready and vio_valid come from flops and the synchronized reset, so in functional
+  // mode they change only in the time step of a rising core_clk edge. The watch starts at
+  // the first edge in reset, once the synchronizer's flops are known.
+  realtime core_rise_time = -1.0;
+  realtime fig_ready_changed = -1.0;
+  realtime vio_valid_changed = -1.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  function automatic void port_change(string port, logic value);
+    if (!core_reset_acted || scan_mode !== 1'b0 || $realtime == core_rise_time) return;
+    error($sformatf("%s changed to %b between core_clk edges, %0.3f ns after the rising edge at %0.3f ns, core_rst_n %b",
+                    port, value, $realtime - core_rise_time, core_rise_time, core_rst_n));
+  endfunction
+
+  always @(fig_ready) begin
+    fig_ready_changed = $realtime;
+    port_change("fig_ready", fig_ready);
+  end
+
+  always @(vio_valid) begin
+    vio_valid_changed = $realtime;
+    port_change("vio_valid", vio_valid);
+  end
+
   // vio_ready pattern, driven between edges; a commanded stall starts once a record waits
   int ready_burst = 0;
   always @(negedge core_clk) begin
@@ -2437,6 +2463,11 @@ module mrc_tb;
   // Configure from a core reset: rows, horizontal rules at scale 1.0 and every other rule 0
   task automatic configure_horizontal(input int frame_rows, input int width_rule, input int space_rule);
     pulse_core_reset(8, 1'b0);
+    program_horizontal(frame_rows, width_rule, space_rule);
+  endtask
+
+  // Program rows and horizontal rules, apply them and wait until they are applied
+  task automatic program_horizontal(input int frame_rows, input int width_rule, input int space_rule);
     expected_count.delete();
     expected_total = 0;
     matched = 0;
@@ -3167,6 +3198,244 @@ module mrc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core reset asserted between clock edges
+
+  // What the ports are doing when core_rst_n falls
+  localparam int EDGE_IDLE = 0;
+  localparam int EDGE_FIGURES = 1;
+  localparam int EDGE_HELD = 2;
+  localparam int EDGE_RECORDS = 3;
+  localparam int EDGE_KINDS = 4;
+
+  localparam int EDGE_LEADS = 10;
+  localparam int EDGE_LOW_EDGES = 6;
+  localparam int EDGE_HOLD_EDGES = 24;
+  localparam int EDGE_ROWS = 2;
+  localparam int EDGE_FIRST_COLUMN = 64;
+
+  int edge_period_ps = 0;
+
+  function automatic string edge_kind_name(int kind);
+    case (kind)
+      EDGE_IDLE: return "fig_ready high and no word offered";
+      EDGE_FIGURES: return "end-of-frame words offered";
+      EDGE_HELD: return "a record held with vio_ready low";
+      default: return "records leaving with vio_ready high";
+    endcase
+  endfunction
+
+  // Time from core_rst_n falling to the next rising edge: 456 ps, 1 ps, a period less
+  // 1 ps, and eighths of the period
+  function automatic int edge_lead_ps(int index);
+    case (index)
+      0: return 456;
+      1: return 1;
+      2: return edge_period_ps - 1;
+      default: return (index - 2) * edge_period_ps / 8;
+    endcase
+  endfunction
+
+  // Wait from a rising edge until core_rst_n is to change lead_ps ahead of the next one
+  // The period is the shortest of several, so that a lead can come out 1 ps long but never
+  // short if the half periods are rounded unevenly to the time step.
+  task automatic edge_wait_lead(input int lead_ps);
+    #(real'(edge_period_ps - lead_ps) / 1000.0);
+  endtask
+
+  // One frame of sixteen 3-pixel fills 7 pixels apart in its last row
+  // Both rules are 6 pixels, so every fill and every gap between two fills is reported,
+  // 31 records from 7 words.
+  task automatic edge_frame();
+    int column;
+    for (int fill = 0; fill < 16; fill++) begin
+      column = EDGE_FIRST_COLUMN + 7 * fill;
+      expect_horizontal(0, EDGE_ROWS - 1, column + 2, 1'b0, 3);
+      if (fill < 15) expect_horizontal(0, EDGE_ROWS - 1, column + 6, 1'b1, 4);
+      send_figure(rectangle(EDGE_ROWS - 1, column, 3), -1);
+    end
+    send_figure({4'h1, 124'h0}, -1);
+  endtask
+
+  // Configure, send the frame, and assert core_rst_n lead_ps ahead of an edge
+  // Edges 1 and 2 are the first two that sample core_rst_n low. The ports work as usual
+  // at both, fall just after edge 2, and are low from edge 3 on, where nothing may move.
+  task automatic edge_reset_case(input int lead_ps, input int kind);
+    realtime fall_time;
+    realtime edge_time [EDGE_LOW_EDGES];
+    logic ready_at [EDGE_LOW_EDGES];
+    logic valid_at [EDGE_LOW_EDGES];
+    int words_early;
+    int records_early;
+    int moved_in_reset;
+    int release_lead_ps;
+    int actual_lead_ps;
+    int waited;
+    bit reached;
+
+    program_horizontal(EDGE_ROWS, 6, 6);
+    if (kind == EDGE_HELD) ready_low_request = 1000;
+    edge_frame();
+    if (kind != EDGE_FIGURES) figure_idle(0);
+
+    // Bring the ports to the case's state at an edge
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      case (kind)
+        EDGE_HELD: reached = ready_low_left > 0 && vio_valid === 1'b1 && vio_ready === 1'b0;
+        EDGE_RECORDS: reached = vio_valid === 1'b1 && vio_ready === 1'b1;
+        default: reached = fig_ready === 1'b1;
+      endcase
+      if (++waited > DRAIN_TIMEOUT) begin
+        error($sformatf("reset between edges: the ports never showed %s", edge_kind_name(kind)));
+        finish_run();
+      end
+    end while (!reached);
+
+    // Assert the reset and sample the ports at each edge after it
+    edge_wait_lead(lead_ps);
+    core_rst_n = 1'b0;
+    fall_time = $realtime;
+    words_early = 0;
+    records_early = 0;
+    moved_in_reset = 0;
+    for (int edge_index = 0; edge_index < EDGE_LOW_EDGES; edge_index++) begin
+      @(posedge core_clk);
+      edge_time[edge_index] = $realtime;
+      ready_at[edge_index] = fig_ready;
+      valid_at[edge_index] = vio_valid;
+      if (edge_index < 2) begin
+        words_early += (fig_valid === 1'b1 && fig_ready === 1'b1);
+        records_early += (vio_valid === 1'b1 && vio_ready === 1'b1);
+      end else begin
+        moved_in_reset += (fig_valid === 1'b1 && fig_ready === 1'b1) + (vio_valid === 1'b1 && vio_ready === 1'b1);
+      end
+    end
+    actual_lead_ps = int'((edge_time[0] - fall_time) * 1000.0);
+    note($sformatf("core_rst_n fell %0d ps ahead of edge 1 with %s: fig_ready %b%b%b, vio_valid %b%b%b at edges 1 to 3",
+                   actual_lead_ps, edge_kind_name(kind), ready_at[0], ready_at[1], ready_at[2],
+                   valid_at[0], valid_at[1], valid_at[2]));
+    if (actual_lead_ps < lead_ps || actual_lead_ps > lead_ps + 1) begin
+      error($sformatf("reset between edges: core_rst_n fell at %0.3f ns, not %0d ps ahead of the edge at %0.3f ns",
+                      fall_time, lead_ps, edge_time[0]));
+    end
+
+    // Check edges 1 and 2 as ordinary edges for the case's port
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      if (kind == EDGE_IDLE && ready_at[edge_index] !== 1'b1) begin
+        error($sformatf("fig_ready %b at edge %0d, core_rst_n fell %0d ps ahead of edge 1; expected high at edges 1 and 2",
+                        ready_at[edge_index], edge_index + 1, lead_ps));
+      end
+      if (kind inside {EDGE_HELD, EDGE_RECORDS} && valid_at[edge_index] !== 1'b1) begin
+        error($sformatf("vio_valid %b at edge %0d, core_rst_n fell %0d ps ahead of edge 1 with %s; expected high at edges 1 and 2",
+                        valid_at[edge_index], edge_index + 1, lead_ps, edge_kind_name(kind)));
+      end
+    end
+    if (kind == EDGE_RECORDS && records_early != 2) begin
+      error($sformatf("%0d records taken at edges 1 and 2 with vio_ready high, not 2", records_early));
+    end
+
+    // Check that a port high at edge 2 falls in that edge's time step
+    if (ready_at[1] === 1'b1 && fig_ready_changed != edge_time[1]) begin
+      error($sformatf("fig_ready fell at %0.3f ns, not with edge 2 at %0.3f ns (core_rst_n fell at %0.3f ns)",
+                      fig_ready_changed, edge_time[1], fall_time));
+    end
+    if (valid_at[1] === 1'b1 && vio_valid_changed != edge_time[1]) begin
+      error($sformatf("vio_valid fell at %0.3f ns, not with edge 2 at %0.3f ns (core_rst_n fell at %0.3f ns)",
+                      vio_valid_changed, edge_time[1], fall_time));
+    end
+
+    // Check that nothing moves from edge 3 on
+    for (int edge_index = 2; edge_index < EDGE_LOW_EDGES; edge_index++) begin
+      if (ready_at[edge_index] !== 1'b0 || valid_at[edge_index] !== 1'b0) begin
+        error($sformatf("fig_ready %b and vio_valid %b at edge %0d with core_rst_n low; both are low from edge 3",
+                        ready_at[edge_index], valid_at[edge_index], edge_index + 1));
+      end
+    end
+    if (moved_in_reset != 0) error($sformatf("%0d words or records taken with the core in reset", moved_in_reset));
+    if (kind == EDGE_FIGURES) note($sformatf("%0d end-of-frame words taken at edges 1 and 2", words_early));
+
+    // Hold the reset long enough for the fabric side to see it, then release it between
+    // edges at another point of the cycle
+    figure_idle(0);
+    ready_low_request = 0;
+    ready_low_left = 0;
+    repeat (EDGE_HOLD_EDGES - EDGE_LOW_EDGES) @(posedge core_clk);
+    release_lead_ps = (lead_ps + edge_period_ps / 2) % edge_period_ps;
+    if (release_lead_ps == 0) release_lead_ps = 1;
+    @(posedge core_clk);
+    edge_wait_lead(release_lead_ps);
+    core_rst_n = 1'b1;
+    check_core_reset_status("after a core reset between edges");
+  endtask
+
+  // Scan mode passes core_rst_n to the core's reset, so fig_ready falls with the pin
+  task automatic edge_scan_mode_check();
+    realtime fall_time;
+    int waited;
+    note("scan mode: core_rst_n asserted between edges with fig_ready high");
+    program_horizontal(EDGE_ROWS, 6, 6);
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      if (++waited > DRAIN_TIMEOUT) begin
+        error("scan mode check: fig_ready did not rise after the configuration");
+        finish_run();
+      end
+    end while (fig_ready !== 1'b1);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    @(posedge core_clk);
+    if (fig_ready !== 1'b1) error("fig_ready fell when scan_mode rose with core_rst_n high");
+    edge_wait_lead(456);
+    core_rst_n = 1'b0;
+    fall_time = $realtime;
+    #0.001;
+    if (fig_ready !== 1'b0 || fig_ready_changed != fall_time) begin
+      error($sformatf("scan mode: fig_ready %b 1 ps after core_rst_n fell at %0.3f ns, last changed at %0.3f ns",
+                      fig_ready, fall_time, fig_ready_changed));
+    end
+    repeat (4) @(posedge core_clk);
+
+    // Leave scan mode once the synchronizer holds the reset too, then release as usual
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    repeat (EDGE_HOLD_EDGES - 4) @(posedge core_clk);
+    edge_wait_lead(edge_period_ps / 3);
+    core_rst_n = 1'b1;
+    check_core_reset_status("after the core reset in scan mode");
+  endtask
+
+  // Every lead with every port state, the scan mode check, then one whole frame
+  task automatic reset_between_edges_checks();
+    realtime previous_edge;
+    int period_ps;
+    int longest_ps;
+    @(posedge core_clk);
+    edge_period_ps = 0;
+    longest_ps = 0;
+    for (int edge_index = 0; edge_index < 8; edge_index++) begin
+      previous_edge = $realtime;
+      @(posedge core_clk);
+      period_ps = int'(($realtime - previous_edge) * 1000.0);
+      if (edge_period_ps == 0 || period_ps < edge_period_ps) edge_period_ps = period_ps;
+      if (period_ps > longest_ps) longest_ps = period_ps;
+    end
+    note($sformatf("core reset between edges: %0d leads, %0d port states, core_clk periods of %0d to %0d ps",
+                   EDGE_LEADS, EDGE_KINDS, edge_period_ps, longest_ps));
+    for (int lead = 0; lead < EDGE_LEADS; lead++) begin
+      for (int kind = 0; kind < EDGE_KINDS; kind++) edge_reset_case(edge_lead_ps(lead), kind);
+    end
+    edge_scan_mode_check();
+
+    note("whole frame after the resets");
+    program_horizontal(EDGE_ROWS, 6, 6);
+    edge_frame();
+    figure_idle(0);
+    expect_all_records("frame after the resets between edges");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
 
   initial begin : main
@@ -3211,7 +3480,7 @@ module mrc_tb;
       "crossed_insert", "frames", "rejects", "config_midframe", "discard", "short": begin
         case_name = test_name;
       end
-      "resets", "errors": ;
+      "resets", "errors", "reset_between_edges": ;
       default: begin
         error({"unknown test ", test_name});
         finish_run();
@@ -3235,7 +3504,7 @@ module mrc_tb;
     void'($value$plusargs("short_case=%s", short_case));
     cases = case_name;
     if (test_name == "resets") cases = {traffic_case, " and ", short_case};
-    if (test_name == "errors") cases = "none";
+    if (test_name == "errors" || test_name == "reset_between_edges") cases = "none";
     if (errors_after) cases = {cases, ", ERROR checks after it"};
     note($sformatf("test %s, case %s, seed %0d, core clock %.3f ns", test_name, cases, seed, core_period_ns));
 
@@ -3249,7 +3518,7 @@ module mrc_tb;
     end
     lanes = int'(id[7:0]);
     phases = (test_name == "resets") ? RESET_PHASES : (test_name == "config_midframe") ? 2
-             : (test_name == "errors") ? 0 : 1;
+             : (test_name == "errors" || test_name == "reset_between_edges") ? 0 : 1;
     if (print_figures) $display("FIGURE lanes %0d", lanes);
 
     for (int phase = 0; phase < phases; phase++) begin
@@ -3275,6 +3544,7 @@ module mrc_tb;
     if (test_name == "errors" || errors_after) error_checks();
     if (test_name == "resets") handshake_and_frame_checks();
     if (test_name == "resets") last_row_switch_check(1);
+    if (test_name == "reset_between_edges") reset_between_edges_checks();
 
     // Let the checker take the edge that ended the last transfer
     @(negedge ahb_hclk);
