@@ -15,7 +15,7 @@ module mrc_sram_256x32 (
   // The reset input serves only this check, because enables are not defined
   // until the reset has acted.
   always @(posedge clk) begin
-    assert (!rst_n || !(read_enable && write_enable))
+    assert (rst_n !== 1'b1 || !(read_enable && write_enable))
       else $error("mrc_sram_256x32: read and write in one cycle");
   end
 
