@@ -3544,7 +3544,7 @@ module mrc_tb;
     if (test_name == "errors" || errors_after) error_checks();
     if (test_name == "resets") handshake_and_frame_checks();
     if (test_name == "resets") last_row_switch_check(1);
-    if (test_name == "reset_between_edges") reset_between_edges_checks();
+    if (test_name == "resets" || test_name == "reset_between_edges") reset_between_edges_checks();
 
     // Let the checker take the edge that ended the last transfer
     @(negedge ahb_hclk);
