@@ -402,8 +402,11 @@ module mrc_tb;
   // Core-side monitor
 
   longint core_cycle = 0;
-  logic core_sync_first = 1'bx;
-  logic core_sync_second = 1'bx;
+  // Start the synchronizer's model out of reset
+  // The netlist's flops start at random, so no edge counts as in reset until the pin has
+  // been sampled low twice.
+  logic core_sync_first = 1'b1;
+  logic core_sync_second = 1'b1;
   bit core_reset_acted = 1'b0;
   bit core_unconfigured = 1'b1;
   bit core_disabled = 1'b0;
