@@ -756,8 +756,9 @@ STATUS
      - RO
      - live
      - The core is in reset, or has captured no configuration since its
-       reset. It rises within four ``ahb_hclk`` cycles of ``core_rst_n``
-       falling and is not changed by ``ahb_hresetn``.
+       reset. It rises within three ``core_clk`` and four ``ahb_hclk``
+       cycles of ``core_rst_n`` falling and is not changed by
+       ``ahb_hresetn``.
    * - 8
      - figure rejected
      - W1C

@@ -329,9 +329,17 @@ module tb_regs #(
     ahb_hresetn = 1'b1;
   endtask
 
+  // Hold the core reset for the given time, and over two rising core edges at least, the
+  // shortest reset that the block takes
   task automatic core_reset_pulse(input int length);
     core_rst_n = 1'b0;
-    #(length);
+    fork
+      #(length);
+      begin
+        repeat (2) @(posedge core_clk);
+        #100;
+      end
+    join
     core_rst_n = 1'b1;
   endtask
 
@@ -1102,7 +1110,9 @@ module tb_regs #(
     logic [31:0] kept;
     $display("[%0t] test: reads during a core reset and an apply at its end", $time);
     ahb_read(COUNTER + 12'h0, kept);
+    // Let the core's third edge take the reset, then the fabric see it
     core_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
     ahb_idle(4);
     ahb_read(STATUS, value);
     check(value[4] === 1'b1 && value[0] === 1'b0 && value[1] === 1'b0, "STATUS during a core reset");
@@ -1128,8 +1138,11 @@ module tb_regs #(
   task automatic test_core_ready_low_time();
     int low = 0;
     $display("[%0t] test: the shortest core reset is seen by the fabric", $time);
+    // Hold the reset over two rising core edges, the shortest that the block takes
+    @(negedge core_clk);
     core_rst_n = 1'b0;
-    #(50);
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (20) begin
       @(posedge ahb_hclk);
