@@ -876,9 +876,9 @@ has run two rising edges with ``core_rst_n`` low.
        progress is lost. ``fig_ready`` and ``vio_valid`` fall at edge 2 as
        described above and stay low through the reset, and ``fig_ready``
        stays low after it until a configuration has been applied and
-       switched in. The
-       AHB side sees the reset within four ``ahb_hclk`` cycles, clears
-       ``STATUS`` bits 0 and 1 and sets bit 4. The core takes no
+       switched in. The AHB side sees the reset within three ``core_clk``
+       and four ``ahb_hclk`` cycles, clears ``STATUS`` bits 0 and 1 and sets
+       bit 4. The core takes no
        configuration or snapshot request until 32 ``core_clk`` cycles after
        its reset is released. AHB transfers are served throughout, and
        counter reads return the last snapshot.
