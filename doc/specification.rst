@@ -1161,7 +1161,12 @@ compares every record with the reference model. Its runs are:
        second slave that holds ``ahb_hready`` low while a transfer waits.
        Last come ``STATUS`` and ``CONTROL`` read in every cycle of an apply
        and of a snapshot with clear, frames of short runs that end in every
-       lane, and a frame's last row sent while a configuration waits
+       lane, and a frame's last row sent while a configuration waits. The
+       run ends with ``core_rst_n`` asserted between clock edges, at ten
+       points of the cycle in each of four port states (ready and idle,
+       end-of-frame words offered, a record held, records leaving), with
+       both ports checked at the first three edges in reset, and once in
+       scan mode, where ``fig_ready`` must fall at once
    * - ``config_midframe``
      - Applies during frames and right after rule writes, and a frame opened
        by a rejected word while the next configuration waits, whose only
@@ -1178,6 +1183,11 @@ the same data phases with a decode of its own, typed from the Interface
 document's register and ERROR tables, and from the sweep on compares every
 read with a register image. A second slave model shares the bus, so that
 ``ahb_hready`` is its ``HREADYOUT`` while its own data phase lasts.
+
+Every run also flags a change of ``fig_ready`` or ``vio_valid`` between
+rising edges of ``core_clk`` in functional mode. The testbench follows the
+reset synchronizer from the pins, and both ports must be low at every edge
+at which the core is in reset.
 
 Every run with ``vio_ready`` held high checks each word's first-record
 latency against the 11 cycles of the requirements. The runs at 16 lanes on
