@@ -19,35 +19,35 @@ mrc,wire_length_um,523945
 mrc_1200,bench_lanes,16
 mrc_1200,bench_record_latency_cycles,4
 mrc_1200,bench_row_cycles,128
-mrc_1200,cell_area_um2,10096.6
+mrc_1200,cell_area_um2,10197.4
 mrc_1200,core_area_um2,35733.8
 mrc_1200,die_area_um2,37432.1
-mrc_1200,excepted_endpoints,2188
+mrc_1200,excepted_endpoints,2185
 mrc_1200,exceptions,15
-mrc_1200,hold_slack_ns,0.009078
+mrc_1200,hold_slack_ns,0.008846
 mrc_1200,max_delays_ns,0.833
 mrc_1200,period_ns,0.833
-mrc_1200,power_mw,70.8619
+mrc_1200,power_mw,70.5444
 mrc_1200,row_time_ratio,1
-mrc_1200,setup_slack_ns,0.043425
-mrc_1200,synth_cells,52395
-mrc_1200,timed_endpoints,63393
-mrc_1200,wire_length_um,546979
+mrc_1200,setup_slack_ns,0.03851
+mrc_1200,synth_cells,53760
+mrc_1200,timed_endpoints,63391
+mrc_1200,wire_length_um,518019
 mrc_l32,bench_lanes,32
 mrc_l32,bench_record_latency_cycles,4
 mrc_l32,bench_row_cycles,64
-mrc_l32,cell_area_um2,12325.8
+mrc_l32,cell_area_um2,12286.3
 mrc_l32,core_area_um2,38967.1
 mrc_l32,die_area_um2,40740
-mrc_l32,excepted_endpoints,2188
+mrc_l32,excepted_endpoints,2185
 mrc_l32,exceptions,15
-mrc_l32,hold_slack_ns,0.009521
-mrc_l32,logic_power_mw,13.0792
+mrc_l32,hold_slack_ns,0.009228
+mrc_l32,logic_power_mw,12.7799
 mrc_l32,max_delays_ns,1
 mrc_l32,period_ns,1
-mrc_l32,power_mw,64.7461
+mrc_l32,power_mw,64.3345
 mrc_l32,row_time_ratio,1
-mrc_l32,setup_slack_ns,0.063925
-mrc_l32,synth_cells,66914
-mrc_l32,timed_endpoints,75189
-mrc_l32,wire_length_um,638510
+mrc_l32,setup_slack_ns,0.083151
+mrc_l32,synth_cells,67039
+mrc_l32,timed_endpoints,75187
+mrc_l32,wire_length_um,635505
