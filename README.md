@@ -13,19 +13,19 @@ The sources build two parts, chosen by make's `LEVEL`:
 
 | Part | `LEVEL` | `LANES` | `core_clk` at SS | Row time | Outline (die) | Release |
 |---|---|---|---|---|---|---|
-| 1.2 GHz grade | `mrc_1200` | 16 | 833 ps | 128 cycles, 106.6 ns | 244.08 x 153.36 um, release 1.2's | 2.3 |
-| 32-lane part | `mrc_l32` | 32 | 1,000 ps | 64 cycles, 64.0 ns | 254.88 x 159.84 um, its own | 3.2 |
+| 1.2 GHz grade | `mrc_1200` | 16 | 833 ps | 128 cycles, 106.6 ns | 244.08 x 153.36 um, release 1.2's | 2.4 |
+| 32-lane part | `mrc_l32` | 32 | 1,000 ps | 64 cycles, 64.0 ns | 254.88 x 159.84 um, its own | 3.3 |
 
 ![Routed 32-lane part](doc/layout_picture_l32.png)
 
-The picture shows the routed 32-lane part of release 3.2 (run
-`power-record`, signal wires on M2 to M7): the three direction islands of
+The picture shows the routed 32-lane part of release 3.3 (run
+`l33-record`, signal wires on M2 to M7): the three direction islands of
 run-state macros along the north edge with each direction's lanes in the
 channel at their west pin edge, the front-end macros in the west column, the
 stream pins on the south edge and the AHB-Lite, clock, reset and scan pins
 on the west edge. `make layout-picture LEVEL=mrc_l32` draws it from the
 final DEF, and `doc/layout_picture.png` shows the 16-lane grade's layout of
-release 2.3 (run `grade23-record`). `doc/congestion_map_l32.png` is the congestion map
+release 2.4 (run `grade24-record`). `doc/congestion_map_l32.png` is the congestion map
 of release 3.0's 32-lane placement (`make congestion-map LEVEL=mrc_l32`, run
 `l32-place-1`), whose demand stands at the islands' pin edges.
 
@@ -140,56 +140,61 @@ others).
 
 ### Targets against results
 
-| Target | Required | 2.3 (16 lanes, `grade23-record`) | 3.2 (32 lanes, `power-record`) |
+| Target | Required | 2.4 (16 lanes, `grade24-record`) | 3.3 (32 lanes, `l33-record`) |
 |---|---|---|---|
 | Row time | 2,048/`LANES` cycles | 128 cycles, 106.6 ns | 64 cycles, 64.0 ns |
 | Pixel word to first record | at most 11 cycles | 4 cycles in every run | 4 cycles in every run |
-| Logic power at TT on `workload` | at most 14.8 mW (3.2) | 9.59 mW (no bound) | 13.08 mW |
-| Setup at SS, 5 % OCV | met at 833 ps (2.3), 1,000 ps (3.2) | +43.4 ps, TNS 0, both modes | +63.9 ps, TNS 0, both modes |
-| Hold at SS and FF | at least +5 ps, both modes | +24.0 ps at SS, +9.1 ps at FF | +22.6 ps at SS, +9.5 ps at FF |
-| Stream port budgets | 400 ps in, 450 ps out | figure inputs +89.2 ps, `vio_ready` +76.2 ps, outputs +100.9 ps | figure inputs +93.2 ps, `vio_ready` +140.6 ps, outputs +195.9 ps |
-| AHB-Lite port budgets | 2.0 ns in and out | +1,055.9 ps | +1,113.7 ps |
-| Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.20 %, 1.609:1 on release 1.2's outline | 52.61 %, 1.611:1 on its own outline |
-| Die area (goals) | 37,300 to 37,500 um2 (2.3), 40,600 to 40,900 um2 (3.2) | 37,432 um2, release 1.2's outline | 40,740.0 um2, release 3.0's outline |
-| SLVT share | at most 25 % | 4.19 % of instances | 0.50 % of instances |
-| Core skew | within 80 ps | 57.7 ps (setup pairs) and 52.6 ps (hold pairs) between related sinks, 67.2 ps spread | 59.5 ps and 55.2 ps between related sinks, 67.6 ps spread |
-| Static IR drop (estimate) | 3 % a rail | 1.90 % VDD, 1.88 % VSS | 1.59 % VDD, 1.58 % VSS |
-| Clock trunk on M6/M7, padding, reserved tracks | all held | 99.43 % of trunk wire on M6/M7, the rest pin access; no padding or reserved-track violation | 99.41 %, the rest pin access; no padding or reserved-track violation |
+| Logic power at TT on `workload` | at most 14.8 mW (3.3) | 9.48 mW (no bound) | 12.78 mW |
+| Setup at SS, 5 % OCV | met at 833 ps (2.4), 1,000 ps (3.3) | +38.5 ps, TNS 0, both modes | +83.2 ps, TNS 0, both modes |
+| Hold at SS and FF | at least +5 ps, both modes | +20.5 ps at SS, +8.8 ps at FF | +26.8 ps at SS, +9.2 ps at FF |
+| Stream port budgets | 400 ps in, 450 ps out | figure inputs +42.6 ps, `vio_ready` +35.7 ps, outputs +90.5 ps | figure inputs +155.6 ps, `vio_ready` +151.0 ps, outputs +162.4 ps |
+| AHB-Lite port budgets | 2.0 ns in and out | +1,038.3 ps | +1,074.8 ps |
+| Starting utilization, aspect | 52 %, 1.6:1, long edge south | 52.53 %, 1.609:1 on release 1.2's outline | 52.62 %, 1.611:1 on its own outline |
+| Die area (goals) | 37,300 to 37,500 um2 (2.4), 40,600 to 40,900 um2 (3.3) | 37,432 um2, release 1.2's outline | 40,740.0 um2, release 3.0's outline |
+| SLVT share | at most 25 % | 1.50 % of instances | 1.21 % of instances |
+| Core skew | within 80 ps | 60.9 ps (setup pairs) and 56.9 ps (hold pairs) between related sinks, 68.3 ps spread | 62.0 ps and 50.9 ps between related sinks, 71.1 ps spread |
+| Static IR drop (estimate) | 3 % a rail | 1.90 % VDD, 1.87 % VSS | 1.59 % VDD, 1.58 % VSS |
+| `core_clk` trunk on M6/M7 | all trunk wire but pin access | 99.39 % of trunk wire on M6/M7, the rest pin access | 99.39 %, the rest pin access |
+| `ahb_hclk` trunk on M6/M7 | all trunk wire but pin access | 99.37 %, the rest pin access | 99.46 %, the rest pin access |
+| Padding, reserved tracks | all held | no padding or reserved-track violation | no padding or reserved-track violation |
 | Scan | 16 chains, shift through each | 15 core chains of 947 or 948 flops and one AHB chain of 668, all 16 shift with every flop in chain file order | 15 core chains of 1,143 or 1,144 and one of 668, all 16 shift in order |
-| Spare cells | every design cell within 25 um of a complete group | 116 groups, worst 20.44 um, 2.35 % of the standard cells | 131 groups, worst 19.44 um, 2.07 % |
-| Synthesized cells (sign-off's count) | planned 100,000 (2.3), 90,000 (3.2) | 52,395 | 66,914 |
+| Spare cells | every design cell within 25 um of a complete group | 118 groups, worst 19.53 um, 2.36 % of the standard cells | 130 groups, worst 20.15 um, 2.08 % |
+| Synthesized cells (sign-off's count) | planned 100,000 (2.4), 90,000 (3.3) | 53,760 | 67,039 |
 
 The port slacks come from the timing report by path class (`make
 timing-report`) on each recorded layout, and the skew, SLVT, utilization,
 routed-report, scan and spare figures from the project's own checks on the
-same layouts.
+same layouts. Rebuilt at a58526d, the layouts of 2.3 and 3.2 had 94.79 %
+and 95.75 % of the `ahb_hclk` trunk on M6/M7, with three pieces of 15.0 and
+12.0 um on M3 to M5 beside its pin (run `trunk-before`).
 
-### Releases 2.2 and 3.1 against 2.3 and 3.2
+### Releases 2.3 and 3.2 against 2.4 and 3.3
 
-| Figure | 2.2 (`grade22-record`) | 2.3 (`grade23-record`) | 3.1 (`l31-record`) | 3.2 (`power-record`) |
+| Figure | 2.3 (`grade23-record`) | 2.4 (`grade24-record`) | 3.2 (`power-record`) | 3.3 (`l33-record`) |
 |---|---|---|---|---|
-| WNS, TNS at SS (sign-off) | +47.0 ps, 0 | +43.4 ps, 0 | +86.0 ps, 0 | +63.9 ps, 0 |
-| Worst hold at SS, FF (both modes) | +21.4 ps, +8.7 ps | +24.0 ps, +9.1 ps | +24.1 ps, +8.5 ps | +22.6 ps, +9.5 ps |
-| Worst setup by port interface at SS: figure inputs, `vio_ready`, stream outputs, AHB-Lite | +52.2, +89.6, +105.8, +1,144.7 ps | +89.2, +76.2, +100.9, +1,055.9 ps | +114.2, +181.6, +160.1, +1,151.6 ps | +93.2, +140.6, +195.9, +1,113.7 ps |
-| Worst class at SS in the timing report | insertion loop, +41.3 ps | insertion loop, +38.0 ps | insertion loop, +72.3 ps | clock-gate enables, +48.5 ps |
-| Clock insertion at the flops, SS (earliest, mean, latest) | 245.9, 280.4, 316.1 ps | 247.6, 286.4, 325.8 ps | 236.4, 270.0, 309.5 ps | 255.9, 292.3, 330.3 ps |
-| Core skew: setup pairs, hold pairs, spread | 59.0, 57.2, 68.4 ps | 57.7, 52.6, 67.2 ps | 67.0, 65.6, 71.4 ps | 59.5, 55.2, 67.6 ps |
-| SLVT share | 3.97 % | 4.19 % | 0.71 % | 0.50 % |
-| Synthesized cells (sign-off's count) | 52,593 | 52,395 | 64,943 | 66,914 |
-| Standard-cell area (sign-off's count) | 10,114.2 um2 | 10,096.6 um2 | 12,175.6 um2 | 12,325.8 um2 |
-| Wire length | 536,935 um | 546,979 um | 630,526 um | 638,510 um |
-| IR drop on VDD, VSS (estimate) | 1.91 %, 1.89 % | 1.90 %, 1.88 % | 1.59 %, 1.58 % | 1.59 %, 1.58 % |
-| Power at TT on `workload` (estimate) | 73.2 mW | 70.9 mW | 68.0 mW | 64.7 mW |
-| Logic power at TT on `workload` | 11.86 mW | 9.59 mW | 16.48 mW | 13.08 mW |
-| Spare groups, reach | 115, 20.13 um | 116, 20.44 um | 134, 19.80 um | 131, 19.44 um |
-| DRC | clean (47,800 stock-rule markers, 80 windows) | clean (47,032, 80 windows) | clean (52,492, 84 windows) | clean (52,163, 84 windows) |
-| Mutants of the default draw (all, control) | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| WNS, TNS at SS (sign-off) | +43.4 ps, 0 | +38.5 ps, 0 | +63.9 ps, 0 | +83.2 ps, 0 |
+| Worst hold at SS, FF (both modes) | +24.0 ps, +9.1 ps | +20.5 ps, +8.8 ps | +22.6 ps, +9.5 ps | +26.8 ps, +9.2 ps |
+| Worst setup by port interface at SS: figure inputs, `vio_ready`, stream outputs, AHB-Lite | +89.2, +76.2, +100.9, +1,055.9 ps | +42.6, +35.7, +90.5, +1,038.3 ps | +93.2, +140.6, +195.9, +1,113.7 ps | +155.6, +151.0, +162.4, +1,074.8 ps |
+| Worst class at SS in the timing report | insertion loop, +38.0 ps | clock-gate enables, +32.8 ps | clock-gate enables, +48.5 ps | insertion loop, +66.1 ps |
+| Clock insertion at the flops, SS (earliest, mean, latest) | 247.6, 286.4, 325.8 ps | 240.5, 273.6, 307.8 ps | 255.9, 292.3, 330.3 ps | 257.9, 292.4, 331.7 ps |
+| Core skew: setup pairs, hold pairs, spread | 57.7, 52.6, 67.2 ps | 60.9, 56.9, 68.3 ps | 59.5, 55.2, 67.6 ps | 62.0, 50.9, 71.1 ps |
+| SLVT share | 4.19 % | 1.50 % | 0.50 % | 1.21 % |
+| Synthesized cells (sign-off's count) | 52,395 | 53,760 | 66,914 | 67,039 |
+| Standard-cell area (sign-off's count) | 10,096.6 um2 | 10,197.4 um2 | 12,325.8 um2 | 12,286.3 um2 |
+| Wire length | 546,979 um | 518,019 um | 638,510 um | 635,505 um |
+| IR drop on VDD, VSS (estimate) | 1.90 %, 1.88 % | 1.90 %, 1.87 % | 1.59 %, 1.58 % | 1.59 %, 1.58 % |
+| Power at TT on `workload` (estimate) | 70.86 mW | 70.54 mW | 64.75 mW | 64.33 mW |
+| Logic power at TT on `workload` | 9.59 mW | 9.48 mW | 13.08 mW | 12.78 mW |
+| Spare groups, reach | 116, 20.44 um | 118, 19.53 um | 131, 19.44 um | 130, 20.15 um |
+| DRC | clean (47,032 stock-rule markers, 80 windows) | clean (46,731, 80 windows) | clean (52,163, 84 windows) | clean (51,869, 84 windows) |
+| Mutants of the default draw (all, control) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
-The worst setup class of 3.2 moves to the clock-gate enables (the run-length
-groups' gates, whose enables take the flags' OR over eight lanes), at
-+48.5 ps against the core's +50.4 ps. The 2.2 and 3.1 power figures here are
-those of the clean rebuilds above (73.21 and 68.05 mW), which the recording
-runs gave as 73.2 and 68.0 mW.
+The stream outputs' worst path in both new layouts starts at the reset
+synchronizer's second flop, which now gates `vio_valid` as well as
+`fig_ready`. The 16-lane part's input margins fell by about 45 ps at the
+figure slice's ready flop and the reporter queue's read index, and its
+netlist holds 1,365 cells more than 2.3's. Neither was traced, and both
+parts keep their budgets.
 
 ## Hand-off views
 
@@ -226,7 +231,7 @@ shows failing again on every whole run (`runs/35_releases_2_2_and_3_1.rst`):
 | Transfer sizes 3 to 7 never run | the same sweep at every `ahb_hsize` from 0 to 7 | `size_word_low_bits`: a write of size 6 acts as a word write |
 | No ready held low by another slave | a second slave on the bus holding `ahb_hready` low 1 to 6 cycles, fabric resets in a held address phase and in an ERROR | `ready_own`: the slave decodes with its own `ahb_hreadyout` |
 | Survivors of the focused draws and of `--seed 3` | `STATUS` and `CONTROL` read in every cycle of an apply and a snapshot with clear, short-run frames in every lane, a frame's last row sent while a configuration waits | the survivors themselves, by hand in copies of the RTL |
-| Equivalent survivors settled by assertions | proofs by k-induction (`formal/run_proofs.sh`): the reporter's busy term, the expander's row-number reset and the merge's `take_lower` select are equivalent, and so are five of the six survivors that the new draws leave (below) | none needed |
+| Equivalent survivors settled by assertions | proofs by k-induction (`formal/run_proofs.sh`): the reporter's busy term, the expander's row-number reset and the merge's `take_lower` select are equivalent, and so are four of the survivors that the later draws leave (below) | none needed |
 | Scan shift did not check chain order | every flop read by name against the hand-off chain file (`make scan-order-selftest`) | `swapped_scan_flops`: two flops of chain 6 swapped in the chain file |
 | Frame-rate bench at 32 lanes alone | the bench at each level's lane count in CI, 128 cycles a row at 16 lanes | `frame_gap_16`: two extra cycles at every frame boundary at 16 lanes |
 
@@ -240,14 +245,17 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   unit's port, which nothing downstream reads. The edge table's idle
   survivor of release 1.1 is not equivalent (a trace at cycle 4); today's
   draws do not draw it.
-* Of the six survivors that the `--seed 3` and register-file draws leave,
-  five are proved equivalent by the same method: the merge's
-  `take_upper_two` term outside the retire phase and its idle with a drop
-  pending, the run list's write enable without its reset, the reset
-  synchronizer's scan-mode inverter and the top level's `cfg_valid` stuck
-  at 1. The merge's idle proof assumes that the table head hands out a
+* Of the survivors that the `--seed 3` and register-file draws leave, four
+  are proved equivalent by the same method: the merge's `take_upper_two`
+  term outside the retire phase and its idle with a drop pending, the run
+  list's write enable without its reset, and the top level's `cfg_valid`
+  stuck at 1. The merge's idle proof assumes that the table head hands out a
   figure's right edge straight after its left edge, which the figure input
-  and the table do by reading but no proof shows. The sixth, the
+  and the table do by reading but no proof shows. The reset synchronizer's
+  scan-mode inverter is no longer equivalent since the core reset asserts
+  through the synchronizer's flops, and the `resets` run kills it (32 lanes,
+  `--seed 3`: 29 of 30 and 16 of 20, where 3.2 gave 28 of 30 and 16 of 20).
+  The last, the
   active-configuration clock gate without its reset, is not equivalent at
   the core control's outputs: in the cycle after a reset the frame rows,
   enable and thresholds keep their old values. The proof shows that they
@@ -265,12 +273,18 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
 * The scan shift simulation checks chain order, continuity and inversion,
   not capture.
 * Not asked in these releases and left open: the 16-lane part's setup
-  margin (+43.4 ps at sign-off in 2.3 and +47.0 ps in 2.2, against
-  +16.5 ps in 2.1; the change was not traced), the 2,475 cells of the
-  marker queue at 16 lanes, and the edge merge's `high_sum` proof.
-* Hold at FF keeps 9.1 ps (2.3) and 9.5 ps (3.2) at sign-off, 3 to
+  margin (+38.5 ps at sign-off in 2.4, +43.4 ps in 2.3 and +47.0 ps in
+  2.2, against +16.5 ps in 2.1; the change was not traced), its input
+  margins (+42.6 and +35.7 ps in 2.4 against +89.2 and +76.2 ps in 2.3,
+  not traced), the 2,475 cells of the marker queue at 16 lanes, and the
+  edge merge's `high_sum` proof.
+* Hold at FF keeps 8.8 ps (2.4) and 9.2 ps (3.3) at sign-off, 3 to
   4 ps after the 4 to 6 ps that flat timing of a processor has cost other
   ASAP7 blocks. The processor's own flat timing has not been run.
+* For releases 2.4 and 3.3, only the formal proofs on the units that the
+  reset change touches ran again (14 proofs and bad inputs), and only the
+  default mutant draw at both levels and `--seed 3` at 32 lanes. The
+  16-lane netlist holds 1,365 cells more than 2.3's, which was not traced.
 * The power recovery's gains by fix are measured apart at 32 lanes alone, on quick
   layouts that keep a sixth of M3 because two of them overflowed with the
   flow's fifth. The layout without the edge table's gates stopped in the
@@ -278,8 +292,8 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   the release layout.
 * The 3.2 netlist holds 1,971 cells (132.9 um2) more than 3.1's, while the
   three fixes add 16.2 um2 when each is taken back alone. The rest is
-  synthesis moving with the changed netlist and was not traced. It keeps
-  starting utilization at 52.61 %, in the floorplan window.
+  synthesis moving with the changed netlist and was not traced. Release
+  3.3 keeps starting utilization at 52.62 %, in the floorplan window.
 * The 16-lane part keeps a sixth of M2 for the detailed router, where the
   32-lane part keeps a fifth. The cause, about 230 nets across the west
   island's north state macro where 2.2 had 145, was read from the placement
@@ -319,10 +333,9 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   covers and does not subtract the macros' obstructions or the supply
   straps, so it overstates M2 and M3 and shows where demand sits, not how
   much the router sees.
-* The CI rehearsal at a58526d took 22 minutes 55 seconds, over the
-  20-minute aim, on a machine slower than the continuous integration's own
-  (12 minutes 7 seconds there for the same steps at b662dff). The steps
-  were not cut down.
+* The continuous integration took 26 minutes 15 seconds at a2001c8 and
+  its rehearsal 22 minutes 55 seconds at a58526d, over the 20-minute aim
+  (12 minutes 7 seconds at b662dff). The steps were not cut down.
 * The frame-rate bench repeats the AHB-Lite driver of the top testbench,
   and the congestion map reads LEF and DEF with its own code, as the other
   checks do.
@@ -387,9 +400,8 @@ release commit a58526d, in a clean clone with an empty `HOME` and no other
 run on the machine, it ran 26 steps, all passing, in 22 minutes 55 seconds,
 over its 20-minute aim. The same steps took 12 minutes 7 seconds in the
 continuous integration's own run at b662dff and 12 minutes 52 seconds at
-974519a, so the machine of this rehearsal is the slower one; the time of
-the continuous integration's own run at a58526d or later is not recorded
-here.
+974519a. Its run at a2001c8, whose steps are those of a58526d, took
+26 minutes 15 seconds (1,575 s), also over the aim.
 
 ### What the testbench runs
 
@@ -405,7 +417,11 @@ The `resets` run ends with the AHB-Lite sweep (every word offset at every
 `ahb_hsize`, a second slave holding `ahb_hready` low, fabric resets in a held
 address phase and in an ERROR), the traces of `STATUS` and `CONTROL` through
 an apply and a snapshot, short-run frames in every lane and a frame's last
-row sent while a configuration waits. The section Scan and test of the
+row sent while a configuration waits, and last with `core_rst_n` asserted
+between clock edges at ten points of the cycle in four port states and once
+in scan mode. In every run a monitor flags a change of `fig_ready` or
+`vio_valid` between rising edges of `core_clk`, and the ports must be low at
+every edge at which the core is in reset. The section Scan and test of the
 specification lists what each run checks. Sign-off's `faults` check plants
 the four patches of `tests/faults/` and a chain file with two flops swapped,
 and needs the testbench, the frame-rate bench or the scan shift to fail on
