@@ -31,8 +31,8 @@ current sources and is kept here as history (see `The 1.0 GHz grade`_).
      - ``make LEVEL=mrc_l32``
      - Commit 205896d (``v1.2``)
    * - Releases
-     - 2.0 to 2.3
-     - 3.0 to 3.2
+     - 2.0 to 2.4
+     - 3.0 to 3.3
      - 1.0 to 1.2
    * - ``LANES``
      - 16
@@ -82,18 +82,28 @@ their LEF abstracts are byte for byte those of 2.2 and 3.1. Their timing
 models, netlists, parasitics, scan order and spare maps are new, and ``ID``
 reads as before.
 
+Releases 2.4 and 3.3 mend two faults. The core reset now takes effect at a
+clock edge (see the Interface document, section Resets), and the trunk of
+the fabric clock now routes on M6 and M7, as that of the core clock did
+before. Both parts were built again from new base layers on the same outlines,
+pins and pin order, and their LEF abstracts are byte for byte those of 2.3
+and 3.2. Their timing models, netlists, parasitics, scan order and spare
+maps are new, and ``ID`` reads as before.
+
 Software tells the parts apart by ``ID[7:0]`` (``LANES``), which reads 0x10
 or 0x20. Release 1.2 and the 1.2 GHz grade read the same ``ID``, so the
 grade is given by the part's marking.
 
 The layout figures of each part come from the sign-off of its current
 layout and from the project checks and the timing report by path class on
-the same layout. Run ``grade23-record`` was ``make signoff`` of the 16-lane
-layout of release 2.3, which passed every check, and run ``power-record``
-that of the 32-lane layout of release 3.2, which failed only the comparison
-with the committed views, then still those of release 3.1, and one crossing
-that the configuration listed after it. The release runs built both layouts
-again byte for byte (see the README).
+the same layout. Run ``grade24-record`` was ``make signoff`` of the 16-lane
+layout of release 2.4, which passed every sign-off check and every project
+step. Run ``l33-record`` was that of the 32-lane layout of release 3.3,
+which failed only sign-off's ``gatesim`` check and the register file's unit
+bench. In ``gatesim`` the testbench's model of the reset synchronizer
+started unknown. Once that was mended, run ``l33-gatesim`` passed
+``gatesim`` 24 of 24, and the unit bench has been mended as well. The
+release runs built both layouts again byte for byte (see the README).
 
 Changing between the parts
 --------------------------
@@ -378,16 +388,16 @@ power figure is an estimate.
    :widths: 30 35 35
 
    * - Figure (estimate)
-     - 16-lane part, run ``grade23-record``
-     - 32-lane part, run ``power-record``
+     - 16-lane part, run ``grade24-record``
+     - 32-lane part, run ``l33-record``
    * - Worst static drop
      - 1.90 % on VDD at a scan-array macro in the north-east corner, and
-       1.88 % on VSS at the run-list macro in the west column
+       1.87 % on VSS at the run-list macro in the west column
      - 1.59 % on VDD and 1.58 % on VSS, both at the run-list macro in the
        west column
    * - Power at TT on the testbench's ``workload`` run
-     - 70.9 mW, 61.3 mW of it in the SRAM macros
-     - 64.7 mW, 51.7 mW of it in the SRAM macros
+     - 70.5 mW, 61.1 mW of it in the SRAM macros
+     - 64.3 mW, 51.6 mW of it in the SRAM macros
 
 A bump map that is sparser than the assumption reads higher, and one that is
 offset from it moves the worst place. The run records Static IR drop at the
@@ -399,8 +409,8 @@ Decoupling fill
 
 The rows hold the kit's DECAP cells in every gap of four sites or more, in
 LVT and SLVT, and plain fillers only in the rest. The 16-lane part holds
-56,275 of them (12,212.9 um2, run ``grade23-record``) and the 32-lane part
-62,601 (12,928.7 um2, run ``power-record``), as the finishing stage counted
+55,827 of them (12,118.3 um2, run ``grade24-record``) and the 32-lane part
+62,827 (12,981.9 um2, run ``l33-record``), as the finishing stage counted
 them on the layouts of these runs. The kit's views give no capacitance for
 them. For the 56,523 cells of the release 1.1 layout, an
 estimate from the kit's transistor models at TT gave about 146.5 pF between
@@ -442,7 +452,7 @@ Both clocks enter at their own ports, and the block has no divided or
 generated clock. The block's own tree is built to keep the ``core_clk``
 sinks (every flop and SRAM clock pin) within 80 ps of each other at SS, which
 the project's skew check measures. Balance the chip's tree to the latency of
-the part's timing models (runs ``grade23-record`` and ``power-record``), which
+the part's timing models (runs ``grade24-record`` and ``l33-record``), which
 is measured from the clock port with no driver on it, at a clock transition
 of 0 ps and a rising edge:
 
@@ -456,15 +466,15 @@ of 0 ps and a rising edge:
      - 32 lanes, SS
      - 32 lanes, FF
    * - ``core_clk``
-     - 234.2 to 300.0 ps
-     - 142.6 to 184.8 ps
-     - 223.6 to 290.4 ps
-     - 140.9 to 182.2 ps
+     - 215.0 to 281.8 ps
+     - 129.3 to 173.8 ps
+     - 236.7 to 306.3 ps
+     - 149.2 to 189.5 ps
    * - ``ahb_hclk``
-     - 140.3 to 157.1 ps
-     - 86.7 to 96.0 ps
-     - 134.3 to 152.9 ps
-     - 81.7 to 94.2 ps
+     - 138.8 to 157.3 ps
+     - 84.2 to 95.9 ps
+     - 135.0 to 153.0 ps
+     - 81.6 to 92.2 ps
 
 The timing report by path class gives the ``core_clk`` insertion delay on
 the routed and extracted layout, from the clock port to the flops and to the
@@ -476,28 +486,28 @@ so the shortest paths reach SRAM clock pins.
    :widths: 30 35 35
 
    * - ``core_clk`` insertion delay
-     - 16 lanes (``grade23-record``)
-     - 32 lanes (``power-record``)
+     - 16 lanes (``grade24-record``)
+     - 32 lanes (``l33-record``)
    * - Flops at SS, earliest, mean, latest
-     - 247.6, 286.4, 325.8 ps
-     - 255.9, 292.3, 330.3 ps
+     - 240.5, 273.6, 307.8 ps
+     - 257.9, 292.4, 331.7 ps
    * - Flops at FF, earliest, mean, latest
-     - 154.6, 175.7, 199.3 ps
-     - 151.1, 176.8, 201.2 ps
+     - 145.1, 165.9, 188.2 ps
+     - 156.0, 179.1, 203.9 ps
    * - SRAM clock pins at SS
-     - 230.9 to 268.8 ps
-     - 234.7 to 274.0 ps
+     - 213.6 to 253.3 ps
+     - 232.6 to 275.1 ps
    * - SRAM clock pins at FF
-     - 139.7 to 167.4 ps
-     - 142.6 to 168.3 ps
+     - 127.5 to 158.7 ps
+     - 145.6 to 174.5 ps
 
-The project's skew check measured 57.7 ps between related sinks and 67.2 ps
-of spread over the 14,325 flops and 8 SRAMs of the 16-lane part at SS (run
-``grade23-record``), and 59.5 ps and 67.6 ps over the 17,286 flops and
-8 SRAMs of the 32-lane part (run ``power-record``). The clock latency of
-release 2.3's timing models is about 22 ps longer at SS than release 2.2's,
-and that of release 3.2 about 6 ps longer than 3.1's, so a chip tree
-balanced to the earlier models must be balanced again.
+The project's skew check measured 60.9 ps between related sinks and 68.3 ps
+of spread over the 14,328 flops and 8 SRAMs of the 16-lane part at SS (run
+``grade24-record``), and 62.0 ps and 71.1 ps over the 17,283 flops and
+8 SRAMs of the 32-lane part (run ``l33-record``). The clock latency of
+release 2.4's timing models is 18 to 19 ps shorter at SS than release
+2.3's, and that of release 3.3 is 13 to 16 ps longer than 3.2's, so a chip
+tree balanced to the earlier models must be balanced again.
 
 Each reset acts on its own domain only, and either can be pulsed alone while
 the other domain runs. A core reset alone clears the core pipeline, its
@@ -557,45 +567,47 @@ FF, functional mode):
      - 32 lanes, setup
      - 32 lanes, hold
    * - Figure inputs
-     - +89.2 ps (``fig_data[124]``)
-     - +11.7 ps
-     - +93.2 ps (``fig_data[127]``)
-     - +11.6 ps
+     - +42.6 ps (``fig_data[126]``)
+     - +11.0 ps
+     - +155.6 ps (``fig_valid``)
+     - +13.7 ps
    * - ``vio_ready``
-     - +76.2 ps
-     - +15.4 ps
-     - +140.6 ps
-     - +16.6 ps
+     - +35.7 ps
+     - +14.9 ps
+     - +151.0 ps
+     - +24.5 ps
    * - Stream outputs
-     - +100.9 ps (``fig_ready``)
-     - +27.8 ps
-     - +195.9 ps (``vio_valid``)
-     - +23.5 ps
+     - +90.5 ps (``vio_valid``)
+     - +30.1 ps
+     - +162.4 ps (``fig_ready``)
+     - +23.7 ps
    * - AHB-Lite ports
-     - +1,055.9 ps
-     - +12.9 ps
-     - +1,113.7 ps
-     - +21.7 ps
+     - +1,038.3 ps
+     - +11.5 ps
+     - +1,074.8 ps
+     - +16.8 ps
 
-The 16-lane figures are run ``grade23-record``'s and the 32-lane figures run
-``power-record``'s, from the timing report by path class, with hold at FF.
-The stream output registers are clocked within 5.0 ps (16 lanes) and 9.7 ps
-(32 lanes) of the mean arrival. At 16 lanes the worst setup end of
-``vio_ready`` is the enable of the reporter's output clock gate, whose clock
-arrives 85.2 ps ahead of the mean. The longest clock-to-pin delay of a
-stream output is 211.3 ps and 287.3 ps, both on ``fig_ready``, which leaves
-the second flop of the core's reset synchronizer. Sign-off's own measure of
-the port registers in the functional mode is 11.0 ps against a bar of
-41.65 ps (16 lanes, run ``grade23-record``) and 15.9 ps against 50 ps
-(32 lanes), 5 % of the core period.
+The 16-lane figures are run ``grade24-record``'s and the 32-lane figures run
+``l33-record``'s, from the timing report by path class, with hold at FF.
+The stream output registers are clocked within 3.9 ps (16 lanes) and 9.2 ps
+(32 lanes) of the mean arrival. In both parts the worst setup end of
+``vio_ready`` is a read index of the reporter queue, 295.5 ps (16 lanes)
+and 345.1 ps (32 lanes) from the pin. The longest clock-to-pin delay of a
+stream output is 235.2 ps on ``vio_valid`` (16 lanes) and 330.6 ps on
+``fig_ready`` (32 lanes), both from the second flop of the core's reset
+synchronizer. Sign-off's own measure of the port registers in the
+functional mode is 10.8 ps against a bar of 41.65 ps (16 lanes, run
+``grade24-record``) and 11.8 ps against 50 ps (32 lanes), 5 % of the core
+period.
 
 On release 2.1's layout the worst setup path of the whole block started at
 ``fig_data[127]``, the top bit of the opcode, and took 323.5 ps from the
 pin to the figure slice's ready flop at SS (run ``grade21-record``). An
 external delay of more than about 415 ps on this bit failed setup there.
-On release 2.3's layout the figure inputs keep +89.2 ps, at
-``fig_data[124]``, and sign-off finds the worst setup path of the block in
-the edge merge, at +43.4 ps (run ``grade23-record``).
+On release 2.4's layout the figure inputs keep +42.6 ps, at
+``fig_data[126]``, and sign-off finds the worst setup path of the block from
+``vio_ready`` to a read index of the reporter queue, at +38.5 ps (run
+``grade24-record``).
 
 Every port is registered in the block, except ``vio_ready``. It drives the
 output register's load and the read pointers of the record queues directly,
@@ -623,9 +635,9 @@ their flops, because sign-off's timer reads the delay cells on the figure
 inputs up to 5 ps faster and the SRAM inputs about 4 ps shorter than the
 flow (see the run record Hold margin for the processor's flat timing).
 
-Sign-off gives the 16-lane part +9.1 ps at FF and +24.0 ps at SS in both
-modes (run ``grade23-record``), and the 32-lane part +9.5 ps and +22.6 ps
-(run ``power-record``). About 2.5 to 4.7 ps then remain at FF in a flat
+Sign-off gives the 16-lane part +8.8 ps at FF and +20.5 ps at SS in both
+modes (run ``grade24-record``), and the 32-lane part +9.2 ps and +26.8 ps
+(run ``l33-record``). About 2.8 to 5.2 ps then remain at FF in a flat
 timing of either part. Time the processor flat, with each copy's netlist and
 parasitics, before you rely on the timing models for hold.
 
@@ -658,7 +670,7 @@ same format for both parts.
      - 17,825
 
 The lengths come from the chain files of these layouts, and runs
-``grade23-record`` and ``power-record`` shifted a pattern through all 16
+``grade24-record`` and ``l33-record`` shifted a pattern through all 16
 chains of each part. The chains are stitched by placement, so the order is
 the part's and the release's own, and test patterns of one part or release
 do not fit another.
@@ -725,7 +737,7 @@ Streams
 The block takes one row of 2,048 pixels every 2,048/``LANES`` cycles while
 records stay within the record-rate condition of the Interface document.
 That is 128 cycles (106.6 ns) in the 16-lane part and 64 cycles (64.0 ns)
-in the 32-lane part. Runs ``grade23-record`` and ``power-record`` measured
+in the 32-lane part. Runs ``grade24-record`` and ``l33-record`` measured
 128 and 64 cycles a row on the testbench's ``workload`` run.
 
 The downstream defect merger aligns flags with the die-to-database image at a
@@ -766,23 +778,23 @@ flop's clock, and every spare output is open.
    :widths: 40 30 30
 
    * - Spares
-     - 16 lanes (``grade23-record``)
-     - 32 lanes (``power-record``)
+     - 16 lanes (``grade24-record``)
+     - 32 lanes (``l33-record``)
    * - Groups
-     - 116
-     - 131
+     - 118
+     - 130
    * - Spare cells
-     - 1,392
-     - 1,572
+     - 1,416
+     - 1,560
    * - Used
      - none
      - none
    * - Farthest design cell from a complete group
-     - 20.44 um
-     - 19.44 um
+     - 19.53 um
+     - 20.15 um
    * - Share of the standard cells
-     - 2.35 %
-     - 2.07 %
+     - 2.36 %
+     - 2.08 %
 
 Each part and release carries its own spares on its own layout, so take the
 map of the layout that you change.
@@ -821,13 +833,12 @@ them +15.4 ps on the figure inputs, +33.1 ps in the rest of the core and
 +60.6 ps on the insertion loop (run ``grade21-record``). Release 2.2 keeps
 less in seven, among them +41.3 ps on the insertion loop, +52.2 ps on the
 figure inputs and +58.2 ps in the rest of the core, and sign-off gives it
-+47.0 ps (run ``grade22-record``). Release 2.3 keeps less in eight, among
-them +38.0 ps on the insertion loop, +43.5 ps on the clock-gate enables and
-+50.8 ps in the rest of the core, and sign-off gives it +43.4 ps (run
-``grade23-record``). Release 3.2 keeps less in five: +48.5 ps on the
-clock-gate enables, +50.4 ps in the rest of the core, +80.3 ps on the
-insertion loop, +87.6 ps in the reporter queue and +93.2 ps on the figure
-inputs, and sign-off gives it +63.9 ps (run ``power-record``).
++47.0 ps (run ``grade22-record``). Release 2.4 keeps less in eight, among
+them +32.8 ps on the clock-gate enables, +35.7 ps from ``vio_ready`` and
++39.4 ps in the rest of the core, and sign-off gives it +38.5 ps (run
+``grade24-record``). Release 3.3 keeps less in three: +66.1 ps on the
+insertion loop, +83.4 ps on the clock-gate enables and +90.2 ps in the rest
+of the core, and sign-off gives it +83.2 ps (run ``l33-record``).
 On those paths a change fits only with a spare nearer than the 25 um reach,
 which its own timing must show, or it needs new base layers.
 
@@ -907,9 +918,9 @@ ones in ``build/mrc_1200/views/`` and ``build/mrc_l32/views/``.
      - ``build/mrc_l32/views/mrc_func_ss.sdc`` and five more
      - Stand-alone constraints for each mode and corner
 
-The 16-lane LEF is the same file from release 1.0 to release 2.3, and the
-32-lane LEF is the same from release 3.0 to release 3.2. The 1.0 GHz grade's other
-views build from commit 205896d.
+The 16-lane LEF is the same file from release 1.0 to release 2.4, and the
+32-lane LEF is the same from release 3.0 to release 3.3. The 1.0 GHz grade's
+other views build from commit 205896d.
 
 The 1.0 GHz grade
 -----------------
