@@ -130,15 +130,62 @@ budgets, and sign-off's slack passes.
 Release runs
 ------------
 
-Run ``release-9`` cloned the release commit twice beside the lock, each with
-an empty ``build/``, and ran ``make signoff LEVEL=mrc_l32
-SIGNOFF_ARGS=--release`` and then ``make signoff LEVEL=mrc_1200
-SIGNOFF_ARGS=--release`` with ``THREADS=8``. Its lines are added below when
-it ends.
+Run ``grade24-record`` ran ``make signoff LEVEL=mrc_1200
+SIGNOFF_ARGS=--record THREADS=8`` on the 16-lane build at a86e61f, whose
+sources are those of the release commit but for documents and records.
+Sign-off passed every check and every project step passed. Run
+``l33-record`` did the same at 32 lanes at 41da1be and failed as described
+above, and run ``l33-gatesim`` (``--only gatesim``) passed after ada9d43.
+
+Run ``release-9`` cloned ff8a412 twice beside the lock, each with an empty
+``build/``, built both parts side by side with ``THREADS=8``, and ran
+``make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release`` and then ``make
+signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release``. Each build gave the layout
+of its recording run byte for byte::
+
+    LAYOUT   sign-off       build/mrc_l32/flow, def c5190a2c0133d9f1, v 26df18375d04f26b, odb d507dcc9c94948b5, gds without dates e0f850796736f761, content 99bb273c067bad6e
+    figures: ... synth_cells=67039 ... power_mw=64.334 period_ns=1 setup_slack_ns=0.083151 hold_slack_ns=0.009228 ... logic_power_mw=12.78
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 170 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mrc_l32: 31 passed; not applicable: frozen, antenna, levels
+
+    LAYOUT   sign-off       build/mrc_1200/flow, def 5b591ee6fd1a93ae, v 641fe3bfd5c47632, odb 771e7996605d3f02, gds without dates 980e94523cd53af7, content 17eb8955deacf024
+    figures: ... synth_cells=53760 ... power_mw=70.544 period_ns=0.833 setup_slack_ns=0.03851 hold_slack_ns=0.008846 ...
+    PASS  faults       5 of 5 items passed, 170 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mrc_1200: 31 passed; not applicable: frozen, antenna, levels
+
+Every project step passed at both levels after sign-off: checks,
+routed-check with both trunk checks, scan-shift, scan-order-selftest,
+spare-check, timing-report and its self-test, unit-bench and
+counter-bench-selftest, and the layout line. The 32-lane run took 40
+minutes from its empty ``build/``, and the 16-lane run 32 minutes after its
+build.
+
+Mutants
+-------
+
+The default draw of each whole run and ``signoff run signoff/mrc_l32.toml
+--only mutants --seed 3`` (run ``l33-seed3``) gave:
+
+============== ================== ================== ================== ==================
+Draw           16 lanes, 2.3      16 lanes, 2.4      32 lanes, 3.2      32 lanes, 3.3
+============== ================== ================== ================== ==================
+default        29 of 30, 20 of 20 29 of 30, 20 of 20 28 of 30, 20 of 20 28 of 30, 20 of 20
+``--seed 3``   28 of 30, 16 of 20 not run            28 of 30, 16 of 20 29 of 30, 16 of 20
+============== ================== ================== ================== ==================
+
+The reset synchronizer's scan-mode inverter held at 0 is now caught by the
+``resets`` run. The other survivors are those of 3.2, which the README
+lists with how each is settled.
 
 Not done
 --------
 
 Only the default mutant draw ran at both levels, and ``--seed 3`` at 32
-lanes. Only the 14 formal proofs on the touched units ran, not the whole
-list. The flat timing of a processor with these parts was not run.
+lanes; ``--seed 2`` ran at neither. Only the 14 formal proofs on the touched
+units ran, not the whole list. A plain ``make signoff`` at 32 lanes was not
+run whole on the release commit. The 16-lane input margins and cell count
+above were not traced. The flat timing of a processor with these parts was
+not run.

@@ -91,3 +91,10 @@ leave-one-out,2026-12-22,32 lanes with one fix taken back (THREADS=4 and M3 keep
 release-8,2026-12-22,clean clone of a58526d at 32 lanes,signoff pass with --release,63.9,0.0,9.5,0,0 (84 of 416 windows),12325.8,52.61,,37_releases_2_3_and_3_2.rst
 release-8,2026-12-22,clean clone of a58526d at 16 lanes,signoff pass with --release,43.4,0.0,9.1,0,0 (80 of 400 windows),10096.6,52.20,,37_releases_2_3_and_3_2.rst
 plain-8,2026-12-22,clones of a58526d with the builds of release-8 at 32 and 16 lanes,signoff pass at both levels (make signoff without --release),63.9,0.0,9.5,0,0,,,,37_releases_2_3_and_3_2.rst
+trunk-before,2026-12-23,rebuilds of a58526d at 32 and 16 lanes (layouts of power-record and grade23-record),routed report walking both clocks: ahb_hclk trunk 95.75 % and 94.79 % on M6/M7 with 3 pieces off each,,,,,,,,,38_releases_2_4_and_3_3.rst
+l33-record,2026-12-23,RTL of 41da1be at 32 lanes,signoff fail on gatesim (bench model of the synchronizer) with --record; unit-bench failed,83.2,0.0,9.2,0,0 (84 of 416 windows),12286.3,52.62,75022,38_releases_2_4_and_3_3.rst
+l33-gatesim,2026-12-23,the l33-record layout with the bench of ada9d43,gatesim pass 24 of 24,,,,,,,,,38_releases_2_4_and_3_3.rst
+grade24-record,2026-12-23,RTL of a86e61f at 16 lanes,signoff pass with --record,38.5,0.0,8.8,0,0 (80 of 400 windows),10197.4,52.53,60071,38_releases_2_4_and_3_3.rst
+l33-seed3,2026-12-23,RTL of ada9d43 at 32 lanes,mutant draw --seed 3: 29 of 30 and 16 of 20,,,,,,,,,38_releases_2_4_and_3_3.rst
+release-9,2026-12-23,clean clone of ff8a412 at 32 lanes,signoff pass with --release,83.2,0.0,9.2,0,0 (84 of 416 windows),12286.3,52.62,75022,38_releases_2_4_and_3_3.rst
+release-9,2026-12-23,clean clone of ff8a412 at 16 lanes,signoff pass with --release,38.5,0.0,8.8,0,0 (80 of 400 windows),10197.4,52.53,60071,38_releases_2_4_and_3_3.rst

@@ -31,19 +31,28 @@ of release 3.0's 32-lane placement (`make congestion-map LEVEL=mrc_l32`, run
 
 ## Status
 
-**Releases 2.3 (the 1.2 GHz grade, 16 lanes) and 3.2 (the 32-lane part at
-1.0 GHz) are commit a58526d, and both parts are signed off.** Run
-`release-8` built each part from a clean clone of a58526d with an empty
+**Releases 2.4 (the 1.2 GHz grade, 16 lanes) and 3.3 (the 32-lane part at
+1.0 GHz) are commit ff8a412, and both parts are signed off.** Run
+`release-9` built each part from a clean clone of ff8a412 with an empty
 `build/`: `make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release` and
 `make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release` each gave SIGNOFF PASS
 (31 checks, `goals`, `faults` and `record` among them; `frozen`, `antenna`
 and `levels` not applicable) with every project step passing, and each
-build gave its recording run's layout byte for byte. Run `plain-8` then
-ran `make signoff LEVEL=mrc_l32` and `make signoff LEVEL=mrc_1200` without
-`--release` in the same clones, on those builds: SIGNOFF PASS at both
-levels (31 checks) with every project step passing.
+build gave its recording run's layout byte for byte.
 
-Release 3.2 is the block's first power recovery. Registers that load rarely
+Releases 2.4 and 3.3 mend two faults of 2.3 and 3.2. A core reset now takes
+effect at a rising edge of `core_clk`. `core_rst_n` passes both flops of the
+reset synchronizer when it is asserted as when it is released, and
+`fig_ready` and `vio_valid` fall just after the second edge that samples it
+low, so no word moves at an edge at which the core is in reset (Interface
+document, section Resets). The trunk of `ahb_hclk` is held to M6 and M7 in
+routing as that of `core_clk` is, and the routed report checks both trees.
+Function, ports, pin order, outlines and the LEF abstracts are otherwise
+those of 2.3 and 3.2, and `ID` reads as before. `runs/38_releases_2_4_and_3_3.rst`
+records the faults, their tests and the runs. Commits after ff8a412 change
+documents and records only.
+
+Release 3.2 was the block's first power recovery. Registers that load rarely
 are now clocked through a gate a group at a time: the scan array's run
 lengths eight lanes at a time and only with a flag of their own, the halves
 of each event counter only when they change, and the edge table's entry and
@@ -90,7 +99,6 @@ The 16-lane grade with this RTL routes with a sixth of M2 kept for the
 detailed router instead of a fifth, because its first global route left one
 M2 gcell edge a track over the derated capacity at a state macro's pin
 corner (run `route-1200-power`, cause and figures in the run record).
-Commits after a58526d change records, documents and the formal proofs only.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
@@ -104,6 +112,8 @@ Commits after a58526d change records, documents and the formal proofs only.
 | 3.1 | 974519a | the 32-lane part with the same fix and testbench, from new base layers on the same outline, pins and pin order | `make signoff --release` SIGNOFF PASS (run `release-7`) |
 | 2.3 | a58526d | the 1.2 GHz grade from the power recovery's RTL, from new base layers on the same outline, pins and pin order | `make signoff` SIGNOFF PASS (run `plain-8`), `--release` SIGNOFF PASS (run `release-8`) |
 | 3.2 | a58526d | the 32-lane part with its logic's power recovered (16.48 to 13.08 mW), from new base layers on the same outline, pins and pin order | `make signoff` SIGNOFF PASS (run `plain-8`), `--release` SIGNOFF PASS (run `release-8`) |
+| 2.4 | ff8a412 | the 1.2 GHz grade with the core reset taking effect at a clock edge and the fabric clock's trunk on M6/M7, from new base layers on the same outline, pins and pin order | `make signoff` SIGNOFF PASS (run `grade24-record`), `--release` SIGNOFF PASS (run `release-9`) |
+| 3.3 | ff8a412 | the 32-lane part with the same two mends, from new base layers on the same outline, pins and pin order | `--release` SIGNOFF PASS (run `release-9`) |
 
 A fresh clone holds no tags, so each build command names its commit. Releases
 1.0 to 1.2 build with the 1.0 GHz configuration of their own commit, 2.0
@@ -121,6 +131,9 @@ git checkout 974519a     # releases 2.2 and 3.1
 make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release
 make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release
 git checkout a58526d     # releases 2.3 and 3.2
+make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release
+make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release
+git checkout ff8a412     # releases 2.4 and 3.3
 make signoff LEVEL=mrc_1200 SIGNOFF_ARGS=--release
 make signoff LEVEL=mrc_l32 SIGNOFF_ARGS=--release
 ```
