@@ -346,9 +346,9 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   covers and does not subtract the macros' obstructions or the supply
   straps, so it overstates M2 and M3 and shows where demand sits, not how
   much the router sees.
-* The continuous integration took 26 minutes 15 seconds at a2001c8 and
-  its rehearsal 22 minutes 55 seconds at a58526d, over the 20-minute aim
-  (12 minutes 7 seconds at b662dff). The steps were not cut down.
+* The continuous integration took 26 minutes 15 seconds at a2001c8, over
+  the 20-minute aim, where its rehearsal at 57c4ea2 took 13 minutes
+  45 seconds. The steps were not cut down.
 * The frame-rate bench repeats the AHB-Lite driver of the top testbench,
   and the congestion map reads LEF and DEF with its own code, as the other
   checks do.
@@ -408,13 +408,11 @@ global placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design and the floorplan check with its
 self-test. Every step runs even after a failure, and the last line counts
 them (`N passed, N failed`). The continuous integration calls `.ci/run`,
-which installs what is missing and runs `make test THREADS=14`. At the
-release commit a58526d, in a clean clone with an empty `HOME` and no other
-run on the machine, it ran 26 steps, all passing, in 22 minutes 55 seconds,
-over its 20-minute aim. The same steps took 12 minutes 7 seconds in the
-continuous integration's own run at b662dff and 12 minutes 52 seconds at
-974519a. Its run at a2001c8, whose steps are those of a58526d, took
-26 minutes 15 seconds (1,575 s), also over the aim.
+which installs what is missing and runs `make test THREADS=14`. At
+57c4ea2, in a clean clone with an empty `HOME` and no other run on the
+machine, it ran 26 steps, all passing, in 13 minutes 45 seconds. The
+continuous integration's own run at a2001c8, whose steps are those of
+a58526d, took 26 minutes 15 seconds (1,575 s), over the 20-minute aim.
 
 ### What the testbench runs
 
