@@ -31,14 +31,19 @@ The testbench follows the synchronizer from the pins, watches both ports
 for a change between rising edges in every run, and ends the ``resets`` run
 with ``core_rst_n`` asserted between edges at ten points of the cycle in
 four port states and once in scan mode. On the RTL of a2001c8 the new checks
-fail, for instance::
+fail at 16 lanes (run ``reset-old-rtl``: the testbench with the three changed
+files taken back, the first line with the cases folded into ``resets``, the
+other two with them as a run of their own), for instance::
 
     FAIL test=resets,errors=1: ERROR at 18650.2 ns: fig_ready changed to 0 between core_clk edges, 0.667 ns after the rising edge at 18649.491 ns, core_rst_n 0
     ERROR at 564.2 ns: fig_ready 0 at edge 1, core_rst_n fell 456 ps ahead of edge 1; expected high at edges 1 and 2
     ERROR at 2433.2 ns: 1 records taken at edges 1 and 2 with vio_ready high, not 2
 
-The same cases also fail a copy of the new RTL whose bypass inverter input
-is held at 0, and one whose ``vio_valid`` skips the internal reset.
+The same cases, then a run of their own, also fail a copy of the new RTL
+whose bypass inverter input is held at 0 ("scan mode: fig_ready 1 1 ps after
+core_rst_n fell"), and one whose ``vio_valid`` skips the internal reset
+("vio_valid not low at an edge with the core in reset"), while the other
+twelve runs pass on both (run ``reset-mutants``, 16 lanes).
 
 The change moved five other things:
 
@@ -46,7 +51,12 @@ The change moved five other things:
   unconstrained, since the pin has no clock and only its max delay bounds
   it. The check drops that one line while the path is timed against the max
   delay, and still stops on a false path there (3e0311f). Sign-off's
-  ``constrained`` check passes it as it stands.
+  ``constrained`` check passes it as it stands. The scan swap keeps the two
+  flops by name, and the floorplan report's scan-flop check now wants exactly
+  those two outside the chains. That check failed on two damaged copies of
+  the 32-lane placed DEF, one with the second flop renamed (a stray plain
+  flop) and one with it swapped for a scan flop (run ``scan-flops-bad``). The
+  scan swap's own new stops were not tried on a bad input.
 * The SRAM wrappers' assertion of no read and write in one cycle now acts
   only once the reset is known high, because ``rst_n`` is unknown for the
   first two edges (5173f9e). The netlists did not change.
@@ -61,7 +71,8 @@ The change moved five other things:
 * The reset synchronizer's mode-select survivor is no longer equivalent,
   and its proof now expects the counterexample that BMC finds in the first
   cycle. The 14 proofs on the units that the mend touches ran again and
-  ended as expected (``formal/run_proofs.sh '^(report_|fig_in_|reset_sync_)'``).
+  ended as expected (run ``formal-reset``, ``formal/run_proofs.sh
+  '^(report_|fig_in_|reset_sync_)'``).
 * STATUS bit 4 now rises within three ``core_clk`` and four ``ahb_hclk``
   cycles of the pin.
 

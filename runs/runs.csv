@@ -98,3 +98,7 @@ grade24-record,2026-12-23,RTL of a86e61f at 16 lanes,signoff pass with --record,
 l33-seed3,2026-12-23,RTL of ada9d43 at 32 lanes,mutant draw --seed 3: 29 of 30 and 16 of 20,,,,,,,,,38_releases_2_4_and_3_3.rst
 release-9,2026-12-23,clean clone of ff8a412 at 32 lanes,signoff pass with --release,83.2,0.0,9.2,0,0 (84 of 416 windows),12286.3,52.62,75022,38_releases_2_4_and_3_3.rst
 release-9,2026-12-23,clean clone of ff8a412 at 16 lanes,signoff pass with --release,38.5,0.0,8.8,0,0 (80 of 400 windows),10197.4,52.53,60071,38_releases_2_4_and_3_3.rst
+reset-old-rtl,2026-12-23,mrc_reset_sync.sv mrc_fig_in.sv and mrc_report.sv of a2001c8 with the new testbench at 16 lanes,bench: config_midframe and resets fail (fig_ready changed between edges) and the between-edges cases fail,,,,,,,,,38_releases_2_4_and_3_3.rst
+reset-mutants,2026-12-23,new RTL with the bypass inverter input at 0 or vio_valid without the reset at 16 lanes,bench: the between-edges cases fail on each and the other twelve runs pass,,,,,,,,,38_releases_2_4_and_3_3.rst
+formal-reset,2026-12-23,RTL of 96cbaa9 with the proof changes of daf8437,formal/run_proofs.sh on reporter figure input and reset synchronizer: 14 proofs ended as expected,,,,,,,,,38_releases_2_4_and_3_3.rst
+scan-flops-bad,2026-12-23,placed DEF of the 32-lane layout with the second synchronizer flop renamed or made a scan flop,floorplan report: scan-flop check fails on both copies and passes on the DEF,,,,,,,,,38_releases_2_4_and_3_3.rst

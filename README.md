@@ -267,7 +267,8 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   and the table do by reading but no proof shows. The reset synchronizer's
   scan-mode inverter is no longer equivalent since the core reset asserts
   through the synchronizer's flops, and the `resets` run kills it (32 lanes,
-  `--seed 3`: 29 of 30 and 16 of 20, where 3.2 gave 28 of 30 and 16 of 20).
+  `--seed 3`: 29 of 30 and 16 of 20 in run `l33-seed3`, where 3.2 gave
+  28 of 30 and 16 of 20).
   The last, the
   active-configuration clock gate without its reset, is not equivalent at
   the core control's outputs: in the cycle after a reset the frame rows,
