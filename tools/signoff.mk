@@ -9,7 +9,7 @@ SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_BUILD_STEPS ?= synth place stitch cts route eco final gds
 SIGNOFF_VIEW_STEPS ?= views lef-check
 SIGNOFF_CHECK_STEPS ?= checks routed-check scan-shift scan-order-selftest spare-check timing-report timing-report-selftest \
-  unit-bench counter-bench-selftest
+  reset-bench reset-bench-selftest unit-bench counter-bench-selftest
 
 # Layout folder that each consumer reads
 # Sign-off takes its [vars] flow, which -D flow=FOLDER in SIGNOFF_ARGS replaces.

@@ -73,3 +73,56 @@ sim: | $(BENCH_DIR)/logs
 	  > $(BENCH_FILE_LIST)
 	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_FILE_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps \
 	  --threads 1 --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/poppy-cache --seed $${seed:-1})
+
+# Core reset bench in Poppy, at the level's core period and lane count
+# A run passes on exit 0 with BENCH PASS and no error line.
+RESET_BENCH_DIR ?= $(BUILD_DIR)/reset_bench
+RESET_BENCH_DESIGN ?= $(BENCH_DESIGN)
+
+.PHONY: reset-bench reset-bench-selftest
+
+reset-bench:
+	@test -n "$(BENCH_PERIOD_NS)" || { echo "reset-bench: no core clock period in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(RESET_BENCH_DIR)
+	@printf '%s\n' +define+MRC_LANES=$(LANES) $(BENCH_MODELS) $(RESET_BENCH_DESIGN) tb/core_reset_tb.sv \
+	  > $(RESET_BENCH_DIR)/files.f
+	@log=$(RESET_BENCH_DIR)/run.log; \
+	echo "reset-bench: $(LANES) lanes, core clock $(BENCH_PERIOD_NS) ns, log in $$log"; \
+	poppy sim -f $(RESET_BENCH_DIR)/files.f --top core_reset_tb --timescale 1ns/1ps --threads 1 \
+	  --build-threads $(BENCH_JOBS) --cache $(RESET_BENCH_DIR)/poppy-cache --seed 1 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $$log 2>&1 < /dev/null; \
+	result=$$?; \
+	grep '^core_reset_tb:' $$log; \
+	if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log \
+	    && ! grep -qE 'BENCH FAIL|ERROR|%Error|Assertion failed' $$log; then \
+	  echo "PASS  reset-bench"; \
+	else \
+	  echo "FAIL  reset-bench, exit $$result"; grep -m 5 -E 'ERROR|%Error|Assertion failed|watchdog' $$log; exit 1; \
+	fi
+
+# The bench must fail when the core's ready counter counts down, so that the core takes
+# requests two cycles after its reset and a reset of two edges can pass unseen by the fabric
+RESET_BENCH_MUTANT := s/ready_count <= ready_count + 5'd1;/ready_count <= ready_count - 5'd1;/
+RESET_SELFTEST_DIR := $(RESET_BENCH_DIR)/selftest
+RESET_SELFTEST_DESIGN = $(patsubst rtl/mrc_core_control.sv,$(RESET_SELFTEST_DIR)/mrc_core_control.sv,$(BENCH_DESIGN))
+
+reset-bench-selftest:
+	@mkdir -p $(RESET_SELFTEST_DIR)
+	@sed "$(RESET_BENCH_MUTANT)" rtl/mrc_core_control.sv > $(RESET_SELFTEST_DIR)/mrc_core_control.sv
+	@if cmp -s rtl/mrc_core_control.sv $(RESET_SELFTEST_DIR)/mrc_core_control.sv; then \
+	  echo "reset-bench-selftest: the mutant did not apply" >&2; exit 1; fi
+	@echo "reset-bench-selftest: core control with the ready counter counting down"
+	@if $(MAKE) --no-print-directory reset-bench RESET_BENCH_DIR=$(RESET_SELFTEST_DIR)/bench \
+	    RESET_BENCH_DESIGN="$(RESET_SELFTEST_DESIGN)" \
+	    > $(RESET_SELFTEST_DIR)/bench.log 2>&1; then \
+	  echo "reset-bench-selftest: the bench passed the mutant, see $(RESET_SELFTEST_DIR)/bench.log" >&2; exit 1; fi
+	@grep -q "$(RESET_SELFTEST_DIR)/mrc_core_control.sv" $(RESET_SELFTEST_DIR)/bench/files.f \
+	  || { echo "reset-bench-selftest: the bench did not read the mutant" >&2; exit 1; }
+	@status=0; \
+	for pattern in "after the core reset's release" "short reset [0-9]+ .*STATUS reads"; do \
+	  line=$$(grep -m 1 -E "ERROR: .*$$pattern" $(RESET_SELFTEST_DIR)/bench/run.log); \
+	  if [ -n "$$line" ]; then echo "  $$line"; \
+	  else status=1; echo "reset-bench-selftest: no failure matching '$$pattern'" >&2; fi; \
+	done; \
+	test $$status -eq 0
+	@echo "reset-bench-selftest: the bench passes the design and fails the mutant in both checks"
