@@ -135,7 +135,8 @@ to = ["u_regs.ahb_hrdata", "u_regs.snapshot_busy", "u_regs.snapshot_counters", "
 reason = "the snapshot is held while the acknowledge is high, and the fabric loads it on the synchronized acknowledge"
 
 # Faults that the project's own checks must catch
-# Each was seen to pass the release 2.1 testbench and to fail the check named here.
+# Each was seen to pass the testbench of release 2.1, or of 2.4 for the last, and to fail
+# the check named here.
 [[fault]]
 name = "unmapped_okay"
 patch = "tests/faults/unmapped_okay.patch"
@@ -163,3 +164,9 @@ build = "python3 scripts/swap_scan_flops.py --chains build/mrc_l32/views/mrc_sca
 command = "make scan-shift LEVEL=mrc_l32"
 says = "flop order differs from the chain file"
 needs = ["build/mrc_l32/flow/6_final.v", "build/mrc_l32/views/mrc_scan.chains"]
+
+[[fault]]
+name = "ready_count_down"
+patch = "tests/faults/ready_count_down.patch"
+command = "make reset-bench LEVEL=mrc_l32"
+says = "after the core reset's release"
