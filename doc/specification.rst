@@ -1264,20 +1264,23 @@ lane count with ``ahb_hclk`` at 4 ns. It writes an apply and a snapshot while
 the core is in reset, once from power-up and once in operation, and checks
 that neither shows before the 32nd ``core_clk`` edge after the first edge
 that samples ``core_rst_n`` high. ``fig_ready`` must be low at each of these
-edges, and every ``STATUS`` read registered before the last of them must
-show bits 0 and 1 at 0 and bit 4 at 1. Both requests must then complete and
+edges. The acknowledges pass two ``ahb_hclk`` flops before ``STATUS`` can
+show them, so every ``STATUS`` read, one in each ``ahb_hclk`` cycle, that is
+registered up to two fabric periods after the last of these edges must show
+bits 0 and 1 at 0 and bit 4 at 1. Both requests must then complete and
 ``fig_ready`` rise. The bench also asserts ``core_rst_n`` for exactly two
 edges after an applied configuration, twelve times, starting 0 to 11
 ``core_clk`` edges after an ``ahb_hclk`` edge, so that the reset falls at
 different phases of the fabric clock. From three ``core_clk`` and five
 ``ahb_hclk`` cycles after ``core_rst_n`` falls, 32 reads of ``STATUS`` must
 show bit 4 at 1 and bit 0 at 0, with ``fig_ready`` low. On the current RTL
-``fig_ready`` rises 45.5 to 45.6 cycles after the release, and ``STATUS``
-bits 0 and 1 rise 44.8 to 54.1 cycles after it, at both levels (run
-``reset-bench-1``). ``make reset-bench-selftest`` sees the bench fail on a
-ready counter that counts down, with which the core takes requests two
-cycles after its reset and a two-edge reset passes unseen by the fabric at
-some phases.
+``fig_ready`` rises 45.5 to 45.6 cycles after the release at both levels,
+and ``STATUS`` bits 0 and 1 rise 44.8 to 49.3 cycles after it at 16 lanes
+and 46.9 cycles after it at 32 lanes (run ``reset-bench-1``). ``make
+reset-bench-selftest`` sees the bench fail on a ready counter that counts
+down, with which the core takes requests two cycles after its reset and a
+two-edge reset passes unseen by the fabric at some phases. A hold shortened
+by up to four cycles still passes the bench (run ``reset-bench-probes``).
 
 The layout results are recorded in the
 runs records, and the findings that each run covers are listed in the Design

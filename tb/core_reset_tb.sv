@@ -181,10 +181,13 @@ module core_reset_tb;
   // The core takes no request until 32 core_clk cycles after its reset is released, and
   // fig_ready stays low until a configuration is switched in. A request that was made
   // during the reset must therefore show nowhere before the 32nd edge after the first
-  // edge that samples core_rst_n high: fig_ready low at each of these edges, and
-  // STATUS bits 0 and 1 at 0 and bit 4 at 1 in every read registered before it.
+  // edge that samples core_rst_n high, so fig_ready must be low at each of these edges.
+  // The acknowledge then passes two ahb_hclk flops before STATUS can show it, so every
+  // read registered up to two fabric periods after that edge must show bits 0 and 1 at 0
+  // and bit 4 at 1. STATUS is read back to back, one read every ahb_hclk cycle.
   task automatic check_hold_after_release(input string label, input realtime release_edge);
     realtime hold_end;
+    realtime status_end;
     realtime at;
     realtime fig_ready_rise;
     realtime applied_rise;
@@ -193,6 +196,7 @@ module core_reset_tb;
     int wrong;
 
     hold_end = release_edge + HOLD_EDGES * core_period_ns;
+    status_end = hold_end + 2.0 * AHB_PERIOD_NS;
     fig_ready_rise = 0.0;
     applied_rise = 0.0;
     snapshot_rise = 0.0;
@@ -211,9 +215,23 @@ module core_reset_tb;
         end
       end
       begin
+        @(posedge ahb_hclk);
+        #0.3;
+        ahb_hsel = 1'b1;
+        ahb_haddr = STATUS;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'b010;
         for (int poll = 0; poll < POLL_LIMIT && (applied_rise == 0.0 || snapshot_rise == 0.0); poll++) begin
-          ahb_read(STATUS, status, at);
-          if (at < hold_end && (status[0] !== 1'b0 || status[1] !== 1'b0 || status[4] !== 1'b1)) begin
+          @(posedge ahb_hclk);
+          at = $realtime;
+          @(negedge ahb_hclk);
+          status = ahb_hrdata;
+          reads_done++;
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+            fail($sformatf("%s: a read of STATUS did not end with OKAY and no wait state", label));
+          end
+          if (at < status_end && (status[0] !== 1'b0 || status[1] !== 1'b0 || status[4] !== 1'b1)) begin
             if (wrong == 0) begin
               fail($sformatf("%s: STATUS reads 0x%08h %0.1f core_clk cycles after the core reset's release",
                              label, status, (at - release_edge) / core_period_ns));
@@ -223,6 +241,11 @@ module core_reset_tb;
           if (applied_rise == 0.0 && status[0] === 1'b1) applied_rise = at;
           if (snapshot_rise == 0.0 && status[1] === 1'b1) snapshot_rise = at;
         end
+        @(posedge ahb_hclk);
+        #0.3;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        @(posedge ahb_hclk);
       end
     join
     if (fig_ready_rise == 0.0) begin
