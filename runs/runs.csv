@@ -102,3 +102,9 @@ reset-old-rtl,2026-12-23,mrc_reset_sync.sv mrc_fig_in.sv and mrc_report.sv of a2
 reset-mutants,2026-12-23,new RTL with the bypass inverter input at 0 or vio_valid without the reset at 16 lanes,bench: the between-edges cases fail on each and the other twelve runs pass,,,,,,,,,38_releases_2_4_and_3_3.rst
 formal-reset,2026-12-23,RTL of 96cbaa9 with the proof changes of daf8437,formal/run_proofs.sh on reporter figure input and reset synchronizer: 14 proofs ended as expected,,,,,,,,,38_releases_2_4_and_3_3.rst
 scan-flops-bad,2026-12-23,placed DEF of the 32-lane layout with the second synchronizer flop renamed or made a scan flop,floorplan report: scan-flop check fails on both copies and passes on the DEF,,,,,,,,,38_releases_2_4_and_3_3.rst
+ready-count-old-bench,2026-12-23,RTL of 6a9fdd5 with the ready counter counting down at 16 lanes,bench: all twelve testbench runs pass,,,,,,,,,39_core_reset_bench.rst
+reset-bench-1,2026-12-23,RTL of ff8a412 with the core reset bench of a83d20c at 16 and 32 lanes,reset-bench: BENCH PASS at both levels and reset-bench-selftest: the fault fails both checks at both levels,,,,,,,,,39_core_reset_bench.rst
+reset-bench-probes,2026-12-23,RTL with one of seventeen one-line changes to the ready counter at 16 and 32 lanes,reset-bench: thirteen changes fail at both levels and the counter reset to 1 to 4 passes,,,,,,,,,39_core_reset_bench.rst
+ci-rehearsal-37,2026-12-23,clean clone of fc098a1 with an empty HOME,.ci/run: 30 steps passed in 27 min 23 s,,,,,,,,,39_core_reset_bench.rst
+release-10,2026-12-23,clean clone of a83d20c at 32 lanes,signoff pass with --release,83.2,0.0,9.2,0,0 (84 of 416 windows),12286.3,52.62,75022,39_core_reset_bench.rst
+release-10,2026-12-23,clean clone of a83d20c at 16 lanes,signoff pass with --release,38.5,0.0,8.8,0,0 (80 of 400 windows),10197.4,52.53,60071,39_core_reset_bench.rst

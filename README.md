@@ -49,8 +49,22 @@ document, section Resets). The trunk of `ahb_hclk` is held to M6 and M7 in
 routing as that of `core_clk` is, and the routed report checks both trees.
 Function, ports, pin order, outlines and the LEF abstracts are otherwise
 those of 2.3 and 3.2, and `ID` reads as before. `runs/38_releases_2_4_and_3_3.rst`
-records the faults, their tests and the runs. Commits after ff8a412 change
-documents and records only.
+records the faults, their tests and the runs.
+
+The commits after ff8a412 change tests, documents and records only. They add
+the core reset bench (`make reset-bench`), which the testbench lacked:
+requests written during a core reset must not show at the ports before the
+32nd `core_clk` edge after the release, and a core reset of two edges must
+reach `STATUS` at every phase of the fabric clock. A ready counter that
+counts down passed all twelve testbench runs and fails the bench
+(`runs/39_core_reset_bench.rst`). The bench and its self-test run in
+`make test` and `make signoff` at both levels, and sign-off's `faults`
+check plants that counter as `ready_count_down`. Run `release-10` built
+each part again from a clean clone of a83d20c with an empty `build/`: `make
+signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels (31 checks,
+`faults` 6 of 6) with every project step passing, the core reset bench and
+its self-test among them, and both layouts were those of run `release-9`
+byte for byte, so every layout figure below still holds.
 
 Release 3.2 was the block's first power recovery. Registers that load rarely
 are now clocked through a gate a group at a time: the scan array's run
@@ -235,10 +249,10 @@ models and spare map into the committed folder for the next commit.
 ## What is open
 
 Nothing is listed in `signoff/pending`. The testbench gaps that releases 1.1
-to 3.0 carried are closed, each by a check that sign-off's `faults` check
+to 3.3 carried are closed, each by a check that sign-off's `faults` check
 shows failing again on every whole run (`runs/35_releases_2_2_and_3_1.rst`):
 
-| Gap | Closed by | Fault that the release 2.1 testbench missed |
+| Gap | Closed by | Fault that the testbench of release 2.1 missed |
 |---|---|---|
 | AHB-Lite expectations shared the protocol checker's decode | a monitor with a decode of its own and a register image, and a sweep of all 1,024 word offsets (run `resets` with `+errors=1`) | `unmapped_okay`: offset 0x294 answers reads of size 4 to 7 with OKAY |
 | Transfer sizes 3 to 7 never run | the same sweep at every `ahb_hsize` from 0 to 7 | `size_word_low_bits`: a write of size 6 acts as a word write |
@@ -247,6 +261,7 @@ shows failing again on every whole run (`runs/35_releases_2_2_and_3_1.rst`):
 | Equivalent survivors settled by assertions | proofs by k-induction (`formal/run_proofs.sh`): the reporter's busy term, the expander's row-number reset and the merge's `take_lower` select are equivalent, and so are four of the survivors that the later draws leave (below) | none needed |
 | Scan shift did not check chain order | every flop read by name against the hand-off chain file (`make scan-order-selftest`) | `swapped_scan_flops`: two flops of chain 6 swapped in the chain file |
 | Frame-rate bench at 32 lanes alone | the bench at each level's lane count in CI, 128 cycles a row at 16 lanes | `frame_gap_16`: two extra cycles at every frame boundary at 16 lanes |
+| The core's ready hold after a core reset never timed at the ports | the core reset bench at each level in CI (`make reset-bench`, `runs/39_core_reset_bench.rst`) | `ready_count_down`: the ready counter counts down, so the core takes requests two cycles after its reset (missed by the testbench of release 2.4 as well) |
 
 The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
 (runs `last-row-miss` and `last-row-fix`). These weaknesses are known:
@@ -281,6 +296,11 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   run, and leaves bits that a handshake or the divider moves out until a
   task has polled for them; `STATUS` bit 4 is never compared there. The
   second slave only answers OKAY, and sizes 3 to 7 use aligned addresses.
+* The core reset bench bounds the core's hold after a reset from what the
+  ports show, and a hold shortened by one to four cycles still passes it
+  (run `reset-bench-probes`). It runs on the RTL alone. Sign-off's
+  testbench runs and mutant draws do not include it, so a drawn mutant that
+  only this bench kills still counts as a survivor there.
 * The unit benches, the event counter's bench and its self-test among them,
   run in `make signoff` at both levels and not in CI. The formal proofs run
   outside CI and take about two hours.
@@ -365,7 +385,7 @@ apply.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file (top `mrc`, lane count from `MRC_LANES`) |
-| `tb/` | the self-checking testbench `mrc_tb`, its run list, the frame-rate bench, behavioural models of the macros and kit cells, unit benches |
+| `tb/` | the self-checking testbench `mrc_tb`, its run list, the frame-rate bench, the core reset bench, behavioural models of the macros and kit cells, unit benches |
 | `model/` | the bit-exact reference model |
 | `tests/` | generated test cases (`tests/cases/`, with their generator), the model's own tests, and the deliberate faults that sign-off's `faults` check plants (`tests/faults/`) |
 | `formal/` | proofs of the equivalent mutant survivors, with their harnesses and `run_proofs.sh` |
@@ -402,7 +422,7 @@ ones, and the frame-rate bench's runs on the earlier edge tables at 32 lanes
 (`make frame-bench-port`). It then runs the steps of each level for both
 levels side by side, each on half the threads, with each line marked by its
 level: the check of the level's design description, the four-state reset
-simulation, the testbench with its RTL-bound assertions, the frame-rate bench
+simulation, the core reset bench and its self-test, the testbench with its RTL-bound assertions, the frame-rate bench
 at the level's lane count in Verilator and in the simulator, the sign-off
 checks on the sources and the testbench, the mutants, the flow through
 global placement, the equivalence of the placed netlist with the RTL, the
@@ -435,13 +455,15 @@ in scan mode. In every run a monitor flags a change of `fig_ready` or
 `vio_valid` between rising edges of `core_clk`, and the ports must be low at
 every edge at which the core is in reset. The section Scan and test of the
 specification lists what each run checks. Sign-off's `faults` check plants
-the four patches of `tests/faults/` and a chain file with two flops swapped,
-and needs the testbench, the frame-rate bench or the scan shift to fail on
-each.
+the five patches of `tests/faults/` and a chain file with two flops swapped,
+and needs the testbench, the frame-rate bench, the core reset bench or the
+scan shift to fail on each.
 
 Every other target takes `LEVEL` (default `mrc_1200`) and builds in
 `build/LEVEL`: `make bench` runs the testbench in Verilator and `make sim` in
-the simulator at the level's core period and lane count, `make signoff`
+the simulator at the level's core period and lane count, `make reset-bench`
+runs the core reset bench in the simulator and `make reset-bench-selftest`
+sees it fail on the ready counter counting down, `make signoff`
 rebuilds everything from a clean checkout through the GDS and the views,
 runs the whole sign-off and then the project's own checks and prints a
 summary with one line a step. The flow's stages after routing are `make eco`
