@@ -122,3 +122,10 @@ Not done
   bench, so a drawn mutant that only this bench kills still counts as a
   survivor there. The draws were not run again, since no RTL changed.
 * The bench runs on the RTL alone, not on the routed netlists.
+* The continuous integration's rehearsals passed every step, 30 at fc098a1
+  in 27 min 23 s (run ``ci-rehearsal-37``) and 30 at da1af73 in 30 min
+  21 s (run ``ci-rehearsal-37b``), over the 20-minute aim. The two new
+  steps take about 4 s at each level, and the slower testbench build and
+  mutant steps were not traced.
+* The bench repeats the block's port list and the register offsets that the
+  other benches also carry, because each bench stands alone.

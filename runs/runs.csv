@@ -108,3 +108,4 @@ reset-bench-probes,2026-12-23,RTL with one of seventeen one-line changes to the 
 ci-rehearsal-37,2026-12-23,clean clone of fc098a1 with an empty HOME,.ci/run: 30 steps passed in 27 min 23 s,,,,,,,,,39_core_reset_bench.rst
 release-10,2026-12-23,clean clone of a83d20c at 32 lanes,signoff pass with --release,83.2,0.0,9.2,0,0 (84 of 416 windows),12286.3,52.62,75022,39_core_reset_bench.rst
 release-10,2026-12-23,clean clone of a83d20c at 16 lanes,signoff pass with --release,38.5,0.0,8.8,0,0 (80 of 400 windows),10197.4,52.53,60071,39_core_reset_bench.rst
+ci-rehearsal-37b,2026-12-23,clean clone of da1af73 with an empty HOME,.ci/run: 30 steps passed in 30 min 21 s,,,,,,,,,39_core_reset_bench.rst

@@ -55,7 +55,7 @@ The commits after ff8a412 change tests, documents and records only. They add
 the core reset bench (`make reset-bench`), which the testbench lacked:
 requests written during a core reset must not show at the ports before the
 32nd `core_clk` edge after the release, and a core reset of two edges must
-reach `STATUS` at every phase of the fabric clock. A ready counter that
+reach `STATUS` at each of twelve phases of the fabric clock. A ready counter that
 counts down passed all twelve testbench runs and fails the bench
 (`runs/39_core_reset_bench.rst`). The bench and its self-test run in
 `make test` and `make signoff` at both levels, and sign-off's `faults`
@@ -367,9 +367,12 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   covers and does not subtract the macros' obstructions or the supply
   straps, so it overstates M2 and M3 and shows where demand sits, not how
   much the router sees.
-* The continuous integration took 26 minutes 15 seconds at a2001c8, over
-  the 20-minute aim, where its rehearsal at 57c4ea2 took 13 minutes
-  45 seconds. The steps were not cut down.
+* The continuous integration's rehearsal at da1af73 took 30 minutes
+  21 seconds, over the 20-minute aim, where its own run at 6a9fdd5 took
+  794 s and a rehearsal at 57c4ea2 13 minutes 45 seconds. The two new steps
+  take seconds, and the cause of the slower rehearsal, the testbench's build
+  and the mutants taking over six minutes each, was not traced. The steps
+  were not cut down.
 * The frame-rate bench repeats the AHB-Lite driver of the top testbench,
   and the congestion map reads LEF and DEF with its own code, as the other
   checks do.
@@ -422,18 +425,22 @@ ones, and the frame-rate bench's runs on the earlier edge tables at 32 lanes
 (`make frame-bench-port`). It then runs the steps of each level for both
 levels side by side, each on half the threads, with each line marked by its
 level: the check of the level's design description, the four-state reset
-simulation, the core reset bench and its self-test, the testbench with its RTL-bound assertions, the frame-rate bench
-at the level's lane count in Verilator and in the simulator, the sign-off
+simulation, the core reset bench and its self-test, the testbench with its
+RTL-bound assertions, the frame-rate bench at the level's lane count in
+Verilator and in the simulator, the sign-off
 checks on the sources and the testbench, the mutants, the flow through
 global placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design and the floorplan check with its
 self-test. Every step runs even after a failure, and the last line counts
 them (`N passed, N failed`). The continuous integration calls `.ci/run`,
 which installs what is missing and runs `make test THREADS=14`. At
-57c4ea2, in a clean clone with an empty `HOME` and no other run on the
-machine, it ran 26 steps, all passing, in 13 minutes 45 seconds. The
-continuous integration's own run at a2001c8, whose steps are those of
-a58526d, took 26 minutes 15 seconds (1,575 s), over the 20-minute aim.
+da1af73, whose steps are those of the head, in a clean clone with an empty
+`HOME` and no other run on the machine, it ran 30 steps, all passing, in
+30 minutes 21 seconds, over the 20-minute aim. The core reset bench and its
+self-test took 4 seconds of that at each level, and the rest was the steps
+that 6a9fdd5 already ran, which the continuous integration's own run at
+6a9fdd5 passed in 794 s (13 minutes 14 seconds) and which this machine ran
+in 13 minutes 45 seconds at 57c4ea2.
 
 ### What the testbench runs
 
