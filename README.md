@@ -439,7 +439,7 @@ da1af73, whose steps are those of the head, in a clean clone with an empty
 30 minutes 21 seconds, over the 20-minute aim. The core reset bench and its
 self-test took 4 seconds of that at each level, and the rest was the steps
 that 6a9fdd5 already ran, which the continuous integration's own run at
-6a9fdd5 passed in 794 s (13 minutes 14 seconds) and which this machine ran
+6a9fdd5 passed in 794 s (13 minutes 14 seconds) and which a rehearsal ran
 in 13 minutes 45 seconds at 57c4ea2.
 
 ### What the testbench runs
