@@ -100,24 +100,28 @@ reset-bench:
 	  echo "FAIL  reset-bench, exit $$result"; grep -m 5 -E 'ERROR|%Error|Assertion failed|watchdog' $$log; exit 1; \
 	fi
 
-# The bench must fail when the core's ready counter counts down, so that the core takes
-# requests two cycles after its reset and a reset of two edges can pass unseen by the fabric
-RESET_BENCH_MUTANT := s/ready_count <= ready_count + 5'd1;/ready_count <= ready_count - 5'd1;/
+# The bench must fail on sign-off's ready_count_down fault, in which the core's ready counter
+# counts down, so that the core takes requests two cycles after its reset and a reset of two
+# edges can pass unseen by the fabric. The self-test plants the same patch in a copy.
+RESET_BENCH_FAULT := tests/faults/ready_count_down.patch
 RESET_SELFTEST_DIR := $(RESET_BENCH_DIR)/selftest
-RESET_SELFTEST_DESIGN = $(patsubst rtl/mrc_core_control.sv,$(RESET_SELFTEST_DIR)/mrc_core_control.sv,$(BENCH_DESIGN))
+RESET_SELFTEST_DESIGN = $(patsubst rtl/mrc_core_control.sv,$(RESET_SELFTEST_DIR)/rtl/mrc_core_control.sv,$(BENCH_DESIGN))
 
 reset-bench-selftest:
-	@mkdir -p $(RESET_SELFTEST_DIR)
-	@sed "$(RESET_BENCH_MUTANT)" rtl/mrc_core_control.sv > $(RESET_SELFTEST_DIR)/mrc_core_control.sv
-	@if cmp -s rtl/mrc_core_control.sv $(RESET_SELFTEST_DIR)/mrc_core_control.sv; then \
-	  echo "reset-bench-selftest: the mutant did not apply" >&2; exit 1; fi
-	@echo "reset-bench-selftest: core control with the ready counter counting down"
+	@rm -rf $(RESET_SELFTEST_DIR)/rtl
+	@mkdir -p $(RESET_SELFTEST_DIR)/rtl
+	@cp rtl/mrc_core_control.sv $(RESET_SELFTEST_DIR)/rtl/
+	@patch --quiet -p1 -d $(RESET_SELFTEST_DIR) < $(RESET_BENCH_FAULT) \
+	  || { echo "reset-bench-selftest: $(RESET_BENCH_FAULT) did not apply" >&2; exit 1; }
+	@if cmp -s rtl/mrc_core_control.sv $(RESET_SELFTEST_DIR)/rtl/mrc_core_control.sv; then \
+	  echo "reset-bench-selftest: $(RESET_BENCH_FAULT) changed nothing" >&2; exit 1; fi
+	@echo "reset-bench-selftest: core control with $(RESET_BENCH_FAULT)"
 	@if $(MAKE) --no-print-directory reset-bench RESET_BENCH_DIR=$(RESET_SELFTEST_DIR)/bench \
 	    RESET_BENCH_DESIGN="$(RESET_SELFTEST_DESIGN)" \
 	    > $(RESET_SELFTEST_DIR)/bench.log 2>&1; then \
-	  echo "reset-bench-selftest: the bench passed the mutant, see $(RESET_SELFTEST_DIR)/bench.log" >&2; exit 1; fi
-	@grep -q "$(RESET_SELFTEST_DIR)/mrc_core_control.sv" $(RESET_SELFTEST_DIR)/bench/files.f \
-	  || { echo "reset-bench-selftest: the bench did not read the mutant" >&2; exit 1; }
+	  echo "reset-bench-selftest: the bench passed the fault, see $(RESET_SELFTEST_DIR)/bench.log" >&2; exit 1; fi
+	@grep -q "$(RESET_SELFTEST_DIR)/rtl/mrc_core_control.sv" $(RESET_SELFTEST_DIR)/bench/files.f \
+	  || { echo "reset-bench-selftest: the bench did not read the patched copy" >&2; exit 1; }
 	@status=0; \
 	for pattern in "after the core reset's release" "short reset [0-9]+ .*STATUS reads"; do \
 	  line=$$(grep -m 1 -E "ERROR: .*$$pattern" $(RESET_SELFTEST_DIR)/bench/run.log); \
@@ -125,4 +129,4 @@ reset-bench-selftest:
 	  else status=1; echo "reset-bench-selftest: no failure matching '$$pattern'" >&2; fi; \
 	done; \
 	test $$status -eq 0
-	@echo "reset-bench-selftest: the bench passes the design and fails the mutant in both checks"
+	@echo "reset-bench-selftest: the bench fails the fault in both checks"
