@@ -156,8 +156,8 @@ design-update:
 # Steps on the sources alone run once; the steps of each level run for both levels side
 # by side, each on half the threads, with its lines marked by its level.
 SOURCE_STEPS := model-test frame-bench-port
-LEVEL_STEPS := design-check xcheck reset-bench reset-bench-selftest bench frame-bench frame-bench-sim signoff-fast signoff-mutants place equiv early \
-  floorplan-check check-floorplan-selftest
+LEVEL_STEPS := design-check xcheck reset-bench reset-bench-selftest bench frame-bench frame-bench-sim signoff-fast \
+  signoff-mutants place equiv early floorplan-check check-floorplan-selftest
 TEST_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # $(1): steps
