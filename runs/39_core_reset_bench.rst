@@ -39,11 +39,11 @@ lane count, with ``ahb_hclk`` at 4 ns:
   32 reads of ``STATUS`` must show bit 4 at 1 and bit 0 at 0, with
   ``fig_ready`` low.
 
-``make reset-bench-selftest`` applies the fault to a copy of the RTL and
-needs both checks to fail. Sign-off's ``faults`` check plants the same
-change (``tests/faults/ready_count_down.patch``) at both levels and needs
-``make reset-bench`` to fail with its hold message. Both steps run in
-``make test`` and in ``make signoff`` at both levels.
+Sign-off's ``faults`` check plants the fault
+(``tests/faults/ready_count_down.patch``) at both levels and needs ``make
+reset-bench`` to fail with its hold message. ``make reset-bench-selftest``
+plants the same patch in a copy of the RTL and needs both checks to fail.
+The bench and its self-test run in ``make test`` and in ``make signoff`` at both levels.
 
 ================================== ======================= =======================
 Run ``reset-bench-1`` (16 / 32)    design                  counter counting down
@@ -108,7 +108,11 @@ Sign-off run, whole ``make``        3,148 s, 77 min             2,771 s, 70 min
 =================================== =========================== ===========================
 
 Both layouts equal those of run ``release-9`` (ff8a412) byte for byte, as
-no RTL, constraint or flow file changed. The summaries hold these lines::
+no RTL, constraint or flow file changed. After the run the self-test was
+changed to plant the committed patch instead of a sed line of its own. It
+then failed the fault in both checks at both levels, and failed itself on a
+patch that does not apply and on one that changes only a comment (run
+``reset-selftest-patch``), and CI's rehearsal at d7cd9a1 ran it again. The summaries hold these lines::
 
     PASS     reset-bench        1 s
     PASS     reset-bench-selftest     2 s
@@ -124,8 +128,10 @@ Not done
 * The bench runs on the RTL alone, not on the routed netlists.
 * The continuous integration's rehearsals passed every step, 30 at fc098a1
   in 27 min 23 s (run ``ci-rehearsal-37``) and 30 at da1af73 in 30 min
-  21 s (run ``ci-rehearsal-37b``), over the 20-minute aim. The two new
+  21 s (run ``ci-rehearsal-37b``) and 30 at d7cd9a1 in 23 min 32 s (run
+  ``ci-rehearsal-37c``), over the 20-minute aim. The two new
   steps take about 4 s at each level, and the slower testbench build and
   mutant steps were not traced.
 * The bench repeats the block's port list and the register offsets that the
-  other benches also carry, because each bench stands alone.
+  other benches also carry, because each bench stands alone, and drives an
+  address phase in three places of its own.

@@ -109,3 +109,5 @@ ci-rehearsal-37,2026-12-23,clean clone of fc098a1 with an empty HOME,.ci/run: 30
 release-10,2026-12-23,clean clone of a83d20c at 32 lanes,signoff pass with --release,83.2,0.0,9.2,0,0 (84 of 416 windows),12286.3,52.62,75022,39_core_reset_bench.rst
 release-10,2026-12-23,clean clone of a83d20c at 16 lanes,signoff pass with --release,38.5,0.0,8.8,0,0 (80 of 400 windows),10197.4,52.53,60071,39_core_reset_bench.rst
 ci-rehearsal-37b,2026-12-23,clean clone of da1af73 with an empty HOME,.ci/run: 30 steps passed in 30 min 21 s,,,,,,,,,39_core_reset_bench.rst
+reset-selftest-patch,2026-12-23,RTL of d7cd9a1 with the self-test planting tests/faults/ready_count_down.patch,reset-bench-selftest: passes at 16 and 32 lanes and fails on a patch that does not apply and on a comment-only patch,,,,,,,,,39_core_reset_bench.rst
+ci-rehearsal-37c,2026-12-23,clean clone of d7cd9a1 with an empty HOME,.ci/run: 30 steps passed in 23 min 32 s,,,,,,,,,39_core_reset_bench.rst

@@ -64,7 +64,9 @@ each part again from a clean clone of a83d20c with an empty `build/`: `make
 signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels (31 checks,
 `faults` 6 of 6) with every project step passing, the core reset bench and
 its self-test among them, and both layouts were those of run `release-9`
-byte for byte, so every layout figure below still holds.
+byte for byte, so every layout figure below still holds. The self-test
+was then changed to plant the committed patch, and passed again at both
+levels (run `reset-selftest-patch`).
 
 Release 3.2 was the block's first power recovery. Registers that load rarely
 are now clocked through a gate a group at a time: the scan array's run
@@ -367,8 +369,8 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   covers and does not subtract the macros' obstructions or the supply
   straps, so it overstates M2 and M3 and shows where demand sits, not how
   much the router sees.
-* The continuous integration's rehearsal at da1af73 took 30 minutes
-  21 seconds, over the 20-minute aim, where its own run at 6a9fdd5 took
+* The continuous integration's rehearsals at da1af73 and d7cd9a1 took
+  30 minutes 21 seconds and 23 minutes 32 seconds, over the 20-minute aim, where its own run at 6a9fdd5 took
   794 s and a rehearsal at 57c4ea2 13 minutes 45 seconds. The two new steps
   take seconds, and the cause of the slower rehearsal, the testbench's build
   and the mutants taking over six minutes each, was not traced. The steps
@@ -434,12 +436,13 @@ early sign-off of the placed design and the floorplan check with its
 self-test. Every step runs even after a failure, and the last line counts
 them (`N passed, N failed`). The continuous integration calls `.ci/run`,
 which installs what is missing and runs `make test THREADS=14`. At
-da1af73, whose steps are those of the head, in a clean clone with an empty
+d7cd9a1, whose steps are those of the head, in a clean clone with an empty
 `HOME` and no other run on the machine, it ran 30 steps, all passing, in
-30 minutes 21 seconds, over the 20-minute aim. The core reset bench and its
-self-test took 4 seconds of that at each level, and the rest was the steps
-that 6a9fdd5 already ran, which the continuous integration's own run at
-6a9fdd5 passed in 794 s (13 minutes 14 seconds) and which a rehearsal ran
+23 minutes 32 seconds, over the 20-minute aim (30 minutes 21 seconds at
+da1af73). The core reset bench and its self-test took about 4 seconds of
+that at each level, and the rest was the steps that 6a9fdd5 already ran,
+which the continuous integration's own run at 6a9fdd5 passed in 794 s
+(13 minutes 14 seconds) and which a rehearsal ran
 in 13 minutes 45 seconds at 57c4ea2.
 
 ### What the testbench runs
