@@ -370,11 +370,11 @@ The last-row check found a fault in the RTL, which releases 2.2 and 3.1 fix
   straps, so it overstates M2 and M3 and shows where demand sits, not how
   much the router sees.
 * The continuous integration's rehearsals at da1af73 and d7cd9a1 took
-  30 minutes 21 seconds and 23 minutes 32 seconds, over the 20-minute aim, where its own run at 6a9fdd5 took
-  794 s and a rehearsal at 57c4ea2 13 minutes 45 seconds. The two new steps
-  take seconds, and the cause of the slower rehearsal, the testbench's build
-  and the mutants taking over six minutes each, was not traced. The steps
-  were not cut down.
+  30 minutes 21 seconds and 23 minutes 32 seconds, over the 20-minute aim,
+  where its own run at 6a9fdd5 took 794 s and a rehearsal at 57c4ea2
+  13 minutes 45 seconds. The two new steps take seconds, and the cause of
+  the slower rehearsals, the testbench's build and the mutants taking over
+  six minutes each, was not traced. The steps were not cut down.
 * The frame-rate bench repeats the AHB-Lite driver of the top testbench,
   and the congestion map reads LEF and DEF with its own code, as the other
   checks do.
